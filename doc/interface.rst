@@ -382,8 +382,8 @@ Flush
 lookup buffer, discards the lookups in TAG, COMPARE and DATA and the lines in
 SCAN and the output queue, and cancels their pending responses. A response or
 a rename transfer presented in the flush cycle itself still completes normally
-at that edge. A lookup transferred at the flush edge is kept as the first of
-the new path. Tags, valid bits, pseudo-LRU, the fill buffer and a fill in
+at that edge. Discarded lookups do not update the pseudo-LRU. A lookup
+transferred at the flush edge is kept as the first of the new path. Tags, valid bits, pseudo-LRU, the fill buffer and a fill in
 flight are not affected.
 
 Back-pressure
