@@ -1,0 +1,737 @@
+Micro-op cache plan
+===================
+
+The ``uoc`` block is the micro-op cache of one x86 server core, and every one
+of the 16 cores on the compute die has its own instance. It holds 512 lines of
+up to eight decoded 64-bit ops, in 64 sets of 8 ways. The decoders fill it
+from the west, the branch predictor's queue looks it up by linear fetch
+address from the north, and hits leave eastward to rename as eight tagged ops
+per cycle. On the way in, each op is checked for zero idioms and eliminable
+register moves, and on the way out every source of every op is resolved
+within the line.
+
+The block is one flat level on ASAP7 at 850 MHz (1,176 ps), built around 20
+SRAM macros. The level and its top module are both called ``uoc``. What is
+seen at the ports and registers is specified in Interface of the micro-op
+cache, which this plan follows and does not repeat.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 48
+
+   * - Unit
+     - Modules
+     - Contains
+   * - Fill path
+     - ``uoc_fill_path``, ``uoc_idiom_recognizer`` (8)
+     - Fill buffer, one recognizer per op slot, the two TAG slots of a fill
+   * - Tag lookup
+     - ``uoc_tag_lookup``
+     - Lookup buffer, tag macros, 8-way compare, way select, victim choice,
+       tag read-modify-write, hit/miss response
+   * - Data read
+     - ``uoc_data_read``
+     - 18 data macros, way-half bank mux, data register
+   * - Dependence scan
+     - ``uoc_dependence_scan``
+     - Source resolution across the eight ops of a line
+   * - Output stage
+     - ``uoc_output_stage``
+     - Four-line output queue, valid/ready to rename
+   * - Replacement and registers
+     - ``uoc_replacement``, ``uoc_apb_registers``
+     - Valid bits, tree pseudo-LRU, APB slave, crossing, counters
+
+``uoc_pipeline_control`` computes the advance enable, reserves the fill's TAG
+slots, and applies ``lkp_flush`` and the drop after a miss. Every SRAM, clock
+gate and synchronizer sits behind its own wrapper (``uoc_sram_256x64``,
+``uoc_sram_64x256``, ``uoc_clock_gate``, ``uoc_synchronizer``). Shared sizes
+and encodings are in ``uoc_pkg``.
+
+Pipeline
+--------
+
+A lookup accepted at the edge that ends cycle 0 reaches the rename port in
+cycle 5, one cycle inside the specification's bound of 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - request
+     - ``lkp_valid`` and ``lkp_ready`` high, the lookup buffer loads at the
+       end of the cycle
+   * - 1
+     - TAG
+     - The set index addresses both tag macros
+   * - 2
+     - COMPARE
+     - Eight 42-bit compares qualified by the valid bits, way select, chip and
+       way enables straight to the data macros of the hit half, hit/miss
+       register, pseudo-LRU update
+   * - 3
+     - DATA
+     - Data and immediate macros read, way-half bank mux, data register.
+       ``rsp_valid`` is presented
+   * - 4
+     - SCAN
+     - Dependence scan, output queue write
+   * - 5
+     - OUT
+     - The queue head drives ``ren_*``
+
+The set index is ``addr[10:5]`` and the stored tag is ``{addr[47:11],
+addr[4:0]}``, so a lookup hits only a line that starts exactly at its address.
+
+Back-pressure stops the whole pipeline. A macro cannot hold its read data, so
+a tag read is issued only when the next two edges are certain to advance,
+which carries its line through the data macros into the data register, where
+it may wait. For a tag read at edge T this is decided from the registers after
+edge T-1, with no pops assumed. The lines in SCAN, DATA and COMPARE push into
+the queue at T, T+1 and T+2, so the read is issued when the queue occupancy
+plus those three lines is at most four. With ``ren_ready`` held high the queue
+holds one line, so four entries sustain eight ops per cycle. ``ren_ready``
+reaches only the queue's pointers.
+
+The lookup buffer has two entries, so ``lkp_ready`` comes from a flop without
+losing a cycle. A fill (below) takes two consecutive TAG slots and reserves
+them one cycle ahead by lowering ``lkp_ready`` in the cycle before its first
+slot and in the first slot. A lookup accepted without back-pressure therefore
+never waits for a fill, and the 5-cycle latency holds with fills waiting.
+
+A miss needs no flush. At the edge that ends the cycle in which a miss response
+is presented, the block itself discards every younger lookup that has not been
+answered yet, and a lookup transferred at that edge. Older lines in DATA, SCAN
+and the queue are kept and delivered, and fetch restarts from the missing
+address. ``lkp_flush`` is for redirects only. The edge at which it is high
+empties the lookup buffer, TAG, COMPARE, DATA, SCAN and the queue and cancels
+their pending responses. Neither touches tags, valid bits, the fill buffer or a
+fill in flight. Interface of the micro-op cache (Miss, Flush) gives the exact
+edges.
+
+Memories
+--------
+
+The macros are the kit's ``fakeram_256x64`` (16.72 by 42.0 um) and
+``fakeram7_64x256`` (33.25 by 46.8 um), with every pin on one vertical edge
+on M4 and supply stripes on M4 across the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 26 18 30
+
+   * - Macro
+     - Count
+     - Organisation
+     - Address
+     - Holds
+   * - ``fakeram_256x64``
+     - 16
+     - op slot s (0 to 7) by way half h (0, 1)
+     - ``{set, way[1:0]}``
+     - op s of ways 4h to 4h+3
+   * - ``fakeram_256x64``
+     - 2
+     - way half h
+     - ``{set, way[1:0]}``
+     - the line's 64 immediate bits
+   * - ``fakeram7_64x256``
+     - 2
+     - way half h, four ways of 64 bits
+     - ``set``
+     - tag and metadata
+
+The way half is ``way[2]``. A lookup reads both tag macros and only the hit
+half of the data and immediate macros. A fill writes one way of one half.
+
+Metadata of one way (64 bits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 41:0
+     - Tag, ``{addr[47:11], addr[4:0]}``
+   * - 44:42
+     - Slot of the last valid op
+   * - 52:45
+     - Zero-idiom mark, one bit per slot
+   * - 60:53
+     - Eliminable-move mark, one bit per slot
+   * - 63:61
+     - Zero
+
+The 512 valid bits and the 7-bit pseudo-LRU tree of each set (448 bits) are
+flops, so a flash invalidate clears every line at one edge. No macro is read
+and written in one cycle. The design never relies on a macro holding
+``rd_out`` while ``ce_in`` is low, and the simulation models of the macros
+drive X then.
+
+Macro area::
+
+   18 x 16.72 x 42.0 = 12,640 um2
+    2 x 33.25 x 46.8 =  3,112 um2
+   total              = 15,753 um2
+
+Fill path and replacement
+-------------------------
+
+A fill line (eight ops, immediates, line address, last-op index) enters the
+fill buffer of ``FILL_DEPTH`` lines, planned at 2 and accepted from 1 to 3.
+The eight recognizers read the head entry and set the marks. The idiom table
+and its operand-size and VEX rules are in Interface of the micro-op cache,
+Idiom recognition.
+
+A fill takes two consecutive TAG slots, and no lookup enters TAG in either. In
+the first it reads the tag rows like a lookup. In COMPARE it picks the way: a
+valid way with the same tag (so that a line is never held twice), else the
+lowest invalid way, else the pseudo-LRU victim. At the edge that ends COMPARE
+the merged 256-bit row is written back into the tag macro of that half, in
+the macro's free second slot, together with the eight op macros and the
+immediate macro of that way. The valid bit is set and the way becomes the most
+recently used. Lookups do not search the fill buffer.
+
+When fills and lookups both wait, the TAG slot after each fill goes to a
+lookup accepted in the cycle before it, so a stream of fills leaves one lookup
+slot in three. ``fill_ready`` throttles the decoders. A flash invalidate
+empties the fill buffer and cancels a fill whose write has not happened.
+
+Hits update the pseudo-LRU in COMPARE. A lookup discarded at that edge by a
+flush or a miss leaves the tree alone.
+
+Fill-buffer depth and size
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The depth is the block's size control. One fill-buffer line is 628 flops and
+about 1,300 cells with its multiplexers. Flops of the planned block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - Flops
+   * - Output queue, 4 lines of 836 bits
+     - 3,344
+   * - Fill buffer, 2 lines of 628 bits
+     - 1,256
+   * - Data register
+     - 644
+   * - Valid bits and pseudo-LRU
+     - 960
+   * - Lookup buffer, compare and control
+     - 200
+   * - APB, crossing and 7 counters
+     - 400
+   * - Total
+     - 6,804
+
+With the logic around them we estimate 20,000 to 30,000 cells, against the
+specification's estimate of 48,000. The first synthesis counts the cells, and
+the depth is then set within 1 to 3 to come nearest 48,000. At 1,300 cells a
+line the reachable range is about 18,700 to 31,300 cells, so we expect depth 3.
+The planned size is then corrected to the measured count. Nothing outside the
+accepted range is added. The count at each depth tried is recorded in runs/.
+
+Dependence scan
+---------------
+
+The scan gives every valid source of every op an outside-line register, an
+in-line producer or a known zero, and looks through chains of up to four
+eliminated moves in the SCAN cycle. Its rules, the 32-bit move condition and
+the flags handling are in Interface of the micro-op cache, Dependence scan.
+
+It is the tightest path in the block (about 1,000 ps, an estimate). It is
+built from parallel match matrices, one per source field, that find the
+nearest earlier writer of each register, followed by a fixed four-level chain
+resolution. It never ripples from slot to slot. Its placed timing is judged
+first.
+
+Output stage
+------------
+
+The queue holds four lines of 836 bits: eight tagged ops (720 bits), the
+immediates, the line address, the last-op index and a valid bit. The head
+drives ``ren_*`` straight from flops and holds while ``ren_valid`` is high and
+``ren_ready`` is low. A tagged op is 90 bits, formatted as in Interface of the
+micro-op cache, Tagged op format.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+   * - ``clk``
+     - ``clk``, north
+     - 1,176 ps
+     - 10 ns
+   * - ``apb_clk``
+     - ``apb_clk``, south
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+The modes are ``func`` and ``shift``, with ``scan_en`` held by case analysis.
+Both resets are synchronous and active low, ``rst_n`` on ``clk`` and
+``apb_rst_n`` on ``apb_clk``. Every clock gate's enable includes its domain's
+reset, so gated flops see edges during reset, and every gate's test enable is
+``scan_en``.
+
+``lkp_ready``, ``fill_ready`` and ``ren_valid`` are flops cleared at the first
+edge that samples ``rst_n`` low. No output is gated by ``rst_n`` directly,
+because its 530 ps arrival leaves no time for it. A handshake that completes
+at that first edge is void on both sides, since the neighbours share the
+reset. The outcome of each reset alone, and the error flag that catches a
+core reset too short for ``apb_clk`` to sample, are specified in Interface of
+the micro-op cache, Reset and APB crossing.
+
+The only crossing is the APB register interface (a request and an acknowledge
+level, each through a two-flop synchronizer). Full scan uses 16 chains
+stitched by placement, with the ``apb_clk`` flops on a chain of their own.
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for
+hold, with 5% OCV, 35 ps setup and 8 ps hold uncertainty.
+
+Timing budget
+~~~~~~~~~~~~~
+
+A register-to-register path has 1,176 - 35 = 1,141 ps.
+
+The macros' Liberty views exist at one typical corner only (0.7 V, 25 C).
+They give 218 ps from clock to ``rd_out`` and 50 ps setup and hold on every
+input. We apply the kit's 10% derate to these views at every corner, which
+gives 240 ps and 55 ps. Every figure below that includes a macro rests on
+these abstract, typical-only models and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Estimate
+     - Available
+     - Margin
+   * - Tag macro, compare, way select, data macro enables and address (pins
+       at the far end of the channels)
+     - 660 to 720 ps
+     - 1,141 ps
+     - 421 to 481 ps
+   * - Fill tag read-modify-write, tag macro to tag macro
+     - 780 ps
+     - 1,141 ps
+     - 361 ps
+   * - Dependence scan, data register to queue
+     - 1,000 ps
+     - 1,141 ps
+     - 141 ps
+
+The two macro-to-macro estimates include 240 ps clock to output and 55 ps
+setup. On the scan, 5% OCV on about 1,000 ps of data path takes another 50 ps,
+which leaves about 90 ps before clock-path OCV. The scan flops and clock gates
+of the netlist are in the path when it is judged.
+
+Ports and budgets
+-----------------
+
+Budgets count from the mean clock arrival at the block's registers. Minimum
+delays are 0, with a BUFx2 driver and a 5 fF load on every port. For an input
+the time left inside the block is the period less the budget and the setup
+uncertainty (for example 1,176 - 530 - 35 = 611 ps on the north edge). For an
+output it is the same difference, counted from the clock edge to the port
+(1,176 - 590 - 35 = 551 ps on the north edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 41 8 8 14 12 8
+
+   * - Edge
+     - Ports
+     - Dir
+     - Pins
+     - Budget
+     - Left inside
+     - Layers
+   * - North
+     - ``lkp_valid``, ``lkp_addr[47:0]``, ``lkp_flush``, ``rst_n``
+     - in
+     - 51
+     - 530 ps
+     - 611 ps
+     - M5, M7
+   * - North
+     - ``lkp_ready``, ``rsp_valid``, ``rsp_hit``
+     - out
+     - 3
+     - 590 ps
+     - 551 ps
+     - M5, M7
+   * - North
+     - ``clk``
+     - in
+     - 1
+     - clock
+     - 
+     - M7
+   * - West
+     - ``fill_valid``, ``fill_addr[47:0]``, ``fill_last[2:0]``,
+       ``fill_ops[511:0]``, ``fill_imm[63:0]``
+     - in
+     - 628
+     - 470 ps
+     - 671 ps
+     - M4, M6
+   * - West
+     - ``fill_ready``
+     - out
+     - 1
+     - 470 ps
+     - 671 ps
+     - M4, M6
+   * - East
+     - ``ren_valid``, ``ren_addr[47:0]``, ``ren_last[2:0]``,
+       ``ren_ops[719:0]``, ``ren_imm[63:0]``
+     - out
+     - 836
+     - 640 ps
+     - 501 ps
+     - M4, M6
+   * - East
+     - ``ren_ready``
+     - in
+     - 1
+     - 640 ps
+     - 501 ps
+     - M4, M6
+   * - South
+     - ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - in, out
+     - 83
+     - 4,000 ps (40% of 10 ns)
+     - 5,965 ps
+     - M5, M7
+   * - South
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (``shift`` mode)
+     - in, out
+     - 33
+     - 4,000 ps
+     - 5,965 ps
+     - M5, M7
+
+The block has 1,637 pins. ``rst_n`` and ``fill_ready`` have no figure
+of their own in the specification, so ``rst_n`` takes the north input budget
+and ``fill_ready`` the west one.
+
+The ready, valid and ``ren_*`` outputs come straight from flops, so the
+output margins are large. The inputs to watch are ``rst_n``, which reaches
+every reset flop and every clock-gate enable, and ``ren_ready``, which has
+501 ps and is therefore kept to the queue pointers. A port register's own
+clock offset from the mean comes out of these figures, so port registers are
+kept near the mean of the tree.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle 1.5 times as wide as it is tall, sized for 52%
+utilization of the scan-inserted netlist. Utilization counts standard cells,
+taps and macros over the core area::
+
+   A_core = (A_cells + A_taps + A_macros) / 0.52
+   H      = sqrt(A_core / 1.5)
+   W      = 1.5 x H
+
+Both are snapped to the site and row grid (0.054 um and 0.27 um). The die
+adds 3.24 um on the west and east sides and 2.16 um on the north and south
+sides (60 sites and 8 rows), which keeps the die at 1.5:1 as well.
+
+The cell area is not known before the first synthesis, so the table gives
+estimates. ASAP7 cells average roughly 0.1 to 0.2 um2, and the taps and end
+caps come to about 200 um2 (0.029 um2 each, one per 25 um of row and one at
+each row end and macro edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 32
+
+   * - Case (estimate)
+     - Cells (um2)
+     - Core (um2)
+     - Core W x H (um)
+   * - 20,000 cells at 0.10 um2
+     - 2,000
+     - 34,524
+     - 227.6 x 151.7
+   * - 25,000 cells at 0.15 um2
+     - 3,750
+     - 37,889
+     - 238.4 x 158.9
+   * - 48,000 cells at 0.15 um2
+     - 7,200
+     - 44,524
+     - 258.4 x 172.3
+   * - 48,000 cells at 0.20 um2
+     - 9,600
+     - 49,139
+     - 271.5 x 181.0
+
+The macros are 42% of the core in the middle case, so the outline moves little
+with the cell count. The frozen outline comes from the cell and tap area of
+the first scan-inserted synthesis, recorded in runs/, and joins the
+specification's limits at RTL freeze.
+
+Placement of macros and units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+                  north: lkp_*, rsp_*, clk, rst_n
+   +------+------------------------------------------------+-------+
+   |      | [s0 h0|h1]  [s1 h0|h1]  [s2 h0|h1]  [s3 h0|h1]  |       |
+   | fill |------------------------------------------------|       |
+   | buf. |  lookup buffer, fill slots    bank muxes,      | out-  |
+   |  and | [tag h0|h1] [imm h0|h1]        data register,  | put   |
+   | rec. |  compare, clock root            scan           | queue |
+   |      |------------------------------------------------|       |
+   |      | [s4 h0|h1]  [s5 h0|h1]  [s6 h0|h1]  [s7 h0|h1]  |       |
+   +------+------------------------------------------------+-------+
+   west: fill_*        south: apb_*, scan_*           east: ren_*
+
+The two macros of each pair face each other across a 12 um channel, the
+west one mirrored (MY) and the east one as drawn (R0), so their pins meet in
+the channel. Every macro stands upright. Turned on its side, the 0.048 um pin
+pitch on M4 leaves no room for via access, and the M4 supply stripes would run
+parallel to the M5 straps.
+
+Pair sizes::
+
+   slot or immediate pair  2 x 16.72 + 12 = 45.44 um wide, 42.0 um tall
+   tag pair                2 x 33.25 + 12 = 78.50 um wide, 46.8 um tall
+   row of four slot pairs  4 x 45.44 + 3 x 2.16 = 188.24 um
+
+- Slot pairs 0 to 3 form the north row and 4 to 7 the south row, each row
+  one halo inside its edge of the core. The bank mux of each slot sits at the
+  mouth of its channel in the middle band.
+- The tag pair and the immediate pair sit in the west half of the middle
+  band, next to the lookup buffer and the fill's TAG and COMPARE logic. The
+  compare and read-modify-write logic sits at the tag channel's two mouths.
+- The fill buffer and recognizers form a column on the west edge by the
+  decoders. Write data crosses the rows on M5 to M7, over the macros, which
+  block only M1 to M4.
+- The data register and scan sit in the east half of the middle band, where
+  the eight slot buses converge. The output queue forms a column on the east
+  edge.
+
+In the middle case the core is 238.4 um wide, which leaves about 50 um beside
+the 188.24 um macro rows for the two columns, and 158.9 um tall, which leaves
+a middle band of about 70 um around the 46.8 um tag pair.
+
+With R0 and MY only, the address and enable pins of every data macro are at
+its top. In the north row they are at the far end of the channel, which is
+the case that the compare-to-data estimate assumes. In the south row they
+face the middle band, and the read data leaves at the far end instead. That
+costs a few tens of picoseconds of wire on the read into the data register,
+which starts 40 ps early with the macro clock (below).
+
+The macros are placed by a script that finds them by instance name and
+computes each position from the pair sizes above.
+
+Keep-outs and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Each 12 um channel is a hard placement blockage and carries routing only,
+  so no short rows are cut that would need taps of their own.
+- Every macro has a 1.08 um (four-row) placement halo on its other sides.
+  Between the backs of two pairs the two halos make a 2.16 um gap, which is
+  also hard blockage.
+- The core margin (above) holds no cells.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The macros block
+M1 to M4, so M5 to M7 cross them. Pins on the west and east edges are on M4
+and M6 (horizontal), and pins on the north and south edges on M5 and M7
+(vertical). The east edge is the densest, with 837 pins over about 159 um, or
+one pin per 0.19 um split between the two layers. Within each edge the buses
+are placed in bit order, lowest bit at the north end of the west and east
+edges and at the west end of the north and south edges, so that the abstract
+view gives the integrator a fixed pin order.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the north edge. The root-level clock gates
+(lookup pipeline, data register and scan, output queue, fill path,
+replacement state, register side) sit together near the centre of the core,
+so their subtrees start from one point. ``apb_clk`` enters on the south
+edge and has a small tree of its own for the APB side of the crossing. Stage
+registers are gated by their load enables, and a load-enable gate is cloned
+per flop cluster to keep the depth down. Flops and clock buffers use RVT cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Target
+     - Limit
+     - Plan
+   * - Skew over flops and macro clock pins
+     - 80 ps
+     - Macro pins about 40 ps before the flop mean
+   * - Insertion delay
+     - 350 ps
+     - Estimated 320 to 360 ps
+   * - Hold buffers
+     - 10% of cell area
+     - About 4%, an estimate
+
+The macros' clock pins are placed early in the skew window, about 40 ps before
+the flop mean. This gives 40 ps to every macro-to-flop read path. It costs 40
+ps on flop-to-macro setup, where the margins are large. The spread from the
+earliest macro pin to the latest flop must stay within 80 ps, so flops may sit
+at most 40 ps after their mean.
+
+The insertion estimate of 320 to 360 ps straddles the limit. It adds the wire
+from the north edge to the centre to a tree of about 7,000 flops and 20 macro
+pins below the gates. The cloned load-enable gates are the first remedy, and
+the first clock-tree run decides.
+
+The early macro clock does not cover the macros' 55 ps input hold at FF,
+where the offset shrinks to about 5 to 20 ps and a short flop-to-macro path
+arrives at about 43 ps against 55 ps plus 8 ps uncertainty. We budget one hold
+buffer on each of about 1,100 macro input nets::
+
+   tag write data              2 x 256 =   512
+   fill ops and immediates      512 + 64 =  576
+   addresses and enables                  ~ 40
+   total                                 ~1,100 nets
+
+At 25,000 cells that is about 4% of the cells. An HB1xp67 is 0.058 um2,
+below the cell average, so by area the share is lower (1,100 x 0.058 = 64 um2,
+under 2% of 3,750 um2). The limit is 10%. The hold-buffer area is measured
+after hold repair at FF.
+
+Idle power must be at most 15% of the full-load figure. With no lookup, fill or
+APB traffic every root-level gate is closed, so only the tree above the gates
+and the ungated crossing flops toggle. The ratio is taken from measured
+activity of the idle and sustained runs.
+
+Cells are RVT by default. SLVT is used only where timing repair needs it, up
+to 25% of cells.
+
+Power grid
+----------
+
+The rails are on M1 and M2. Straps run on M5 and M6, and over each macro the
+M5 straps cross the macro's horizontal M4 supply stripes and connect to them.
+The mesh that carries current across the block is on M8 and M9. Current is fed
+at points every 40 um along each M9 strap, where the compute die's next grid
+layer would cross them. The mesh pitch starts at 20 um and is set by the first
+IR-drop run.
+
+Static IR drop stays within 3% per rail at full activity. At 0.63 V (SS) that
+is 0.03 x 0.63 = 18.9 mV on VDD and 18.9 mV on VSS. The macro power is an
+estimate given by the specification, since the macros are abstract::
+
+   256x64 macro   2 mW / 0.63 V = 3.2 mA,   x 18 = 57.1 mA
+   64x256 macro   3 mW / 0.63 V = 4.8 mA,   x  2 =  9.5 mA
+   macros                                       = 66.7 mA
+
+A row of four slot pairs draws 8 x 3.2 = 25.4 mA over about 188 by 42 um,
+which is the densest load in the block, and the M9 straps over the north and
+south rows are the ones to check first. The standard-cell current comes from
+the sustained run's activity. The 3% is this level's share. At the die the
+drop of the die's own grid adds to it.
+
+Verification and sign-off
+-------------------------
+
+The reference model and the self-checking testbench are written from
+Interface of the micro-op cache alone, independently of the RTL. The
+testbench checks every response and every tagged line against the model, and
+every test runs on the RTL and on the netlists. Tests are selected by the
+plusarg ``test``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - Covers
+   * - ``workload``
+     - Sustained hit stream of full lines. Prints ``FIGURE ops_per_cycle``
+       (ops transferred to rename over the cycles from the first to the last
+       transfer of the window, at least 8) and ``FIGURE
+       lookup_latency_cycles`` (largest accept-to-port latency without
+       back-pressure, at most 6). It also gives the full-load activity
+   * - ``idle``
+     - Clock running with no traffic, for the idle activity
+   * - ``random``
+     - Two seeds of mixed lookups and fills, back-pressure, flushes, drops
+       after misses, evictions and duplicate fills
+   * - ``invalidate``
+     - Flash invalidate against lookups and fills at every stage
+   * - ``fill_lookup``
+     - Fill against lookup on one set, slot reservation, latency with fills
+       waiting, fills back to back
+   * - ``resets``
+     - Each reset alone in mid-traffic, a transfer offered at the first reset
+       edge, an access in the first cycle after each reset ends
+   * - ``apb``
+     - Registers, errors, core-reset pulses of 1 to 3 cycles at every phase of
+       an access
+   * - ``scan``
+     - Directed dependence-scan and recognizer cases
+   * - ``miss_flush``
+     - Older hits kept under back-pressure after a miss, flush at every
+       position
+
+The sign-off command is configured for the one level, ``uoc``, with the
+specification's limits. It checks the testbench on RTL and netlists, coverage
+and mutants, equivalence, the clock-domain crossing, setup and hold in both
+modes at SS and FF with extracted parasitics and 5% OCV, port budgets and
+skew at port registers, slew, capacitance and fanout, placement, routing,
+antennas, the power grid and static IR drop, and DRC and LVS.
+
+Short project scripts cover the rest:
+
+- A scan-shift simulation through each of the 16 chains.
+- A four-state simulation in which no control output is unknown after reset.
+- The floorplan check (utilization, keep-outs, pin sides, macro orientation,
+  chains, routing layers), held in CI against the placed design and the
+  flow's settings.
+- Skew and insertion delay, with the insertion at every macro clock pin beside
+  the flop spread. This is the clock report handed over.
+- Hold-buffer area, Vt mix, and idle-to-full power from measured activity.
+
+The block is one flat level, so no flat-timing script across a hierarchy is
+needed.
+
+No test or flow run has been made yet, so every figure in this plan is an
+estimate. runs/ records each run and the figures that replace them.
+
+CI runs the lock, design and testbench checks, the flow through global
+placement, the early sign-off checks on the placed database, the floorplan
+check and equivalence of the last netlist of that flow to the RTL. The full
+build to GDS and the complete sign-off run outside CI, and every miss stands
+in the pending list with its figure until it is closed. The review of this
+plan, with the test or run that covers each finding, is kept in Design
+review of the plan.
