@@ -1,0 +1,28 @@
+// Simulation model of the 64 by 256 bit SRAM macro with strict read data.
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] memory [64];
+
+  // Read data is unknown after a write or an idle edge, so that a design
+  // relying on the macro holding its output shows X in simulation.
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out <= 'x;
+    end
+    else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
