@@ -1,0 +1,182 @@
+Design review of the plan
+=========================
+
+Before design work the plan was reviewed against the specification alone. The
+review worked concrete cases through the pipeline, the resets, the floorplan
+and the timing, clock and power budgets, and kept only faults that a case could
+show. Findings 1 to 13 came from that review. Findings 14 and 15 came from a
+second review of the revised plan, and both changed the interface.
+
+Every fix stands in Micro-op cache plan or in Interface of the micro-op cache.
+Tests are testbench runs selected by the plusarg ``test`` and are described in
+Micro-op cache plan, Verification and sign-off. Flow runs that have not been
+made yet are marked so, and their results will be recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 34 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - ``mov eax, ebx`` is marked eliminable, so a later ``lea`` that reads
+       rax gets ARCH rbx. Rename then supplies all 64 bits of rbx, although
+       the move would have cleared the upper half.
+     - high
+     - A 32-bit move is looked through only when its source resolves to ZERO
+       or to an in-line producer with a 32-bit result, directly or through
+       64-bit moves. Any other 32-bit move stays a producer.
+     - ``test=scan`` (outside source, 32-bit in-line producer, zero idiom
+       behind a 32-bit move), ``test=random``
+   * - 2
+     - When a lookup misses, the younger hits already in the pipeline still
+       reach rename, ahead of the ops that the decoders will supply for the
+       miss. After a redirect, up to eight wrong-path lines stay queued.
+     - high
+     - North input ``lkp_flush`` (530 ps budget) empties the lookup buffer,
+       every stage and the queue at its edge and cancels their responses.
+       Tags, valid bits, pseudo-LRU and fills are left alone, and a lookup
+       transferred at that edge is kept. The miss itself is handled as in
+       finding 14.
+     - ``test=miss_flush`` (flush at every position, with and without
+       back-pressure), ``test=random``
+   * - 3
+     - An ``adc`` that follows an ``add`` in the same line has no way to name
+       the carry it reads, so it gets no producer for it.
+     - medium
+     - Register 48 is the flags. Op bit 23 marks a flags write as a second
+       destination, and a reader names register 48 in a source field. A zero
+       idiom is a producer, not ZERO, for a flags reader.
+     - ``test=scan`` (flags producers and readers, zero idiom followed by a
+       flags reader)
+   * - 4
+     - ``xor al, al`` is taken as a zero idiom, so a later reader of rax gets
+       ZERO although bits 63:8 keep their old value.
+     - medium
+     - Integer zero idioms are marked only at 32-bit and 64-bit operand size,
+       and vector ones only in their VEX form (op bit 22).
+     - ``test=scan`` (every operand size, legacy and VEX forms)
+   * - 5
+     - Counting room for the line being read as well as the lines in flight
+       gives an output queue of five lines, one more than planned.
+     - high as raised, not a fault
+     - No change of depth. A tag read needs only the next two edges to
+       advance, and its line may wait in the data register, so the queue
+       occupancy plus SCAN, DATA and COMPARE needs four entries. The plan now
+       states the count and the edges.
+     - ``test=workload`` (``ops_per_cycle`` of 8), ``test=random`` (no line
+       lost or duplicated under back-pressure)
+   * - 6
+     - Fill line X, hit it, go idle and hold ``rst_n`` low for four cycles.
+       The replacement state's clock gate never opens, X keeps its valid bit
+       and still hits. At power-up the queue count is never cleared either.
+     - high
+     - Every clock gate's enable includes its domain's reset, and every
+       gate's test enable is ``scan_en``.
+     - ``test=resets`` (a line filled before the reset misses after it),
+       |four-state|
+   * - 7
+     - ``lkp_ready`` is still high in the cycle where ``rst_n`` is first
+       sampled low, so a lookup can be accepted at the first reset edge.
+       Gating the readies with ``rst_n`` leaves 21 ps for ``lkp_ready`` and a
+       negative margin for ``ren_valid``.
+     - medium
+     - The readies and ``ren_valid`` are flops cleared at the first edge that
+       samples ``rst_n`` low. A handshake completing at that edge is void on
+       both sides, and no output is gated by ``rst_n`` directly.
+     - ``test=resets`` (a transfer offered at the first reset edge, an access
+       in the first cycle after each reset)
+   * - 8
+     - Decoders that offer a line every second cycle keep every TAG slot
+       busy with fills, and ``lkp_ready`` never rises.
+     - medium
+     - When fills and lookups both wait, the slot after each fill's two slots
+       goes to a lookup, so a stream of fills leaves one slot in three.
+     - ``test=fill_lookup`` (fills back to back with a lookup waiting)
+   * - 9
+     - An APB write is held in the crossing while ``rst_n`` pulses low for two
+       ``clk`` cycles between two ``apb_clk`` edges. The write is then either
+       performed after the reset or erased by it, and answered OKAY in both
+       cases.
+     - medium
+     - The ``clk`` side keeps a flag that the core reset sets and that clears
+       once the request is seen low. A request that finds the flag set ends
+       with PSLVERR and is not performed.
+     - ``test=apb`` (core-reset pulses of 1 to 3 cycles at every phase of a
+       read and a write)
+   * - 10
+     - Turned on its side, a ``fakeram7_64x256`` brings its 521 M4 signal
+       pins (0.048 um pitch) onto a horizontal edge, where there is no room
+       for the via cuts, and its supply stripes run parallel to the M5
+       straps.
+     - high
+     - Every macro stands upright (R0 or MY). The two tag macros face each
+       other across a channel in the middle band.
+     - |floorplan-check| (macro orientation), |routing| (pin access)
+   * - 11
+     - At FF the macros' 40 ps clock lead shrinks to 5 to 20 ps. A COMPARE
+       flop driving a tag macro's ``wd_in`` arrives at about 43 ps against
+       55 ps hold plus 8 ps uncertainty.
+     - medium
+     - The clock lead serves the read paths only. One hold buffer is
+       budgeted on each of about 1,100 macro input nets, about 4% of the
+       cells, against the 10% limit.
+     - |hold-ff|, |hold-area|
+   * - 12
+     - At about 1,300 cells a line, fill-buffer depths 1 to 3 span roughly
+       18,700 to 31,300 cells, so the sizing rule always picks depth 3 and
+       still falls short of 48,000.
+     - medium
+     - No change. The specification makes the depth the size control and
+       accepts 1 to 3. A third line does useful work (a decoded line waits
+       while two fills hold their slots). The planned size is corrected to
+       the measured count, and nothing outside the range is added.
+     - |synthesis| (cell count at each depth tried)
+   * - 13
+     - The plan named one macro-to-macro path. The fill's tag
+       read-modify-write is a second one at about 780 ps, and the scan fits
+       its 1,141 ps at about 1,000 ps only if it is built in parallel.
+     - medium
+     - Both macro-to-macro paths are named in the plan with their estimates.
+       The scan is built from parallel match matrices and a fixed-depth chain
+       resolution, with no ripple from slot to slot.
+     - |placed-timing|
+   * - 14
+     - Lookup A hits and lookup B behind it misses. Fetch flushes on B's miss
+       while A's line waits behind ``ren_ready`` low, so A is lost. Flushing
+       later instead lets a younger hit C reach rename ahead of B's ops.
+     - high
+     - At the edge that ends the miss response's cycle, the block itself
+       drops every lookup younger than the miss, including one transferred at
+       that edge, and keeps the older lines. ``lkp_flush`` is for redirects
+       only.
+     - ``test=miss_flush`` (older hits kept under back-pressure),
+       ``test=random``
+   * - 15
+     - With two fills waiting, lookups X and Y accepted in cycles 0 and 1
+       wait for the fills' TAG slots and reach rename in cycles 7 and 10,
+       past the bound of 6.
+     - high
+     - A fill reserves its two TAG slots one cycle ahead by lowering the
+       registered ``lkp_ready``, so no lookup accepted without back-pressure
+       ever waits for a fill.
+     - ``test=fill_lookup`` (slot reservation, latency with fills waiting),
+       ``test=workload`` (``lookup_latency_cycles``)
+
+.. RUNS NOT YET MADE
+
+.. |synthesis| replace:: first synthesis (``make synth``), not yet run
+.. |floorplan-check| replace:: floorplan check on the placed design, not yet
+   run
+.. |routing| replace:: global and detailed routing (``make route``), not yet
+   run
+.. |placed-timing| replace:: placed timing at SS with scan flops, clock gates,
+   OCV and uncertainty (``make place``), not yet run
+.. |hold-ff| replace:: hold at FF after the clock tree (``make cts``), not yet
+   run
+.. |hold-area| replace:: hold-buffer area script, not yet run
+.. |four-state| replace:: four-state reset simulation of the netlist, not yet
+   run
