@@ -48,7 +48,7 @@ Units
 ``uoc_pipeline_control`` computes the advance enable, reserves the fill's TAG
 slots, and applies ``lkp_flush`` and the drop after a miss. Every SRAM, clock
 gate and synchronizer sits behind its own wrapper (``uoc_sram_256x64``,
-``uoc_sram_64x256``, ``uoc_clock_gate``, ``uoc_synchronizer``). Shared sizes
+``uoc_sram_64x256``, ``uoc_clock_gate``, ``uoc_synchronizer``). Common sizes
 and encodings are in ``uoc_pkg``.
 
 Pipeline
