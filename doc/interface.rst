@@ -370,8 +370,8 @@ drops every lookup younger than the miss by itself: at the edge that ends the
 cycle in which the miss response is presented, every lookup accepted before
 that edge that has not been answered yet is discarded, and so is a lookup
 transferred at that edge. Discarded lookups get no response, deliver no line
-and do not update the pseudo-LRU. Lines older than the miss, in DATA, SCAN and
-the output queue, are kept and delivered. Fetch therefore needs no flush on a
+and do not update the pseudo-LRU. Lines older than the miss, in SCAN and the
+output queue, are kept and delivered. Fetch therefore needs no flush on a
 miss, and the first lookup transferred after that edge is the first of the new
 path.
 
@@ -382,7 +382,8 @@ Flush
 lookup buffer, discards the lookups in TAG, COMPARE and DATA and the lines in
 SCAN and the output queue, and cancels their pending responses. A response or
 a rename transfer presented in the flush cycle itself still completes normally
-at that edge. Discarded lookups do not update the pseudo-LRU. A lookup
+at that edge. A lookup in COMPARE at the flush edge does not update the
+pseudo-LRU, while one that had already left COMPARE has updated it. A lookup
 transferred at the flush edge is kept as the first of the new path. Tags, valid bits, pseudo-LRU, the fill buffer and a fill in
 flight are not affected.
 
