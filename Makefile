@@ -1,0 +1,84 @@
+DESIGN := uoc
+BUILD ?= build/$(DESIGN)
+FILL_DEPTH ?= 2
+CLOCK_GATING ?= 1
+RTL_FILES ?= rtl/uoc_pkg.sv $(filter-out rtl/uoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_SDC := constraints/uoc_func.sdc
+
+include tools/tools.mk
+
+export BUILD_DIR := $(BUILD)
+
+.PHONY: all synth floorplan macros pins taps grid scan place stitch detail timing check-floorplan \
+        check-floorplan-fault early clean FORCE
+all: timing check-floorplan
+
+# CONTENT STAMPS
+# A stage's stamp holds the hash of its inputs and settings, and is rewritten only when that hash
+# changes. A stage then reruns on a change of content, never on a file's date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+STAMPS := $(BUILD)/stamps
+FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/uoc_func.sdc constraints/uoc_flow.sdc
+
+# SYNTHESIS
+synth: $(BUILD)/synth/uoc.v
+$(STAMPS)/synth.sum: FORCE $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+	$(call content_stamp,FILL_DEPTH=$(FILL_DEPTH) CLOCK_GATING=$(CLOCK_GATING))
+$(BUILD)/synth/uoc.v: $(STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	$(call SYNTHESIS,$@,$(BUILD)/synth/reports,$(BUILD)/synth/stages) > $(BUILD)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own .odb and .def.
+define stage
+$(1): $(BUILD)/$(2).odb
+$(STAMPS)/$(1).sum: FORCE flow/$(1).tcl $(FLOW_COMMON) $(3)
+	$$(call content_stamp,$(1))
+$(BUILD)/$(2).odb: $(STAMPS)/$(1).sum
+	@mkdir -p $(BUILD)/logs
+	$(ROUTER) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,floorplan,2_floorplan,$(BUILD)/synth/uoc.v))
+$(eval $(call stage,macros,3_macros,$(BUILD)/2_floorplan.odb))
+$(eval $(call stage,pins,4_pins,$(BUILD)/3_macros.odb))
+$(eval $(call stage,taps,5_taps,$(BUILD)/4_pins.odb))
+$(eval $(call stage,grid,6_grid,$(BUILD)/5_taps.odb))
+$(eval $(call stage,scan_swap,7_scan,$(BUILD)/6_grid.odb))
+$(eval $(call stage,place,8_place,$(BUILD)/7_scan.odb))
+$(eval $(call stage,stitch,9_stitch,$(BUILD)/8_place.odb))
+$(eval $(call stage,detail,10_detail,$(BUILD)/9_stitch.odb))
+scan: scan_swap
+
+# PLACED TIMING
+timing: $(BUILD)/reports/timing_placed.rpt
+$(STAMPS)/timing.sum: FORCE flow/timing.tcl $(FLOW_COMMON) $(BUILD)/10_detail.odb
+	$(call content_stamp,timing)
+$(BUILD)/reports/timing_placed.rpt: $(STAMPS)/timing.sum
+	$(ROUTER) flow/timing.tcl > $(BUILD)/logs/timing.log 2>&1 || { tail -20 $(BUILD)/logs/timing.log; exit 1; }
+	@head -4 $@
+
+# CHECKS
+check-floorplan: $(BUILD)/10_detail.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/10_detail.def --settings flow/settings.tcl \
+	    --chains $(BUILD)/reports/scan_chains.txt
+
+# The check must fail on a placed design with a macro turned on its side and a pin moved to the
+# wrong edge.
+check-floorplan-fault: $(BUILD)/10_detail.def
+	python3 scripts/damage_def.py $(BUILD)/10_detail.def $(BUILD)/damaged.def
+	! python3 scripts/check_floorplan.py --def $(BUILD)/damaged.def --settings flow/settings.tcl \
+	    --chains $(BUILD)/reports/scan_chains.txt
+
+early: $(BUILD)/10_detail.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/10_detail.def
+
+clean:
+	rm -rf $(BUILD)
