@@ -494,8 +494,10 @@ neighbours share the reset. A lookup or fill offered in the first cycle after
 
 ``apb_rst_n`` alone resets the APB side of the register crossing. The cache,
 CTRL and the counters are not affected. An access interrupted by an APB reset
-may or may not be performed. After an APB reset the slave waits until the
-crossing is idle before it performs the next access.
+may or may not be performed. After an APB reset the slave waits three
+``apb_clk`` cycles and then for the acknowledge to be low before it performs
+the next access, because the acknowledge of a request dropped by the reset may
+still be on its way back.
 
 Registers
 ---------
@@ -570,25 +572,34 @@ no effect, and reads return zero.
 APB crossing
 ~~~~~~~~~~~~
 
-Registers live in the ``clk`` domain. An access phase raises a request level
+Registers live in the ``clk`` domain. An access raises a request level
 that is synchronized into ``clk``. The ``clk`` side performs the access at one
 edge, holds the read data and the response, and raises an acknowledge level
 that is synchronized back. The APB side then completes the access with
 ``apb_pready`` = 1 and drops the request, and the ``clk`` side drops the
-acknowledge once it sees the request low. An access takes about four
-``apb_clk`` cycles, and the next one waits for the acknowledge to fall.
+acknowledge once it sees the request low. The request rises at the edge that
+ends the setup phase, so an access takes the setup cycle and about four access
+cycles, and the next one waits for the acknowledge to fall.
 
 A core reset is seen by every APB access that it meets:
 
 * While ``rst_n`` is low, the ``clk`` side answers a request with an error and
   performs nothing.
 * The reset also sets a flag that is cleared only once the ``clk`` side sees
-  the request low. A request that finds the flag set is answered with an error
-  and not performed. This catches a core reset too short for ``apb_clk`` to
-  sample.
+  the request low, and no earlier than two cycles after ``rst_n`` rises, so
+  that a request still inside the synchronizer is not mistaken for an idle
+  one. A request that finds the flag set is answered with an error and not
+  performed. This catches a core reset too short for ``apb_clk`` to sample.
+  A request that rises within about three ``clk`` cycles after a reset ends
+  can therefore also end with an error.
 * An access that the ``clk`` side had performed before the reset began ends
   with OKAY, and the reset then clears its effect like any other register
   state.
 
-So a write that overlaps a core reset never survives it, and a read that
-overlaps one returns either an error or a value read before the reset.
+So a write whose access phase overlaps a core reset never survives it, and a
+read whose access phase overlaps one returns either an error or a value read
+before the reset. A core reset that begins and ends within the setup phase,
+before the request rises, is not seen by that access.
+
+A write of INVALIDATE clears the valid bits at the edge after the one that
+performs the write.
