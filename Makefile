@@ -2,15 +2,20 @@ DESIGN := uoc
 BUILD ?= build/$(DESIGN)
 FILL_DEPTH ?= 2
 CLOCK_GATING ?= 1
+CLOCK_GATE_BITS ?= 32
 RTL_FILES ?= rtl/uoc_pkg.sv $(filter-out rtl/uoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_SDC := constraints/uoc_func.sdc
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(addprefix $(LIB_DIR)/,asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+    asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+    asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib fakeram_256x64.lib fakeram7_64x256.lib)
 
 include tools/tools.mk
 
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan macros pins taps grid scan place stitch detail timing check-floorplan \
-        check-floorplan-fault early clean FORCE
+        check-floorplan-fault equiv early clean FORCE
 all: timing check-floorplan
 
 # CONTENT STAMPS
@@ -28,7 +33,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/uoc_func.sdc constr
 # SYNTHESIS
 synth: $(BUILD)/synth/uoc.v
 $(STAMPS)/synth.sum: FORCE $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
-	$(call content_stamp,FILL_DEPTH=$(FILL_DEPTH) CLOCK_GATING=$(CLOCK_GATING))
+	$(call content_stamp,FILL_DEPTH=$(FILL_DEPTH) CLOCK_GATING=$(CLOCK_GATING) CLOCK_GATE_BITS=$(CLOCK_GATE_BITS))
 $(BUILD)/synth/uoc.v: $(STAMPS)/synth.sum
 	@mkdir -p $(@D)
 	$(call SYNTHESIS,$@,$(BUILD)/synth/reports,$(BUILD)/synth/stages) > $(BUILD)/synth/synth.log 2>&1 \
@@ -76,6 +81,14 @@ check-floorplan-fault: $(BUILD)/10_detail.def
 	python3 scripts/damage_def.py $(BUILD)/10_detail.def $(BUILD)/damaged.def
 	! python3 scripts/check_floorplan.py --def $(BUILD)/damaged.def --settings flow/settings.tcl \
 	    --chains $(BUILD)/reports/scan_chains.txt
+
+# EQUIVALENCE
+# The placed netlist, scan chains included, against the RTL with scan_en held low.
+equiv: $(BUILD)/10_detail.odb
+	@mkdir -p $(BUILD)/equiv
+	$(call EQUIVALENCE_REFERENCE,$(BUILD)/equiv/ref.v) > $(BUILD)/equiv/reference.log 2>&1
+	$(call EQUIVALENCE_JOB,$(BUILD)/equiv,$(BUILD)/equiv/ref.v,$(BUILD)/10_detail.v,$(BUILD)/synth/stages)
+	$(call EQUIVALENCE,$(BUILD)/equiv)
 
 early: $(BUILD)/10_detail.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/10_detail.def

@@ -69,3 +69,31 @@ set_output_delay {*}$apb -max 4000 [get_ports scan_out[15]]
 set_output_delay {*}$apb -min 0 [get_ports scan_out[15]]
 
 # CROSSINGS
+# The APB request, its held access fields and the acknowledge cross between clk and apb_clk, which
+# are asynchronous. Each is bounded to one clk period from its source register, clock latency
+# left out, so that the receiving side samples a settled value: the request and acknowledge at
+# their synchronizers' first stages, the access fields and the response two or more edges after
+# they last changed. Hold between asynchronous clocks means nothing and is left out.
+set request [get_cells {u_apb_registers.request$*}]
+set request_first [get_cells {u_apb_registers.u_sync_request.first_stage$*}]
+set acknowledge [get_cells {u_apb_registers.acknowledge$*}]
+set acknowledge_first [get_cells {u_apb_registers.u_sync_acknowledge.first_stage$*}]
+set access [get_cells {u_apb_registers.access_word* u_apb_registers.access_write* u_apb_registers.access_data*}]
+set response [get_cells {u_apb_registers.response_data* u_apb_registers.response_error*}]
+
+# Request into the clk side, through its synchronizer
+set_max_delay 1176 -ignore_clock_latency -from $request -to $request_first
+# Request into the clk side, through its synchronizer
+set_false_path -hold -from $request -to $request_first
+# Acknowledge into the apb_clk side, through its synchronizer
+set_max_delay 1176 -ignore_clock_latency -from $acknowledge -to $acknowledge_first
+# Acknowledge into the apb_clk side, through its synchronizer
+set_false_path -hold -from $acknowledge -to $acknowledge_first
+# Access fields, held by apb_clk while the request is high and read by clk after the synchronizer
+set_max_delay 1176 -ignore_clock_latency -from $access -to [get_clocks clk]
+# Access fields, held by apb_clk while the request is high and read by clk after the synchronizer
+set_false_path -hold -from $access -to [get_clocks clk]
+# Response, held by clk while the acknowledge is high and read by apb_clk after the synchronizer
+set_max_delay 1176 -ignore_clock_latency -from $response -to [get_clocks apb_clk]
+# Response, held by clk while the acknowledge is high and read by apb_clk after the synchronizer
+set_false_path -hold -from $response -to [get_clocks apb_clk]

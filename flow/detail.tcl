@@ -14,3 +14,4 @@ optimize_mirroring
 check_placement -verbose
 
 save_stage 10_detail
+write_verilog $build/10_detail.v

@@ -12,9 +12,9 @@ report_tns > $report
 report_wns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 12 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout input_pins} -digits 1 >> $report
-report_checks -path_delay max -group_path_count 200 -format end -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay max -group_path_count 400 -sort_by_slack -format end -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
