@@ -45,7 +45,7 @@ set_reset_inputs {rst_n apb_rst_n}
 
 # CLOCK GATES
 if {$env(SYNTH_CLOCK_GATING)} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_R
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $env(SYNTH_CLOCK_GATE_BITS)
 }
 
 # DESIGN
@@ -57,6 +57,9 @@ read_rtl -top $top {*}$parameters {*}$env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 synthesize -effort medium -stages $env(SYNTH_STAGES)
+if {$env(SYNTH_CLOCK_GATING)} {
+    write_hints $env(SYNTH_STAGES)
+}
 
 report_results > $reports/synth_results.txt
 report_cell_usage -flat > $reports/synth_cells.txt

@@ -2,12 +2,18 @@
 # The synthesis script reads its settings from the environment.
 SYNTHESIS = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_REPORTS=$(2) SYNTH_STAGES=$(3) \
     SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_PARAMETERS="FILL_DEPTH=$(FILL_DEPTH)" \
-    SYNTH_CLOCK_GATING=$(CLOCK_GATING) gatesyn tools/synth.tcl
+    SYNTH_CLOCK_GATING=$(CLOCK_GATING) SYNTH_CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) gatesyn tools/synth.tcl
 
 # ROUTER
 # Every stage is one script; eight threads at most, so runs repeat.
 ROUTER = laypnr -exit -no_splash -threads 8
 
 # EQUIVALENCE
-EQUIVALENCE_JOB = python3 tools/eqcheck_job.py
-EQUIVALENCE = eqcheck --config
+# The job runs in the real path of its folder; only exit status 0 is a pass.
+EQUIVALENCE_JOB = python3 tools/eqcheck_job.py --folder $(1) --reference $(2) --netlist $(3) --hints $(4) \
+    $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+EQUIVALENCE = cd $(realpath $(1)) && eqcheck --config job.yaml
+
+# Reference of the RTL without the scan outputs, which only the layout drives.
+EQUIVALENCE_REFERENCE = gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+    -G FILL_DEPTH=$(FILL_DEPTH) --remove-port scan_out --findings $(1).found -o $(1) $(RTL_FILES)
