@@ -44,7 +44,9 @@ def main():
 
     libs = ", ".join("'%s'" % os.path.realpath(lib) for lib in args.lib)
     job = [
-        "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/netlist.v', 'in/ref.v.boxes']]",
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/netlist.v', 'in/ref.v.boxes']",
         "verilog_design1_top: '%s'" % args.top,
         "verilog_design2_top: '%s'" % args.top,
         "liberty_files: [%s]" % libs,

@@ -12,7 +12,7 @@ ROUTER = laypnr -exit -no_splash -threads 8
 # The job runs in the real path of its folder; only exit status 0 is a pass.
 EQUIVALENCE_JOB = python3 tools/eqcheck_job.py --folder $(1) --reference $(2) --netlist $(3) --hints $(4) \
     $(foreach lib,$(SLOW_LIBS),--lib $(lib))
-EQUIVALENCE = cd $(realpath $(1)) && eqcheck --config job.yaml
+EQUIVALENCE = cd "$$(realpath $(1))" && eqcheck --config job.yaml
 
 # Reference of the RTL without the scan outputs, which only the layout drives.
 EQUIVALENCE_REFERENCE = gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
