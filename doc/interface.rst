@@ -564,7 +564,8 @@ Registers
      - 0
      - Ops transferred to rename (``ren_last`` + 1 per line)
 
-Counters are 32 bits and wrap. A write loads the written value. An event at
+Counters are 32 bits and wrap. An event is counted at the edge after the one
+at which it happens. A write loads the written value, and an event counted at
 the edge that performs the write is lost. Writes to ID are ignored with an
 OKAY response. An access to any other offset ends with ``apb_pslverr`` = 1 and
 no effect, and reads return zero.

@@ -186,7 +186,25 @@ module uoc_apb_registers (
   logic register_enable;
   logic register_clk;
 
-  assign register_enable = !rst_n || perform || rsp_event || hit_event || fill_event || evict_event || flush_event || line_event;
+  // EVENT REGISTER
+  // Events are registered once before counting, because lkp_flush and
+  // ren_ready arrive late in the cycle and cannot reach a 32-bit adder.
+  logic [5:0] event_delayed;
+  logic [3:0] line_ops_delayed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_delayed <= '0;
+    end else begin
+      event_delayed <= {line_event, flush_event, evict_event, fill_event, hit_event, rsp_event};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_ops_delayed <= line_ops;
+  end
+
+  assign register_enable = !rst_n || perform || (|event_delayed);
 
   uoc_clock_gate u_cg_regs (
     .clk         (clk),
@@ -209,13 +227,13 @@ module uoc_apb_registers (
   logic [31:0] increment [COUNTERS];
 
   always_comb begin
-    increment[0] = {31'd0, rsp_event};
-    increment[1] = {31'd0, hit_event};
-    increment[2] = {31'd0, fill_event};
-    increment[3] = {31'd0, evict_event};
-    increment[4] = {31'd0, flush_event};
-    increment[5] = {31'd0, line_event};
-    increment[6] = line_event ? {28'd0, line_ops} : 32'd0;
+    increment[0] = {31'd0, event_delayed[0]};
+    increment[1] = {31'd0, event_delayed[1]};
+    increment[2] = {31'd0, event_delayed[2]};
+    increment[3] = {31'd0, event_delayed[3]};
+    increment[4] = {31'd0, event_delayed[4]};
+    increment[5] = {31'd0, event_delayed[5]};
+    increment[6] = event_delayed[5] ? {28'd0, line_ops_delayed} : 32'd0;
   end
 
   // A write takes the place of the event counted at the same edge.
