@@ -15,7 +15,7 @@ include tools/tools.mk
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan macros pins taps grid scan place stitch detail timing check-floorplan \
-        check-floorplan-fault equiv early clean FORCE
+        check-floorplan-fault equiv flow-ci early clean FORCE
 all: timing check-floorplan
 
 # CONTENT STAMPS
@@ -89,6 +89,10 @@ equiv: $(BUILD)/10_detail.odb
 	$(call EQUIVALENCE_REFERENCE,$(BUILD)/equiv/ref.v) > $(BUILD)/equiv/reference.log 2>&1
 	$(call EQUIVALENCE_JOB,$(BUILD)/equiv,$(BUILD)/equiv/ref.v,$(BUILD)/10_detail.v,$(BUILD)/synth/stages)
 	$(call EQUIVALENCE,$(BUILD)/equiv)
+
+# The layout flow's part of continuous integration: the flow through detailed placement, the
+# floorplan check on it, and the check's own failure on a damaged copy.
+flow-ci: timing check-floorplan check-floorplan-fault
 
 early: $(BUILD)/10_detail.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/10_detail.def

@@ -35,4 +35,11 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# CHECK
+# The kit gives M8 and M9 no resistance, which stops the grid analysis, so they get a small one.
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 save_stage 6_grid

@@ -107,6 +107,49 @@ The first placed run, on an earlier working copy of the RTL, also missed on the
 fill's tag read-modify-write (``compare_addr`` to tag macro ``wd_in``, -240 ps)
 and on the pseudo-LRU (-237 ps). Those endpoints no longer appear.
 
+Counters registered
+-------------------
+
+The RTL then registered the counter events before the adders, which took
+``lkp_flush`` and ``ren_ready`` off the counter paths (row
+``placed_depth2_counters``). The worst slack moved from -393 to -161 ps, while
+TNS grew from -38.6 to -68.1 ns, since the remaining misses spread over more
+pseudo-LRU endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst (ps)
+     - Path
+   * - ``u_replacement.tree[*]``
+     - 325
+     - -161
+     - ``compare_addr`` (87 ps) through the 42-bit compare (456 ps) and the
+       way select and hit (728 ps) into the set-indexed pseudo-LRU update
+       (1,268 ps against 1,107)
+   * - Op and immediate macro ``ce_in``
+     - 7
+     - -95
+     - The same compare and way select, then the half decode and a buffer
+       tree to the far macro of slot 7 (1,186 ps against 1,091)
+   * - Tag macro ``wd_in``
+     - 67
+     - -85
+     - The fill's read-modify-write: way select, then the merged row through
+       a repair inverter chain to the tag macro
+   * - ``u_output_stage.head_line``
+     - 1
+     - -64
+     - The dependence scan from the data register into the queue head
+       (21 cells)
+
+Hold with ideal clocks at SS is met (+1.8 ps). The compare and way select now
+bind every failing group but the scan, so that logic is where the RTL has to
+gain: the plan's 660 to 720 ps for compare to data macro comes out at about
+1,190 ps once placed.
+
 Not checked
 -----------
 

@@ -4,3 +4,4 @@ synth_depth2,6eb270e+,2,synthesis,21491,6779,184,3472.1,,,-18,,,,,
 synth_depth3,6eb270e+,3,synthesis,22659,7408,204,3696.5,,,-15,,,,,
 placed_depth2_first,f3508b5+,2,detailed placement,22011,6777,184,,239.2 x 159.6,52.8,-346.2,-253477,-7.6,,0.0997,
 placed_depth2,6eb270e+,2,detailed placement,21491,6779,184,4754,239.3 x 159.6,52.8,-393.0,-38637,-1.7,435,0.0998,
+placed_depth2_counters,bfed7a8+,2,detailed placement,21412,6789,184,4768,239.3 x 159.6,52.9,-161.4,-68064,1.8,1395,0.0986,
