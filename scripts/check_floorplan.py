@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan rules of the plan."""
 import argparse
 import math
 import os

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write a copy of a placed DEF with one macro turned on its side and one lookup pin on the south edge."""
 import re
 import sys
 
