@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Write an eqcheck job that proves a placed netlist equal to the RTL reference.
-
-The checker refuses inputs in its working folder and paths through symbolic links, so the job
-lives in the real path of the output folder and its inputs one folder below.
-"""
 import argparse
 import os
 import re
@@ -31,6 +26,8 @@ def main():
     parser.add_argument("--wall", type=int, default=3600)
     args = parser.parse_args()
 
+    # The checker refuses inputs in its working folder and paths through symbolic links, so the
+    # job lives in the real path of the folder and its inputs one folder below.
     folder = os.path.realpath(args.folder)
     inputs = os.path.join(folder, "in")
     os.makedirs(inputs, exist_ok=True)
