@@ -33,16 +33,16 @@ module uoc_fill_path
   localparam int PointerWidth = (FILL_DEPTH > 1) ? $clog2(FILL_DEPTH) : 1;
   localparam int CountWidth = $clog2(FILL_DEPTH + 1);
 
-  logic [AddressWidth-1:0]   entry_addr [FILL_DEPTH];
-  logic [SlotWidth-1:0]      entry_last [FILL_DEPTH];
-  logic [LineOpsWidth-1:0]   entry_ops [FILL_DEPTH];
-  logic [ImmediateWidth-1:0] entry_imm [FILL_DEPTH];
-  logic [PointerWidth-1:0]   write_pointer;
-  logic [PointerWidth-1:0]   read_pointer;
-  logic [CountWidth-1:0]     count;
-  logic [CountWidth-1:0]     count_next;
-  logic [Slots-1:0]          slot_kept;
-  logic [LineOpsWidth-1:0]   trimmed_ops;
+  logic [FILL_DEPTH-1:0][AddressWidth-1:0]   entry_addr;
+  logic [FILL_DEPTH-1:0][SlotWidth-1:0]      entry_last;
+  logic [FILL_DEPTH-1:0][LineOpsWidth-1:0]   entry_ops;
+  logic [FILL_DEPTH-1:0][ImmediateWidth-1:0] entry_imm;
+  logic [PointerWidth-1:0]                   write_pointer;
+  logic [PointerWidth-1:0]                   read_pointer;
+  logic [CountWidth-1:0]                     count;
+  logic [CountWidth-1:0]                     count_next;
+  logic [Slots-1:0]                          slot_kept;
+  logic [LineOpsWidth-1:0]                   trimmed_ops;
 
   function automatic logic [PointerWidth-1:0] advance(input logic [PointerWidth-1:0] pointer);
     return (pointer == PointerWidth'(FILL_DEPTH - 1)) ? '0 : pointer + 1'b1;

@@ -26,18 +26,18 @@ module uoc_output_stage
   localparam int LineWidth = TaggedOpsWidth + ImmediateWidth + AddressWidth + SlotWidth;
   localparam int StoreLines = QueueLines - 1;
 
-  logic [LineWidth-1:0] scan_line;
-  logic [LineWidth-1:0] head_line;
-  logic [LineWidth-1:0] store_line [StoreLines];
-  logic [1:0]           store_count;
-  logic [1:0]           store_write_pointer;
-  logic [1:0]           store_read_pointer;
-  logic                 store_empty;
-  logic                 push;
-  logic                 pop;
-  logic                 head_from_scan;
-  logic                 head_from_store;
-  logic                 store_write;
+  logic [LineWidth-1:0]                 scan_line;
+  logic [LineWidth-1:0]                 head_line;
+  logic [StoreLines-1:0][LineWidth-1:0] store_line;
+  logic [1:0]                           store_count;
+  logic [1:0]                           store_write_pointer;
+  logic [1:0]                           store_read_pointer;
+  logic                                 store_empty;
+  logic                                 push;
+  logic                                 pop;
+  logic                                 head_from_scan;
+  logic                                 head_from_store;
+  logic                                 store_write;
 
   function automatic logic [1:0] advance(input logic [1:0] pointer);
     return (pointer == 2'(StoreLines - 1)) ? 2'd0 : pointer + 2'd1;

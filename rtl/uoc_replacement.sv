@@ -13,11 +13,11 @@ module uoc_replacement
   input  logic                 invalidate
 );
 
-  logic [Ways-1:0]      valid_bits [Sets];
-  logic [TreeWidth-1:0] tree [Sets];
-  logic [TreeWidth-1:0] tree_touch;
-  logic [TreeWidth-1:0] tree_value;
-  logic [Ways-1:0]      way_onehot;
+  logic [Sets-1:0][Ways-1:0]      valid_bits;
+  logic [Sets-1:0][TreeWidth-1:0] tree;
+  logic [TreeWidth-1:0]           tree_touch;
+  logic [TreeWidth-1:0]           tree_value;
+  logic [Ways-1:0]                way_onehot;
 
   // TREE UPDATE
   // Using way w points every node on its path away from it.

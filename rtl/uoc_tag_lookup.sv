@@ -51,29 +51,29 @@ module uoc_tag_lookup
   output logic [Slots-1:0]         data_move_marks
 );
 
-  logic [AddressWidth-1:0]  skid_entry [2];
-  logic [AddressWidth-1:0]  skid_head;
-  logic [AddressWidth-1:0]  compare_addr;
-  logic [TagWidth-1:0]      compare_tag;
-  logic                     fill_tag_slot;
-  logic [SetWidth-1:0]      tag_address;
-  logic [1:0]               tag_enable;
-  logic [MetaRowWidth-1:0]  tag_read_data [2];
-  logic [MetaRowWidth-1:0]  tag_write_data [2];
-  logic [MetaWidth-1:0]     way_meta [Ways];
-  logic [MetaWidth-1:0]     fill_meta;
-  logic [Ways-1:0]          match;
-  logic                     any_match;
-  logic                     lookup_go;
-  logic [Ways-1:0]          invalid_ways;
-  logic [Ways-1:0]          lowest_invalid;
-  logic                     any_invalid;
-  logic [WayWidth-1:0]      victim;
-  logic [Ways-1:0]          victim_onehot;
-  logic [Ways-1:0]          fallback_onehot;
-  logic                     fill_fallback;
-  logic [Ways-1:0]          way_select;
-  logic [MetaInfoWidth-1:0] hit_info;
+  logic [1:0][AddressWidth-1:0] skid_entry;
+  logic [AddressWidth-1:0]      skid_head;
+  logic [AddressWidth-1:0]      compare_addr;
+  logic [TagWidth-1:0]          compare_tag;
+  logic                         fill_tag_slot;
+  logic [SetWidth-1:0]          tag_address;
+  logic [1:0]                   tag_enable;
+  logic [MetaRowWidth-1:0]      tag_read_data [2];
+  logic [MetaRowWidth-1:0]      tag_write_data [2];
+  logic [MetaWidth-1:0]         way_meta [Ways];
+  logic [MetaWidth-1:0]         fill_meta;
+  logic [Ways-1:0]              match;
+  logic                         any_match;
+  logic                         lookup_go;
+  logic [Ways-1:0]              invalid_ways;
+  logic [Ways-1:0]              lowest_invalid;
+  logic                         any_invalid;
+  logic [WayWidth-1:0]          victim;
+  logic [Ways-1:0]              victim_onehot;
+  logic [Ways-1:0]              fallback_onehot;
+  logic                         fill_fallback;
+  logic [Ways-1:0]              way_select;
+  logic [MetaInfoWidth-1:0]     hit_info;
 
   // LOOKUP BUFFER
   always_ff @(posedge gated_clk) begin
