@@ -359,7 +359,10 @@ ways is valid and holds that tag, and when bit 0 of CTRL is clear. A hit makes
 that way the most recently used in the set's pseudo-LRU.
 
 ``lkp_ready`` is low when the two-entry lookup buffer could overflow, during
-reset, and in the two cycles that a fill reserves (below).
+reset, and in the two cycles that a fill reserves (below). In the cycle of a
+fill's second slot it is high only when the lookup buffer is empty, so that a
+lookup left over from back-pressure does not make later lookups wait for the
+fills that follow.
 
 Miss
 ~~~~

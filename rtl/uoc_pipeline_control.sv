@@ -14,8 +14,7 @@ module uoc_pipeline_control
   input  logic       fill_valid,
   output logic       fill_ready,
   output logic       fill_push,
-  output logic       fill_pop,
-  input  logic       fill_waiting_next,   // buffer holds a line after this edge
+  input  logic [1:0] fill_count_next,     // lines in the buffer after this edge
   input  logic       fill_room_next,      // buffer has a free entry after this edge
   input  logic       fill_pending,
 
@@ -42,6 +41,9 @@ module uoc_pipeline_control
   output logic       scan_valid,
   input  logic [2:0] queue_count,
 
+  // REPLACEMENT STATE
+  input  logic       commit_pending,
+
   // CLOCK GATE ENABLES
   output logic       lookup_clock_enable,
   output logic       data_clock_enable,
@@ -67,19 +69,26 @@ module uoc_pipeline_control
   logic [2:0]  lines_ahead;
   logic        lines_fit;
   logic        queue_full;
+  logic        fill_waiting;
+  logic        ready_room;
 
   // KILLS
   assign miss_kill = rsp_valid & ~rsp_hit;
   assign pipeline_kill = lkp_flush | miss_kill;
 
   // FILL SLOTS
+  // The head line leaves the buffer at the end of the cycle after its
+  // write-back, once its ops are written, so a fill in its write slot still
+  // counts itself.
+  assign fill_waiting = (slot_state == SlotWrite) ? (fill_count_next > 2'd1) : (fill_count_next != 2'd0);
+
   always_comb begin
     slot_state_next = slot_state;
     case (slot_state)
-      SlotIdle:    slot_state_next = fill_waiting_next ? SlotReserve : SlotIdle;
+      SlotIdle:    slot_state_next = fill_waiting ? SlotReserve : SlotIdle;
       SlotReserve: slot_state_next = SlotProbe;
       SlotProbe:   slot_state_next = SlotWrite;
-      SlotWrite:   slot_state_next = fill_waiting_next ? SlotReserve : SlotIdle;
+      SlotWrite:   slot_state_next = fill_waiting ? SlotReserve : SlotIdle;
       default:     slot_state_next = SlotIdle;
     endcase
     if (invalidate) begin
@@ -99,17 +108,16 @@ module uoc_pipeline_control
   assign fill_probe = slot_state == SlotProbe;
   assign fill_compare = slot_state == SlotWrite;
   assign fill_write = fill_compare & ~invalidate;
-  assign fill_pop = fill_compare;
   assign fill_push = fill_valid & fill_ready & ~invalidate;
 
-  // A full buffer still takes a line in the write slot, because the head
-  // leaves at the same edge.
+  // A full buffer still takes a line in the cycle after the write slot,
+  // because the head leaves at the same edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_ready <= 1'b0;
     end
     else begin
-      fill_ready <= fill_room_next | (slot_state_next == SlotWrite);
+      fill_ready <= fill_room_next | fill_compare;
     end
   end
 
@@ -153,13 +161,18 @@ module uoc_pipeline_control
     end
   end
 
-  // A fill reserves the cycle before its probe and the probe itself.
+  // A fill reserves the cycle before its probe and the probe itself. In the
+  // write slot no lookup issues, so a new lookup is taken there only into an
+  // empty buffer. Otherwise a lookup left over from back-pressure would make
+  // every later one wait for the fills that follow.
+  assign ready_room = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & (slot_state_next == SlotIdle));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lkp_ready <= 1'b0;
     end
     else begin
-      lkp_ready <= (skid_count_next != 2'd2) & (slot_state_next != SlotReserve) & (slot_state_next != SlotProbe);
+      lkp_ready <= ready_room & (slot_state_next != SlotReserve) & (slot_state_next != SlotProbe);
     end
   end
 
@@ -180,9 +193,9 @@ module uoc_pipeline_control
 
   // CLOCK GATE ENABLES
   assign lookup_clock_enable = ~rst_n | lkp_valid | (skid_count != 2'd0) | compare_valid | rsp_valid | fill_probe;
-  assign data_clock_enable = ~rst_n | line_in_data;
+  assign data_clock_enable = ~rst_n | compare_valid | line_in_data;
   assign queue_clock_enable = ~rst_n | scan_valid | (queue_count != 3'd0);
   assign fill_clock_enable = ~rst_n | fill_valid | fill_pending;
-  assign replace_clock_enable = ~rst_n | compare_valid | fill_compare | invalidate;
+  assign replace_clock_enable = ~rst_n | compare_valid | fill_compare | commit_pending | invalidate;
 
 endmodule
