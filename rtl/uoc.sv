@@ -66,8 +66,7 @@ module uoc
   logic                      replace_clock_enable;
 
   logic                      fill_push;
-  logic                      fill_pop;
-  logic                      fill_waiting_next;
+  logic [1:0]                fill_count_next;
   logic                      fill_room_next;
   logic                      fill_pending;
   logic [1:0]                skid_write;
@@ -92,17 +91,21 @@ module uoc
   logic [Slots-1:0]          fill_zero_marks;
   logic [Slots-1:0]          fill_move_marks;
 
+  logic [SetWidth-1:0]       tag_set;
+  logic [Ways-1:0]           tag_set_valid;
   logic [SetWidth-1:0]       compare_set;
-  logic [Ways-1:0]           set_valid;
-  logic [TreeWidth-1:0]      set_tree;
+  logic [TreeWidth-1:0]      compare_tree;
   logic                      replace_update;
   logic [WayWidth-1:0]       replace_way;
   logic                      evict_event;
+  logic                      commit_pending;
+  logic                      commit_fill;
+  logic [SetWidth-1:0]       commit_set;
+  logic [WayWidth-1:0]       commit_way;
 
   logic [1:0]                data_enable;
   logic                      data_write;
   logic [1:0][7:0]           data_address;
-  logic                      data_half;
   logic [AddressWidth-1:0]   data_addr;
   logic [SlotWidth-1:0]      data_last;
   logic [Slots-1:0]          data_zero_marks;
@@ -165,8 +168,7 @@ module uoc
     .fill_valid           (fill_valid),
     .fill_ready           (fill_ready),
     .fill_push            (fill_push),
-    .fill_pop             (fill_pop),
-    .fill_waiting_next    (fill_waiting_next),
+    .fill_count_next      (fill_count_next),
     .fill_room_next       (fill_room_next),
     .fill_pending         (fill_pending),
     .invalidate           (invalidate),
@@ -184,6 +186,7 @@ module uoc
     .line_in_data         (line_in_data),
     .scan_valid           (scan_valid),
     .queue_count          (queue_count),
+    .commit_pending       (commit_pending),
     .lookup_clock_enable  (lookup_clock_enable),
     .data_clock_enable    (data_clock_enable),
     .queue_clock_enable   (queue_clock_enable),
@@ -212,18 +215,21 @@ module uoc
     .fill_head_last    (fill_head_last),
     .fill_zero_marks   (fill_zero_marks),
     .fill_move_marks   (fill_move_marks),
+    .tag_set           (tag_set),
+    .tag_set_valid     (tag_set_valid),
     .compare_set       (compare_set),
-    .set_valid         (set_valid),
-    .set_tree          (set_tree),
+    .compare_tree      (compare_tree),
     .replace_update    (replace_update),
     .replace_way       (replace_way),
     .evict_event       (evict_event),
+    .commit_fill       (commit_fill),
+    .commit_set        (commit_set),
+    .commit_way        (commit_way),
     .data_enable       (data_enable),
     .data_write        (data_write),
     .data_address      (data_address),
     .rsp_valid         (rsp_valid),
     .rsp_hit           (rsp_hit),
-    .data_half         (data_half),
     .data_addr         (data_addr),
     .data_last         (data_last),
     .data_zero_marks   (data_zero_marks),
@@ -231,15 +237,20 @@ module uoc
   );
 
   uoc_replacement u_replacement (
-    .clk         (replace_clk),
-    .rst_n       (rst_n),
-    .set_index   (compare_set),
-    .set_valid   (set_valid),
-    .set_tree    (set_tree),
-    .update      (replace_update),
-    .update_way  (replace_way),
-    .valid_write (fill_write),
-    .invalidate  (invalidate)
+    .clk            (replace_clk),
+    .rst_n          (rst_n),
+    .tag_set        (tag_set),
+    .tag_set_valid  (tag_set_valid),
+    .compare_set    (compare_set),
+    .compare_tree   (compare_tree),
+    .update         (replace_update),
+    .update_way     (replace_way),
+    .valid_write    (fill_write),
+    .invalidate     (invalidate),
+    .commit_pending (commit_pending),
+    .commit_fill    (commit_fill),
+    .commit_set     (commit_set),
+    .commit_way     (commit_way)
   );
 
   // DATA READ
@@ -251,8 +262,8 @@ module uoc
     .data_address    (data_address),
     .fill_ops        (fill_head_ops),
     .fill_imm        (fill_head_imm),
+    .compare_valid   (compare_valid),
     .line_load       (line_in_data),
-    .data_half       (data_half),
     .data_addr       (data_addr),
     .data_last       (data_last),
     .data_zero_marks (data_zero_marks),
@@ -303,9 +314,9 @@ module uoc
     .fill_last         (fill_last),
     .fill_ops          (fill_ops),
     .fill_imm          (fill_imm),
-    .fill_pop          (fill_pop),
+    .fill_pop          (commit_fill),
     .invalidate        (invalidate),
-    .fill_waiting_next (fill_waiting_next),
+    .fill_count_next   (fill_count_next),
     .fill_room_next    (fill_room_next),
     .fill_pending      (fill_pending),
     .head_addr         (fill_head_addr),

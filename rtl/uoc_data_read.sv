@@ -13,8 +13,8 @@ module uoc_data_read
   input  logic [ImmediateWidth-1:0] fill_imm,
 
   // DATA STAGE
+  input  logic                      compare_valid,
   input  logic                      line_load,
-  input  logic                      data_half,
   input  logic [AddressWidth-1:0]   data_addr,
   input  logic [SlotWidth-1:0]      data_last,
   input  logic [Slots-1:0]          data_zero_marks,
@@ -29,10 +29,23 @@ module uoc_data_read
   output logic [Slots-1:0]          line_move_marks
 );
 
+  logic [Slots-1:0]          slot_half;
+  logic                      imm_half;
   logic [OpWidth-1:0]        op_read_data [Slots][2];
   logic [ImmediateWidth-1:0] imm_read_data [2];
   logic [LineOpsWidth-1:0]   bank_ops;
   logic [ImmediateWidth-1:0] bank_imm;
+
+  // BANK SELECT
+  // Each slot keeps its own copy of the half that was read, taken from the
+  // chip enable that already runs to its macros, so no single flop drives
+  // the select across the whole die.
+  always_ff @(posedge gated_clk) begin
+    if (compare_valid) begin
+      slot_half <= {Slots{data_enable[1]}};
+      imm_half <= data_enable[1];
+    end
+  end
 
   // OP MACROS
   for (genvar s = 0; s < Slots; s++) begin : g_slot
@@ -47,7 +60,7 @@ module uoc_data_read
       );
     end
 
-    assign bank_ops[OpWidth*s +: OpWidth] = data_half ? op_read_data[s][1] : op_read_data[s][0];
+    assign bank_ops[OpWidth*s +: OpWidth] = slot_half[s] ? op_read_data[s][1] : op_read_data[s][0];
   end
 
   // IMMEDIATE MACROS
@@ -62,7 +75,7 @@ module uoc_data_read
     );
   end
 
-  assign bank_imm = data_half ? imm_read_data[1] : imm_read_data[0];
+  assign bank_imm = imm_half ? imm_read_data[1] : imm_read_data[0];
 
   // DATA REGISTER
   always_ff @(posedge gated_clk) begin

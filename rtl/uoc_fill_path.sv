@@ -17,7 +17,7 @@ module uoc_fill_path
   // BUFFER CONTROL
   input  logic                      fill_pop,
   input  logic                      invalidate,
-  output logic                      fill_waiting_next,
+  output logic [1:0]                fill_count_next,
   output logic                      fill_room_next,
   output logic                      fill_pending,
 
@@ -58,7 +58,7 @@ module uoc_fill_path
     end
   end
 
-  assign fill_waiting_next = count_next != '0;
+  assign fill_count_next = 2'(count_next);
   assign fill_room_next = count_next != CountWidth'(FILL_DEPTH);
   assign fill_pending = count != '0;
 

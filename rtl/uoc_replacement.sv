@@ -4,40 +4,74 @@ module uoc_replacement
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic [SetWidth-1:0]  set_index,
-  output logic [Ways-1:0]      set_valid,
-  output logic [TreeWidth-1:0] set_tree,
+
+  // TAG STAGE READ
+  input  logic [SetWidth-1:0]  tag_set,
+  output logic [Ways-1:0]      tag_set_valid,
+
+  // COMPARE STAGE READ AND UPDATE
+  input  logic [SetWidth-1:0]  compare_set,
+  output logic [TreeWidth-1:0] compare_tree,
   input  logic                 update,
   input  logic [WayWidth-1:0]  update_way,
   input  logic                 valid_write,
-  input  logic                 invalidate
+  input  logic                 invalidate,
+
+  // COMMIT OF THE PREVIOUS COMPARE
+  output logic                 commit_pending,
+  output logic                 commit_fill,
+  output logic [SetWidth-1:0]  commit_set,
+  output logic [WayWidth-1:0]  commit_way
 );
 
   logic [Sets-1:0][Ways-1:0]      valid_bits;
   logic [Sets-1:0][TreeWidth-1:0] tree;
   logic [TreeWidth-1:0]           tree_touch;
   logic [TreeWidth-1:0]           tree_value;
-  logic [Ways-1:0]                way_onehot;
+  logic [TreeWidth-1:0]           stored_tree;
+  logic [Ways-1:0]                commit_onehot;
+
+  // COMMIT REGISTER
+  // Updates decided in COMPARE are written one cycle later, so the compare
+  // and way select do not reach the 960 state flops. Reads that could see a
+  // pending update take it from this register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+      commit_fill <= 1'b0;
+    end
+    else begin
+      commit_pending <= update;
+      commit_fill <= valid_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      commit_set <= compare_set;
+      commit_way <= update_way;
+    end
+  end
 
   // TREE UPDATE
   // Using way w points every node on its path away from it.
   assign tree_touch[0] = 1'b1;
-  assign tree_touch[1] = ~update_way[2];
-  assign tree_touch[2] = update_way[2];
-  assign tree_touch[3] = ~update_way[2] & ~update_way[1];
-  assign tree_touch[4] = ~update_way[2] & update_way[1];
-  assign tree_touch[5] = update_way[2] & ~update_way[1];
-  assign tree_touch[6] = update_way[2] & update_way[1];
-  assign tree_value[0] = ~update_way[2];
-  assign tree_value[2:1] = {2{~update_way[1]}};
-  assign tree_value[6:3] = {4{~update_way[0]}};
+  assign tree_touch[1] = ~commit_way[2];
+  assign tree_touch[2] = commit_way[2];
+  assign tree_touch[3] = ~commit_way[2] & ~commit_way[1];
+  assign tree_touch[4] = ~commit_way[2] & commit_way[1];
+  assign tree_touch[5] = commit_way[2] & ~commit_way[1];
+  assign tree_touch[6] = commit_way[2] & commit_way[1];
+  assign tree_value[0] = ~commit_way[2];
+  assign tree_value[2:1] = {2{~commit_way[1]}};
+  assign tree_value[6:3] = {4{~commit_way[0]}};
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < Sets; s++) begin
       if (!rst_n) begin
         tree[s] <= '0;
       end
-      else if (update && set_index == SetWidth'(s)) begin
+      else if (commit_pending && commit_set == SetWidth'(s)) begin
         for (int k = 0; k < TreeWidth; k++) begin
           if (tree_touch[k]) begin
             tree[s][k] <= tree_value[k];
@@ -48,21 +82,35 @@ module uoc_replacement
   end
 
   // VALID BITS
-  assign way_onehot = 8'd1 << update_way;
+  // A fill committing at the invalidate edge is cleared with the rest.
+  assign commit_onehot = 8'd1 << commit_way;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < Sets; s++) begin
       if (!rst_n || invalidate) begin
         valid_bits[s] <= '0;
       end
-      else if (valid_write && set_index == SetWidth'(s)) begin
-        valid_bits[s] <= valid_bits[s] | way_onehot;
+      else if (commit_fill && commit_set == SetWidth'(s)) begin
+        valid_bits[s] <= valid_bits[s] | commit_onehot;
       end
     end
   end
 
-  // READ OF THE COMPARE SET
-  assign set_valid = valid_bits[set_index];
-  assign set_tree = tree[set_index];
+  // READS WITH THE PENDING COMMIT
+  always_comb begin
+    tag_set_valid = valid_bits[tag_set];
+    if (commit_fill && commit_set == tag_set) begin
+      tag_set_valid = tag_set_valid | commit_onehot;
+    end
+    if (invalidate) begin
+      tag_set_valid = '0;
+    end
+  end
+
+  assign stored_tree = tree[compare_set];
+
+  for (genvar k = 0; k < TreeWidth; k++) begin : g_forward
+    assign compare_tree[k] = (commit_pending && commit_set == compare_set && tree_touch[k]) ? tree_value[k] : stored_tree[k];
+  end
 
 endmodule

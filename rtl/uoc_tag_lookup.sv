@@ -28,13 +28,17 @@ module uoc_tag_lookup
   input  logic [Slots-1:0]         fill_zero_marks,
   input  logic [Slots-1:0]         fill_move_marks,
 
-  // REPLACEMENT STATE OF THE COMPARE SET
+  // REPLACEMENT STATE
+  output logic [SetWidth-1:0]      tag_set,
+  input  logic [Ways-1:0]          tag_set_valid,
   output logic [SetWidth-1:0]      compare_set,
-  input  logic [Ways-1:0]          set_valid,
-  input  logic [TreeWidth-1:0]     set_tree,
+  input  logic [TreeWidth-1:0]     compare_tree,
   output logic                     replace_update,
   output logic [WayWidth-1:0]      replace_way,
   output logic                     evict_event,
+  input  logic                     commit_fill,
+  input  logic [SetWidth-1:0]      commit_set,
+  input  logic [WayWidth-1:0]      commit_way,
 
   // DATA MACRO CONTROL
   output logic [1:0]               data_enable,
@@ -44,7 +48,6 @@ module uoc_tag_lookup
   // RESPONSE AND DATA STAGE
   output logic                     rsp_valid,
   output logic                     rsp_hit,
-  output logic                     data_half,
   output logic [AddressWidth-1:0]  data_addr,
   output logic [SlotWidth-1:0]     data_last,
   output logic [Slots-1:0]         data_zero_marks,
@@ -55,16 +58,21 @@ module uoc_tag_lookup
   logic [AddressWidth-1:0]      skid_head;
   logic [AddressWidth-1:0]      compare_addr;
   logic [TagWidth-1:0]          compare_tag;
+  logic [Ways-1:0]              compare_set_valid;
   logic                         fill_tag_slot;
-  logic [SetWidth-1:0]          tag_address;
   logic [1:0]                   tag_enable;
   logic [MetaRowWidth-1:0]      tag_read_data [2];
   logic [MetaRowWidth-1:0]      tag_write_data [2];
   logic [MetaWidth-1:0]         way_meta [Ways];
   logic [MetaWidth-1:0]         fill_meta;
-  logic [Ways-1:0]              match;
-  logic                         any_match;
   logic                         lookup_go;
+  logic [Ways-1:0]              lookup_valid;
+  logic [Ways-1:0]              fill_valid;
+  logic [Ways-1:0]              tag_equal;
+  logic [Ways-1:0]              hit_way;
+  logic [Ways-1:0]              same_way;
+  logic                         any_hit;
+  logic                         any_same;
   logic [Ways-1:0]              invalid_ways;
   logic [Ways-1:0]              lowest_invalid;
   logic                         any_invalid;
@@ -72,7 +80,8 @@ module uoc_tag_lookup
   logic [Ways-1:0]              victim_onehot;
   logic [Ways-1:0]              fallback_onehot;
   logic                         fill_fallback;
-  logic [Ways-1:0]              way_select;
+  logic [Ways-1:0]              fill_way;
+  logic [Ways-1:0]              used_way;
   logic [MetaInfoWidth-1:0]     hit_info;
 
   // LOOKUP BUFFER
@@ -90,65 +99,78 @@ module uoc_tag_lookup
   // TAG READ
   // The fill owns both of its slots, the probe read and the write-back.
   assign fill_tag_slot = fill_probe | fill_compare;
-  assign tag_address = fill_tag_slot ? set_of(fill_head_addr) : set_of(skid_head);
+  assign tag_set = fill_tag_slot ? set_of(fill_head_addr) : set_of(skid_head);
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    assign tag_enable[h] = lookup_issue | fill_probe | (fill_write & (|way_select[HalfWays*h +: HalfWays]));
+    assign tag_enable[h] = lookup_issue | fill_probe | (fill_write & (|fill_way[HalfWays*h +: HalfWays]));
 
     uoc_sram_64x256 u_tag_ram (
       .clk          (clk),
       .chip_enable  (tag_enable[h]),
       .write_enable (fill_compare),
-      .address      (tag_address),
+      .address      (tag_set),
       .write_data   (tag_write_data[h]),
       .read_data    (tag_read_data[h])
     );
   end
 
+  // The set's valid bits travel with the tag read, so COMPARE starts from
+  // flops instead of a 64-way select.
   always_ff @(posedge gated_clk) begin
     if (lookup_issue | fill_probe) begin
       compare_addr <= fill_probe ? fill_head_addr : skid_head;
+      compare_set_valid <= tag_set_valid;
     end
   end
 
   // COMPARE
+  // Lookups and fills get their own copies of the valid bits, gated from
+  // flops, so a lookup hit never waits for the fill's way choice.
   assign compare_set = set_of(compare_addr);
   assign compare_tag = tag_of(compare_addr);
+  assign lookup_go = compare_valid & ~miss_kill & ~lookup_disable;
+  assign lookup_valid = compare_set_valid & {Ways{lookup_go}};
+  assign fill_valid = compare_set_valid & {Ways{fill_compare}};
 
   for (genvar w = 0; w < Ways; w++) begin : g_way
     assign way_meta[w] = tag_read_data[w / HalfWays][MetaWidth*(w % HalfWays) +: MetaWidth];
-    assign match[w] = set_valid[w] & (way_meta[w][TagWidth-1:0] == compare_tag);
+    assign tag_equal[w] = way_meta[w][TagWidth-1:0] == compare_tag;
+    assign hit_way[w] = lookup_valid[w] & tag_equal[w];
+    assign same_way[w] = fill_valid[w] & tag_equal[w];
   end
 
-  assign any_match = |match;
-  assign lookup_go = compare_valid & ~miss_kill & ~lookup_disable;
+  assign any_hit = |hit_way;
+  assign any_same = |same_way;
 
   // FILL WAY CHOICE
-  // The fallback comes from flops and settles before the tag macro output,
-  // so only the match reaches the data macro pins.
-  assign invalid_ways = ~set_valid;
+  assign invalid_ways = ~compare_set_valid;
   assign lowest_invalid = invalid_ways & (~invalid_ways + 8'd1);
   assign any_invalid = |invalid_ways;
-  assign victim[2] = set_tree[0];
-  assign victim[1] = victim[2] ? set_tree[2] : set_tree[1];
-  assign victim[0] = set_tree[{1'b1, victim[2], victim[1]} - 3'd1];
+  assign victim[2] = compare_tree[0];
+  assign victim[1] = victim[2] ? compare_tree[2] : compare_tree[1];
+  assign victim[0] = compare_tree[{1'b1, victim[2], victim[1]} - 3'd1];
   assign victim_onehot = 8'd1 << victim;
   assign fallback_onehot = any_invalid ? lowest_invalid : victim_onehot;
-  assign fill_fallback = fill_compare & ~any_match;
-  assign way_select = match | ({Ways{fill_fallback}} & fallback_onehot);
+  assign fill_fallback = fill_compare & ~any_same;
+  assign fill_way = same_way | ({Ways{fill_fallback}} & fallback_onehot);
 
   // DATA MACRO CONTROL
+  // A fill writes its ops in the cycle after COMPARE, from the commit
+  // register. That cycle never holds a lookup in COMPARE, because its TAG
+  // slot was the fill's write-back.
   for (genvar h = 0; h < 2; h++) begin : g_data_half
-    logic [HalfWays-1:0] half_select;
+    logic [HalfWays-1:0] half_hit;
+    logic                commit_here;
 
-    assign half_select = way_select[HalfWays*h +: HalfWays];
-    assign data_enable[h] = (lookup_go | fill_write) & (|half_select);
-    assign data_address[h][7:2] = compare_set;
-    assign data_address[h][1] = half_select[2] | half_select[3];
-    assign data_address[h][0] = half_select[1] | half_select[3];
+    assign half_hit = hit_way[HalfWays*h +: HalfWays];
+    assign commit_here = commit_fill & (commit_way[2] == 1'(h));
+    assign data_enable[h] = (|half_hit) | commit_here;
+    assign data_address[h][7:2] = commit_fill ? commit_set : compare_set;
+    assign data_address[h][1] = half_hit[2] | half_hit[3] | (commit_fill & commit_way[1]);
+    assign data_address[h][0] = half_hit[1] | half_hit[3] | (commit_fill & commit_way[0]);
   end
 
-  assign data_write = fill_compare;
+  assign data_write = commit_fill;
 
   // TAG WRITE-BACK
   assign fill_meta = {
@@ -160,16 +182,21 @@ module uoc_tag_lookup
   };
 
   for (genvar w = 0; w < Ways; w++) begin : g_merge
-    assign tag_write_data[w / HalfWays][MetaWidth*(w % HalfWays) +: MetaWidth] = way_select[w] ? fill_meta : way_meta[w];
+    assign tag_write_data[w / HalfWays][MetaWidth*(w % HalfWays) +: MetaWidth] = fill_way[w] ? fill_meta : way_meta[w];
   end
 
   // REPLACEMENT UPDATE
   // A lookup discarded at this edge by a miss or a flush leaves the tree alone.
-  assign replace_update = (lookup_go & any_match & ~lkp_flush) | fill_write;
-  assign replace_way[2] = |way_select[7:4];
-  assign replace_way[1] = way_select[2] | way_select[3] | way_select[6] | way_select[7];
-  assign replace_way[0] = way_select[1] | way_select[3] | way_select[5] | way_select[7];
-  assign evict_event = fill_write & ~any_match & ~any_invalid;
+  assign used_way = hit_way | fill_way;
+  assign replace_update = (any_hit & ~lkp_flush) | fill_write;
+  assign evict_event = fill_write & ~any_same & ~any_invalid;
+
+  always_comb begin
+    replace_way = '0;
+    for (int w = 0; w < Ways; w++) begin
+      replace_way = replace_way | ({WayWidth{used_way[w]}} & WayWidth'(w));
+    end
+  end
 
   // RESPONSE
   always_ff @(posedge gated_clk) begin
@@ -180,7 +207,7 @@ module uoc_tag_lookup
     else begin
       rsp_valid <= compare_valid & ~pipeline_kill;
       if (compare_valid) begin
-        rsp_hit <= any_match & ~lookup_disable;
+        rsp_hit <= any_hit;
       end
     end
   end
@@ -189,13 +216,12 @@ module uoc_tag_lookup
   always_comb begin
     hit_info = '0;
     for (int w = 0; w < Ways; w++) begin
-      hit_info = hit_info | ({MetaInfoWidth{match[w]}} & way_meta[w][MetaLastLsb +: MetaInfoWidth]);
+      hit_info = hit_info | ({MetaInfoWidth{hit_way[w]}} & way_meta[w][MetaLastLsb +: MetaInfoWidth]);
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (compare_valid) begin
-      data_half <= |match[7:4];
       data_addr <= compare_addr;
       data_last <= hit_info[0 +: SlotWidth];
       data_zero_marks <= hit_info[MetaZeroLsb-MetaLastLsb +: Slots];
