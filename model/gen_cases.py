@@ -118,6 +118,12 @@ def directed_cases():
          alu(ADD, R8, RDI, R8)])
     add("64-bit move of a register to itself and of a later overwritten source",
         [mov(RAX, RAX), mov(RBX, RCX), alu(ADD, RCX, RCX, RDX), alu(ADD, RSI, RBX, RAX)])
+    add("move chains from high register numbers",
+        [mov(40, 63), mov(33, 40), mov(62, 33), alu(ADD, 35, 62, 33, 40), mov(57, 50),
+         mov(58, 57), mov(59, 58), alu(ADD, 60, 59, 58, 57)])
+    add("move chains that start late in the line",
+        [alu(ADD, RAX, RAX, RBX), alu(ADD, RCX, RCX, RBX), alu(ADD, RDX, RDX, RBX), mov(39, 47),
+         mov(38, 39), mov(37, 38), mov(36, 37), alu(ADD, RSI, 36, 37, 38)])
     add("64-bit moves on vector and temporary registers",
         [mov(XMM + 1, XMM + 2), mov(TEMP + 3, XMM + 1), mov(63, TEMP + 3),
          alu(ADD, XMM + 4, 63, TEMP + 3), mov(47, 63)])
@@ -129,6 +135,16 @@ def directed_cases():
     add("flags read with no producer in the line and a compare",
         [alu(ADC, RDX, RDX, RCX, FLAGS), make_op(CMP, src1=RAX, src2=RBX, flags=True),
          make_op(JCC, src1=FLAGS), alu(ADD, RAX, RAX, RBX)])
+    add("flags read through every source field and slot",
+        [alu(ADD, RAX, RAX, RBX, flags=True), make_op(JCC, src1=FLAGS),
+         make_op(JCC, src2=FLAGS), make_op(ADC, dst=RCX, src1=RCX, src3=FLAGS, flags=True),
+         make_op(JCC, src1=FLAGS, src2=FLAGS, src3=FLAGS), make_op(CMP, src1=RDX, flags=True),
+         make_op(ADC, dst=RSI, src1=RSI, src2=FLAGS, src3=FLAGS), make_op(JCC, src3=FLAGS)])
+    add("flags written without a destination at every slot",
+        [make_op(CMP, src1=RAX, flags=True), make_op(ADC, dst=RBX, src1=RBX, src3=FLAGS),
+         make_op(CMP, src1=RBX, flags=True), make_op(JCC, src2=FLAGS),
+         make_op(CMP, src1=RCX, flags=True), make_op(JCC, src1=FLAGS),
+         make_op(CMP, src1=RDX, flags=True), make_op(JCC, src3=FLAGS)])
     add("zero idiom followed by a flags reader",
         [zero(RAX, SIZE_32, flags=True), alu(ADC, RDX, RDX, RAX, FLAGS, flags=True)])
     add("zero idiom without a flags write before a flags reader",

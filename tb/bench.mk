@@ -12,7 +12,7 @@ BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 BENCH_TB := tb/uoc_tb_pkg.sv tb/uoc_tb.sv
 BENCH_FILES = $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_TB)
 BENCH_RUNS ?= test=workload test=idle test=random,seed=1 test=random,seed=2 test=invalidate \
-              test=fill_lookup test=resets test=apb test=scan test=ordering
+              test=fill_lookup test=resets test=apb test=scan test=miss_flush
 BENCH_PROGRAM := $(BENCH_DIR)/obj/bench
 
 .PHONY: bench bench-build

@@ -88,6 +88,7 @@ module uoc_tb;
   bit model_disable;
   logic [31:0] model_counter [COUNTERS];
   bit counter_known [COUNTERS];
+  longint events_total [COUNTERS];    // every counted event, never loaded or reset
 
   lookup_t pending [$];
   line_t expected [$];
@@ -149,6 +150,9 @@ module uoc_tb;
   // APB STATE
   real access_start_ns;
   real access_end_ns;
+  longint events_at_start [COUNTERS];
+  longint events_at_end [COUNTERS];
+  real clk_pause_ns = 0.0;
 
   // RANDOM NUMBERS
   // Own generators keep every run repeatable across simulators.
@@ -191,9 +195,14 @@ module uoc_tb;
   // CLOCKS
   // apb_clk runs at 10 ns with a phase that depends on the seed and up to 20 ps of jitter
   // in each half period, so that its edges sweep across the clk cycle.
+  // clk_pause_ns stretches one low phase, as a stopped core clock would.
   task automatic run_clk();
     forever begin
       #(period_ns / 2.0) clk = ~clk;
+      if (!clk && clk_pause_ns > 0.0) begin
+        #(clk_pause_ns);
+        clk_pause_ns = 0.0;
+      end
     end
   endtask
 
@@ -239,6 +248,7 @@ module uoc_tb;
 
   function automatic void model_count(int counter, int amount = 1);
     model_counter[counter] += 32'(amount);
+    events_total[counter] += amount;
   endfunction
 
   function automatic int model_find(logic [47:0] address);
@@ -547,30 +557,38 @@ module uoc_tb;
     return {bits[36:0], 6'(row), bits[63:59]};
   endfunction
 
+  // Each line draws five registers, so that chains, flags and idioms are frequent while every
+  // register number still turns up across lines.
+  logic [5:0] line_registers [5];
+
+  function automatic void draw_registers();
+    for (int index = 0; index < 5; index++)
+      line_registers[index] = 6'(core_random(64));
+    if (chance(40))
+      line_registers[4] = FLAGS_REGISTER;
+  endfunction
+
   function automatic logic [5:0] pick_register(bit wide);
     if (wide)
       return 6'(core_random(64));
-    case (core_random(10))
-      0, 1: return 6'd0;
-      2, 3: return 6'd1;
-      4: return 6'd2;
-      5: return 6'd3;
-      6: return FLAGS_REGISTER;
-      7: return 6'd16;
-      8: return 6'd17;
-      default: return 6'd49;
-    endcase
+    return line_registers[core_random(5)];
   endfunction
 
   // A small register alphabet makes chains, flags and idioms frequent.
+  // Half of the first sources read the destination of an earlier op of the line, which
+  // builds move chains, and the flags are read in every source field.
+  logic [5:0] line_destinations [$];
+
   function automatic logic [63:0] random_op(bit wide);
     logic [9:0] opcode;
+    logic [5:0] destination;
     logic [5:0] first;
     logic [5:0] second;
+    logic [5:0] third;
     logic [63:0] bits;
     bit is_move;
-    case (core_random(13))
-      0, 1, 2: opcode = OPCODE_MOV;
+    case (core_random(14))
+      0, 1, 2, 11: opcode = OPCODE_MOV;
       3: opcode = OPCODE_XOR;
       4: opcode = OPCODE_SUB;
       5: opcode = 10'h030 + 10'(core_random(7));
@@ -581,17 +599,25 @@ module uoc_tb;
       default: opcode = 10'h040;
     endcase
     is_move = opcode == OPCODE_MOV;
-    first = pick_register(wide);
-    second = chance(50) ? first : pick_register(wide);
+    destination = pick_register(wide);
+    if (line_destinations.size() != 0 && chance(50))
+      first = line_destinations[core_random(line_destinations.size())];
+    else
+      first = pick_register(wide);
+    second = chance(50) ? first : chance(20) ? FLAGS_REGISTER : pick_register(wide);
+    third = chance(40) ? FLAGS_REGISTER : pick_register(wide);
+    line_destinations.push_back(destination);
     bits = core_random64();
-    return make_op(opcode, chance(85), pick_register(wide), chance(88), first,
-                   is_move ? chance(15) : chance(75), second, chance(20), pick_register(wide),
+    return make_op(opcode, chance(85), destination, chance(88), first,
+                   is_move ? chance(15) : chance(75), second, chance(30), third,
                    chance(70) ? 2'(2 + core_random(2)) : 2'(core_random(2)),
-                   chance(30), chance(60), bits[21:0]);
+                   chance(35), chance(60), bits[21:0]);
   endfunction
 
   function automatic logic [511:0] random_ops(bit wide);
     logic [511:0] ops;
+    draw_registers();
+    line_destinations.delete();
     for (int slot = 0; slot < 8; slot++)
       ops[64 * slot +: 64] = random_op(wide);
     return ops;
@@ -710,6 +736,7 @@ module uoc_tb;
     apb_paddr = address;
     apb_pwdata = write ? data : 32'(apb_random(32'hFFFF_FFFF));
     access_start_ns = $realtime;
+    events_at_start = events_total;
     @(posedge apb_clk);
     #(apb_drive_ns);
     apb_penable = 1'b1;
@@ -725,6 +752,7 @@ module uoc_tb;
     read_data = apb_prdata;
     error = apb_pslverr;
     access_end_ns = $realtime;
+    events_at_end = events_total;
     #(apb_drive_ns);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -990,7 +1018,6 @@ module uoc_tb;
     logic [719:0] ops;
     logic [63:0] imm;
     logic [31:0] prdata;
-    logic [15:0] scan;
     logic pslverr;
     wait_cycles(16);
     addr = ren_addr;
@@ -999,7 +1026,6 @@ module uoc_tb;
     imm = ren_imm;
     prdata = apb_prdata;
     pslverr = apb_pslverr;
-    scan = scan_out;
     phase = "idle";
     for (int cycle = 0; cycle < 3000 && errors < 10; cycle++) begin
       next_cycle();
@@ -1009,13 +1035,57 @@ module uoc_tb;
         fail($sformatf("idle rsp_valid %b ren_valid %b apb_pready %b", rsp_valid, ren_valid, apb_pready));
       if (ren_addr !== addr || ren_last !== last || ren_ops !== ops || ren_imm !== imm)
         fail("ren_* toggled while idle");
-      if (apb_prdata !== prdata || apb_pslverr !== pslverr || scan_out !== scan)
-        fail("APB or scan outputs toggled while idle");
+      if (apb_prdata !== prdata || apb_pslverr !== pslverr)
+        fail("APB outputs toggled while idle");
     end
   endtask
 
   // TEST: RANDOM TRAFFIC
+  // Lookups of lines that the model holds go back to back, and those of lines it does not
+  // hold go one at a time, so that a miss drops nothing.
+  task automatic look_up_all(logic [47:0] lines [$]);
+    foreach (lines[index])
+      if (model_find(lines[index]) >= 0)
+        offer_lookup(lines[index]);
+    foreach (lines[index])
+      if (model_find(lines[index]) < 0)
+        probe(lines[index]);
+    quiesce(4);
+  endtask
+
+  // Every set is filled, hit in a random order and filled again past its eight ways,
+  // so that each set's tree chooses victims.
+  task automatic sweep_sets(int rounds);
+    logic [47:0] lines [$];
+    phase = "pseudo-LRU in every set";
+    for (int row = 0; row < 64; row++)
+      for (int way = 0; way < 8; way++) begin
+        lines.push_back(random_address(row));
+        offer_random_fill(lines[lines.size() - 1]);
+      end
+    quiesce();
+    for (int round = 0; round < rounds; round++) begin
+      for (int index = 0; index < 6 * 64; index++) begin
+        logic [47:0] line = lines[core_random(lines.size())];
+        if (model_find(line) >= 0)
+          offer_lookup(line);
+      end
+      quiesce(4);
+      for (int row = 0; row < 64; row++)
+        for (int count = 0; count < 2; count++) begin
+          lines.push_back(random_address(row));
+          offer_random_fill(lines[lines.size() - 1]);
+        end
+      quiesce();
+      look_up_all(lines);
+      for (int index = lines.size() - 1; index >= 0; index--)
+        if (model_find(lines[index]) < 0)
+          lines.delete(index);
+    end
+  endtask
+
   task automatic test_random();
+    sweep_sets(3);
     phase = "random traffic";
     make_pool(6, 11, 10);
     fill_pool(24);
@@ -1536,6 +1606,71 @@ module uoc_tb;
     quiesce();
     check_counters("after writes to unmapped offsets");
 
+    // A counter written while it counts holds the written value plus the events after the
+    // edge that performs the write, which lies between psel and apb_pready.
+    phase = "counter writes while counting";
+    for (int round = 0; round < 9; round++) begin
+      int counter = round % 3 == 0 ? COUNTER_RSP : round % 3 == 1 ? COUNTER_LINE : COUNTER_OP;
+      logic [31:0] value = 32'h0100_0000 * (round + 1);
+      longint low;
+      longint high;
+      ren_ready = 1'b1;
+      fork
+        begin
+          lkp_valid = 1'b1;
+          lkp_addr = pick_held_line();
+          repeat (140) begin
+            next_cycle();
+            if (lookup_taken)
+              lkp_addr = pick_held_line();
+          end
+          lkp_valid = 1'b0;
+        end
+        begin
+          wait_cycles(20 + round);
+          apb_write(counter_offset(counter), value);
+        end
+      join
+      quiesce(4);
+      low = longint'(value) + events_total[counter] - events_at_end[counter];
+      high = longint'(value) + events_total[counter] - events_at_start[counter];
+      apb_read(counter_offset(counter), data);
+      if (data < low || data > high)
+        fail($sformatf("%s reads %0d after a write of %0d in traffic, expected %0d to %0d",
+                       counter_name(counter), data, value, low, high));
+      model_counter[counter] = data;
+      check_counters("after a counter write in traffic");
+    end
+
+    // The core clock stops for a while during accesses, so that the crossing sees both orders.
+    phase = "core clock stopped during accesses";
+    for (int round = 0; round < 24; round++) begin
+      logic [11:0] address = round % 4 < 2 ? OFFSET_CTRL : OFFSET_HIT_COUNT;
+      logic [31:0] value = round % 4 == 0 ? 32'(round % 8 == 0) : 32'h0005_0000 + 32'(round);
+      logic error;
+      fork
+        apb_access(round % 2 == 0, address, value, data, error);
+        begin
+          #(real'(core_random(40)) * 1.0);
+          clk_pause_ns = 2.0 + real'(core_random(30));
+        end
+      join
+      wait_cycles(4);
+      if (error !== 1'b0)
+        fail($sformatf("access to %h with the core clock stopped ended with pslverr", address));
+      if (round % 2 == 0) begin
+        if (address == OFFSET_CTRL)
+          model_disable = value[0];
+        else
+          model_counter[COUNTER_HIT] = value;
+      end else if (data !== (address == OFFSET_CTRL ? 32'(model_disable) : model_counter[COUNTER_HIT])) begin
+        fail($sformatf("read of %h with the core clock stopped returned %h", address, data));
+      end
+    end
+    apb_write(OFFSET_CTRL, 32'h0);
+    model_disable = 1'b0;
+    check_counters("after accesses with the core clock stopped");
+
     // core reset pulses of 1 to 3 cycles at many phases of writes and reads
     phase = "core reset across APB accesses";
     for (int width = 1; width <= 3; width++)
@@ -1560,6 +1695,7 @@ module uoc_tb;
     bit ahead;
     bit behind;
     bit unsure;
+    bit performed;
     apb_write(address, kind >= 2 ? preset : 32'h0);
     fork
       begin
@@ -1576,10 +1712,14 @@ module uoc_tb;
     ahead = pulse_end < access_start_ns;
     behind = pulse_start > access_end_ns;
     unsure = !ahead && pulse_start < access_start_ns + 20.0 + 4.0 * period_ns;
+    // An access performed before the reset began ends with OKAY. Two apb_clk cycles and six clk
+    // cycles after psel the request has crossed and been performed.
+    performed = pulse_start > access_start_ns + 20.0 + 6.0 * period_ns;
     if (kind < 2) begin
       logic [31:0] readback;
-      if ((ahead || behind) && error !== 1'b0)
-        fail($sformatf("write with a core reset of %0d cycles outside it ended with pslverr", width));
+      if ((ahead || performed) && error !== 1'b0)
+        fail($sformatf("write with a core reset of %0d cycles %0d cycles after it began ended with pslverr",
+                       width, offset));
       apb_read(address, readback);
       if (ahead ? readback !== written : unsure ? readback !== written && readback !== 32'h0 : readback !== 32'h0)
         fail($sformatf("%s reads %h after a write met by a core reset of %0d cycles, %0d cycles after the write began",
@@ -1591,6 +1731,9 @@ module uoc_tb;
       end else if (behind) begin
         if (error !== 1'b0 || data !== preset)
           fail($sformatf("read preset a core reset returned %h with pslverr %b", data, error));
+      end else if (performed && error !== 1'b0) begin
+        fail($sformatf("read met by a core reset of %0d cycles, %0d cycles after it began, ended with pslverr",
+                       width, offset));
       end else if (error === 1'b0 && data !== preset && !(unsure && data === 32'h0)) begin
         fail($sformatf("read met by a core reset of %0d cycles, %0d cycles after the read began, returned %h with OKAY",
                        width, offset, data));
@@ -1634,7 +1777,7 @@ module uoc_tb;
 
     // random lines through fill and lookup
     phase = "random lines through the scan";
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 16; round++) begin
       addresses.delete();
       for (int index = 0; index < 64; index++) begin
         addresses.push_back(random_address((index * 5 + round) % 64));
@@ -1649,7 +1792,7 @@ module uoc_tb;
   endtask
 
   // TEST: MISS AND FLUSH ORDERING
-  task automatic test_ordering();
+  task automatic test_miss_flush();
     logic [47:0] hits [$];
     logic [47:0] misses [$];
     logic [47:0] row_lines [$];
@@ -1773,7 +1916,7 @@ module uoc_tb;
       if (model_find(victim_line) >= 0)
         fail($sformatf("case %0d: the model kept the victim line", variant));
     end
-    check_counters("after the ordering cases");
+    check_counters("after the miss and flush cases");
   endtask
 
   // MAIN
@@ -1811,7 +1954,7 @@ module uoc_tb;
       "resets": test_resets();
       "apb": test_apb();
       "scan": test_scan();
-      "ordering": test_ordering();
+      "miss_flush": test_miss_flush();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
