@@ -15,7 +15,7 @@ include tools/tools.mk
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan macros pins taps grid scan place stitch detail timing check-floorplan \
-        check-floorplan-fault equiv flow-ci early clean FORCE
+        check-floorplan-fault equiv flow-ci ci early clean FORCE
 all: timing check-floorplan
 
 # CONTENT STAMPS
@@ -93,6 +93,12 @@ equiv: $(BUILD)/10_detail.odb
 # The layout flow's part of continuous integration: the flow through detailed placement, the
 # floorplan check on it, and the check's own failure on a damaged copy.
 flow-ci: timing check-floorplan check-floorplan-fault
+
+# CONTINUOUS INTEGRATION
+# The model's tests, the sign-off command's function checks, the flow through placement with its
+# checks, equivalence of the placed netlist, and the early constraint check on the placed design.
+ci:
+	bash scripts/ci.sh
 
 early: $(BUILD)/10_detail.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/10_detail.def

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Continuous integration steps, run from the repository root by make ci.
+set -u
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS  %-14s %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf 'FAIL  %-14s %5d s\n' "$name" $((SECONDS - start))
+    tail -25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# FUNCTION
+step model python3 model/test_model.py
+step signoff-bench signoff run signoff/uoc.toml --only lock,design,bench,mutants --out build/ci/signoff-bench
+
+# LAYOUT THROUGH PLACEMENT
+step flow make flow-ci
+step equivalence make equiv
+step early signoff run signoff/uoc.toml --early build/uoc/10_detail.def --out build/ci/signoff-early
+
+echo
+[ $failed -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,102 @@
+include = "signoff/uoc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/uoc/synth/uoc.v"
+def = "build/uoc/final.def"
+gds = "build/uoc/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/uoc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/uoc_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement after the floorplan"
+
+# PORTS THAT THE LIMITS LEAVE OUT
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "apb_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lkp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ren_*"
+modes = ["shift"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "apb_rst_n"
+modes = ["shift"]
+input_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
