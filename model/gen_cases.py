@@ -214,6 +214,31 @@ def directed_cases():
         [zero(RAX, SIZE_64), mov(RBX, RCX), alu(ADD, RDX, RAX, RBX, FLAGS),
          make_op(XOR, dst=RSI, src1=RBX, src2=RBX, size=SIZE_64), alu(ADD, RDI, RSI, RDX)])
 
+    # chains rooted at every slot, so that every index bit of a looked-through tag is set
+    for root in range(6):
+        for register in (63, 0, 42, 21):
+            filler = [alu(ADD, RSI, RSI, RDI) for _ in range(root)]
+            chain = [mov(9, register), mov(10, 9), mov(11, 10), mov(12, 11)][:min(4, 7 - root)]
+            ops = (filler + chain)[:7]
+            readers = [alu(ADD, RDI, 8 + len(chain), 9, 10)]
+            add(f"move chain rooted at slot {root} from register {register}", (ops + readers)[:8])
+
+    # opcodes one bit away from an idiom, at every slot
+    near = []
+    for code in [MOV, XOR, SUB] + list(VECTOR_ZERO_OPCODES):
+        for bit in range(10):
+            neighbour = code ^ (1 << bit)
+            if code == MOV:
+                near.append(make_op(neighbour, dst=RAX, src1=RBX, size=SIZE_64))
+            else:
+                near.append(make_op(neighbour, dst=RCX, src1=RDX, src2=RDX, size=SIZE_64, vex=True))
+    for shift in range(8):
+        rotated = near[shift:] + near[:shift]
+        for start in range(0, len(rotated), 8):
+            chunk = rotated[start:start + 8]
+            if len(chunk) == 8:
+                add(f"opcodes next to the idioms, rotation {shift} part {start // 8}", chunk)
+
     # slots above the last op
     rng = random.Random(7)
     garbage = [rng.getrandbits(64) for _ in range(5)] + [zero(RAX, SIZE_64), mov(RBX, RAX)]

@@ -149,6 +149,7 @@ module uoc_tb;
 
   // APB STATE
   real access_start_ns;
+  real access_phase_ns;
   real access_end_ns;
   longint events_at_start [COUNTERS];
   longint events_at_end [COUNTERS];
@@ -578,6 +579,7 @@ module uoc_tb;
   // Half of the first sources read the destination of an earlier op of the line, which
   // builds move chains, and the flags are read in every source field.
   logic [5:0] line_destinations [$];
+  bit chain_line;                     // most ops are 64-bit moves of the last destination
 
   function automatic logic [63:0] random_op(bit wide);
     logic [9:0] opcode;
@@ -598,9 +600,13 @@ module uoc_tb;
       9: opcode = 10'(core_random(1024));
       default: opcode = 10'h040;
     endcase
+    if (chain_line && chance(60))
+      opcode = OPCODE_MOV;
     is_move = opcode == OPCODE_MOV;
     destination = pick_register(wide);
-    if (line_destinations.size() != 0 && chance(50))
+    if (chain_line && line_destinations.size() != 0)
+      first = line_destinations[line_destinations.size() - 1];
+    else if (line_destinations.size() != 0 && chance(50))
       first = line_destinations[core_random(line_destinations.size())];
     else
       first = pick_register(wide);
@@ -610,14 +616,15 @@ module uoc_tb;
     bits = core_random64();
     return make_op(opcode, chance(85), destination, chance(88), first,
                    is_move ? chance(15) : chance(75), second, chance(30), third,
-                   chance(70) ? 2'(2 + core_random(2)) : 2'(core_random(2)),
-                   chance(35), chance(60), bits[21:0]);
+                   chain_line && chance(80) ? 2'd3 : chance(70) ? 2'(2 + core_random(2)) : 2'(core_random(2)),
+                   chance(chain_line ? 10 : 35), chance(60), bits[21:0]);
   endfunction
 
   function automatic logic [511:0] random_ops(bit wide);
     logic [511:0] ops;
     draw_registers();
     line_destinations.delete();
+    chain_line = chance(30);
     for (int slot = 0; slot < 8; slot++)
       ops[64 * slot +: 64] = random_op(wide);
     return ops;
@@ -740,6 +747,7 @@ module uoc_tb;
     @(posedge apb_clk);
     #(apb_drive_ns);
     apb_penable = 1'b1;
+    access_phase_ns = $realtime;
     forever begin
       @(posedge apb_clk);
       if (apb_pready === 1'b1)
@@ -1675,15 +1683,18 @@ module uoc_tb;
     phase = "core reset across APB accesses";
     for (int width = 1; width <= 3; width++)
       for (int kind = 0; kind < 4; kind++)
-        for (int offset = width - 1; offset < 46; offset += 3)
+        for (int offset = 0; offset < 46; offset += offset < 20 ? 1 : 3)
           apb_reset_phase(width, kind, offset);
     check_counters("after reset pulses");
   endtask
 
   // kind 0 writes CTRL, 1 writes RSP_COUNT, 2 reads CTRL and 3 reads RSP_COUNT.
-  // A reset that ends before psel leaves the access alone. One that starts once the request has
-  // certainly crossed (two apb_clk cycles and four clk cycles after psel) must be seen by it.
-  // In between, the specification's crossing allows either outcome.
+  // A reset that ends before psel leaves the access alone. One that meets the access phase,
+  // from penable to the edge that samples apb_pready, must be seen by it: a write never
+  // survives, and a read ends with an error or the value from before the reset. A reset
+  // within the setup phase alone may come before the request is raised, so either outcome
+  // is allowed. Two apb_clk cycles and six clk cycles after psel the request has crossed,
+  // so a reset that starts later finds the access performed, which then ends with OKAY.
   task automatic apb_reset_phase(int width, int kind, int offset);
     logic [11:0] address = kind[0] ? OFFSET_RSP_COUNT : OFFSET_CTRL;
     logic [31:0] preset = kind[0] ? 32'h00C0_FFEE : 32'h1;
@@ -1694,8 +1705,9 @@ module uoc_tb;
     real pulse_end;
     bit ahead;
     bit behind;
-    bit unsure;
+    bit setup_only;
     bit performed;
+    string where;
     apb_write(address, kind >= 2 ? preset : 32'h0);
     fork
       begin
@@ -1711,32 +1723,28 @@ module uoc_tb;
     wait_cycles(4);
     ahead = pulse_end < access_start_ns;
     behind = pulse_start > access_end_ns;
-    unsure = !ahead && pulse_start < access_start_ns + 20.0 + 4.0 * period_ns;
-    // An access performed before the reset began ends with OKAY. Two apb_clk cycles and six clk
-    // cycles after psel the request has crossed and been performed.
-    performed = pulse_start > access_start_ns + 20.0 + 6.0 * period_ns;
+    setup_only = !ahead && pulse_end < access_phase_ns;
+    performed = !behind && pulse_start > access_start_ns + 20.0 + 6.0 * period_ns;
+    where = $sformatf("a core reset of %0d cycles from %0.1f ns to %0.1f ns after psel, penable at %0.1f ns and apb_pready sampled at %0.1f ns",
+                      width, pulse_start - access_start_ns, pulse_end - access_start_ns,
+                      access_phase_ns - access_start_ns, access_end_ns - access_start_ns);
     if (kind < 2) begin
       logic [31:0] readback;
-      if ((ahead || performed) && error !== 1'b0)
-        fail($sformatf("write with a core reset of %0d cycles %0d cycles after it began ended with pslverr",
-                       width, offset));
+      if ((ahead || behind || performed) && error !== 1'b0)
+        fail($sformatf("write with %s ended with pslverr", where));
       apb_read(address, readback);
-      if (ahead ? readback !== written : unsure ? readback !== written && readback !== 32'h0 : readback !== 32'h0)
-        fail($sformatf("%s reads %h after a write met by a core reset of %0d cycles, %0d cycles after the write began",
-                       address == OFFSET_CTRL ? "CTRL" : "RSP_COUNT", readback, width, offset));
+      if (ahead ? readback !== written : setup_only ? readback !== written && readback !== 32'h0 : readback !== 32'h0)
+        fail($sformatf("%s reads %h after a write of %h with %s", address == OFFSET_CTRL ? "CTRL" : "RSP_COUNT",
+                       readback, written, where));
     end else begin
       if (ahead) begin
         if (error !== 1'b0 || data !== 32'h0)
-          fail($sformatf("read after a core reset returned %h with pslverr %b", data, error));
-      end else if (behind) begin
+          fail($sformatf("read with %s returned %h with pslverr %b", where, data, error));
+      end else if (behind || performed) begin
         if (error !== 1'b0 || data !== preset)
-          fail($sformatf("read preset a core reset returned %h with pslverr %b", data, error));
-      end else if (performed && error !== 1'b0) begin
-        fail($sformatf("read met by a core reset of %0d cycles, %0d cycles after it began, ended with pslverr",
-                       width, offset));
-      end else if (error === 1'b0 && data !== preset && !(unsure && data === 32'h0)) begin
-        fail($sformatf("read met by a core reset of %0d cycles, %0d cycles after the read began, returned %h with OKAY",
-                       width, offset, data));
+          fail($sformatf("read with %s returned %h with pslverr %b", where, data, error));
+      end else if (error === 1'b0 && data !== preset && !(setup_only && data === 32'h0)) begin
+        fail($sformatf("read with %s returned %h with OKAY", where, data));
       end
     end
     model_disable = 1'b0;
