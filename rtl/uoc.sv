@@ -96,7 +96,9 @@ module uoc
   logic [SetWidth-1:0]       compare_set;
   logic [TreeWidth-1:0]      compare_tree;
   logic                      replace_update;
-  logic [WayWidth-1:0]       replace_way;
+  logic [WayWidth-1:0]       match_way;
+  logic                      use_fallback;
+  logic [WayWidth-1:0]       fallback_way;
   logic                      evict_event;
   logic                      commit_pending;
   logic                      commit_fill;
@@ -220,7 +222,9 @@ module uoc
     .compare_set       (compare_set),
     .compare_tree      (compare_tree),
     .replace_update    (replace_update),
-    .replace_way       (replace_way),
+    .match_way         (match_way),
+    .use_fallback      (use_fallback),
+    .fallback_way      (fallback_way),
     .evict_event       (evict_event),
     .commit_fill       (commit_fill),
     .commit_set        (commit_set),
@@ -241,10 +245,14 @@ module uoc
     .rst_n          (rst_n),
     .tag_set        (tag_set),
     .tag_set_valid  (tag_set_valid),
+    .tree_capture   (fill_probe),
     .compare_set    (compare_set),
     .compare_tree   (compare_tree),
+    .compare_active (compare_valid | fill_compare),
     .update         (replace_update),
-    .update_way     (replace_way),
+    .match_way      (match_way),
+    .use_fallback   (use_fallback),
+    .fallback_way   (fallback_way),
     .valid_write    (fill_write),
     .invalidate     (invalidate),
     .commit_pending (commit_pending),

@@ -196,6 +196,6 @@ module uoc_pipeline_control
   assign data_clock_enable = ~rst_n | compare_valid | line_in_data;
   assign queue_clock_enable = ~rst_n | scan_valid | (queue_count != 3'd0);
   assign fill_clock_enable = ~rst_n | fill_valid | fill_pending;
-  assign replace_clock_enable = ~rst_n | compare_valid | fill_compare | commit_pending | invalidate;
+  assign replace_clock_enable = ~rst_n | fill_probe | compare_valid | fill_compare | commit_pending | invalidate;
 
 endmodule

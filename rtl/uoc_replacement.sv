@@ -8,12 +8,16 @@ module uoc_replacement
   // TAG STAGE READ
   input  logic [SetWidth-1:0]  tag_set,
   output logic [Ways-1:0]      tag_set_valid,
+  input  logic                 tree_capture,
 
   // COMPARE STAGE READ AND UPDATE
   input  logic [SetWidth-1:0]  compare_set,
   output logic [TreeWidth-1:0] compare_tree,
+  input  logic                 compare_active,
   input  logic                 update,
-  input  logic [WayWidth-1:0]  update_way,
+  input  logic [WayWidth-1:0]  match_way,
+  input  logic                 use_fallback,
+  input  logic [WayWidth-1:0]  fallback_way,
   input  logic                 valid_write,
   input  logic                 invalidate,
 
@@ -28,8 +32,12 @@ module uoc_replacement
   logic [Sets-1:0][TreeWidth-1:0] tree;
   logic [TreeWidth-1:0]           tree_touch;
   logic [TreeWidth-1:0]           tree_value;
-  logic [TreeWidth-1:0]           stored_tree;
+  logic [TreeWidth-1:0]           tag_tree;
+  logic [TreeWidth-1:0]           captured_tree;
   logic [Ways-1:0]                commit_onehot;
+  logic [WayWidth-1:0]            commit_match_way;
+  logic                           commit_use_fallback;
+  logic [WayWidth-1:0]            commit_fallback_way;
 
   // COMMIT REGISTER
   // Updates decided in COMPARE are written one cycle later, so the compare
@@ -47,11 +55,15 @@ module uoc_replacement
   end
 
   always_ff @(posedge clk) begin
-    if (update) begin
+    if (compare_active) begin
       commit_set <= compare_set;
-      commit_way <= update_way;
+      commit_match_way <= match_way;
+      commit_use_fallback <= use_fallback;
+      commit_fallback_way <= fallback_way;
     end
   end
+
+  assign commit_way = commit_use_fallback ? commit_fallback_way : commit_match_way;
 
   // TREE UPDATE
   // Using way w points every node on its path away from it.
@@ -107,10 +119,17 @@ module uoc_replacement
     end
   end
 
-  assign stored_tree = tree[compare_set];
-
+  // Only a fill reads the tree. Its probe captures the set's tree with the
+  // update committing then, and its COMPARE adds the one committing next.
   for (genvar k = 0; k < TreeWidth; k++) begin : g_forward
-    assign compare_tree[k] = (commit_pending && commit_set == compare_set && tree_touch[k]) ? tree_value[k] : stored_tree[k];
+    assign tag_tree[k] = (commit_pending && commit_set == tag_set && tree_touch[k]) ? tree_value[k] : tree[tag_set][k];
+    assign compare_tree[k] = (commit_pending && commit_set == compare_set && tree_touch[k]) ? tree_value[k] : captured_tree[k];
+  end
+
+  always_ff @(posedge clk) begin
+    if (tree_capture) begin
+      captured_tree <= tag_tree;
+    end
   end
 
 endmodule

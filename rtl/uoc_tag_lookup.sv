@@ -34,7 +34,9 @@ module uoc_tag_lookup
   output logic [SetWidth-1:0]      compare_set,
   input  logic [TreeWidth-1:0]     compare_tree,
   output logic                     replace_update,
-  output logic [WayWidth-1:0]      replace_way,
+  output logic [WayWidth-1:0]      match_way,
+  output logic                     use_fallback,
+  output logic [WayWidth-1:0]      fallback_way,
   output logic                     evict_event,
   input  logic                     commit_fill,
   input  logic [SetWidth-1:0]      commit_set,
@@ -58,17 +60,19 @@ module uoc_tag_lookup
   logic [AddressWidth-1:0]      skid_head;
   logic [AddressWidth-1:0]      compare_addr;
   logic [TagWidth-1:0]          compare_tag;
+  logic [TagWidth-1:0]          fill_tag;
   logic [Ways-1:0]              compare_set_valid;
   logic                         fill_tag_slot;
   logic [1:0]                   tag_enable;
   logic [MetaRowWidth-1:0]      tag_read_data [2];
   logic [MetaRowWidth-1:0]      tag_write_data [2];
   logic [MetaWidth-1:0]         way_meta [Ways];
-  logic [MetaWidth-1:0]         fill_meta;
+  logic [MetaSpareLsb-1:0]      fill_meta;
   logic                         lookup_go;
   logic [Ways-1:0]              lookup_valid;
   logic [Ways-1:0]              fill_valid;
   logic [Ways-1:0]              tag_equal;
+  logic [Ways-1:0]              fill_tag_equal;
   logic [Ways-1:0]              hit_way;
   logic [Ways-1:0]              same_way;
   logic                         any_hit;
@@ -81,7 +85,8 @@ module uoc_tag_lookup
   logic [Ways-1:0]              fallback_onehot;
   logic                         fill_fallback;
   logic [Ways-1:0]              fill_way;
-  logic [Ways-1:0]              used_way;
+  logic [Ways-1:0]              fill_new_tag;
+  logic [Ways-1:0]              matched_way;
   logic [MetaInfoWidth-1:0]     hit_info;
 
   // LOOKUP BUFFER
@@ -101,8 +106,10 @@ module uoc_tag_lookup
   assign fill_tag_slot = fill_probe | fill_compare;
   assign tag_set = fill_tag_slot ? set_of(fill_head_addr) : set_of(skid_head);
 
+  // The write-back rewrites both halves, the one without the chosen way
+  // with its own row, so the chip enables stay off the compare.
   for (genvar h = 0; h < 2; h++) begin : g_half
-    assign tag_enable[h] = lookup_issue | fill_probe | (fill_write & (|fill_way[HalfWays*h +: HalfWays]));
+    assign tag_enable[h] = lookup_issue | fill_probe | fill_write;
 
     uoc_sram_64x256 u_tag_ram (
       .clk          (clk),
@@ -121,11 +128,15 @@ module uoc_tag_lookup
       compare_addr <= fill_probe ? fill_head_addr : skid_head;
       compare_set_valid <= tag_set_valid;
     end
+    if (fill_probe) begin
+      fill_tag <= tag_of(fill_head_addr);
+    end
   end
 
   // COMPARE
-  // Lookups and fills get their own copies of the valid bits, gated from
-  // flops, so a lookup hit never waits for the fill's way choice.
+  // Lookups and fills get their own valid bits, gated from flops, and the
+  // fill its own tag register and comparators. A lookup hit then never waits
+  // for the fill's way choice, and each compare drives half the load.
   assign compare_set = set_of(compare_addr);
   assign compare_tag = tag_of(compare_addr);
   assign lookup_go = compare_valid & ~miss_kill & ~lookup_disable;
@@ -135,8 +146,9 @@ module uoc_tag_lookup
   for (genvar w = 0; w < Ways; w++) begin : g_way
     assign way_meta[w] = tag_read_data[w / HalfWays][MetaWidth*(w % HalfWays) +: MetaWidth];
     assign tag_equal[w] = way_meta[w][TagWidth-1:0] == compare_tag;
+    assign fill_tag_equal[w] = way_meta[w][TagWidth-1:0] == fill_tag;
     assign hit_way[w] = lookup_valid[w] & tag_equal[w];
-    assign same_way[w] = fill_valid[w] & tag_equal[w];
+    assign same_way[w] = fill_valid[w] & fill_tag_equal[w];
   end
 
   assign any_hit = |hit_way;
@@ -174,27 +186,40 @@ module uoc_tag_lookup
 
   // TAG WRITE-BACK
   assign fill_meta = {
-    {(MetaWidth - MetaSpareLsb){1'b0}},
     fill_move_marks,
     fill_zero_marks,
     fill_head_last,
     tag_of(fill_head_addr)
   };
 
+  // A way with the same tag keeps its tag bits, so only the fallback way
+  // takes the new tag, and the late per-way select reaches just the 19 bits
+  // of last index and marks. The spare bits are always written as zero.
+  assign fill_new_tag = fallback_onehot & {Ways{fill_fallback}};
+
   for (genvar w = 0; w < Ways; w++) begin : g_merge
-    assign tag_write_data[w / HalfWays][MetaWidth*(w % HalfWays) +: MetaWidth] = fill_way[w] ? fill_meta : way_meta[w];
+    localparam int Lsb = MetaWidth * (w % HalfWays);
+
+    assign tag_write_data[w / HalfWays][Lsb +: TagWidth] = fill_new_tag[w] ? fill_meta[TagWidth-1:0] : way_meta[w][TagWidth-1:0];
+    assign tag_write_data[w / HalfWays][Lsb+MetaLastLsb +: MetaInfoWidth] = fill_way[w] ? fill_meta[MetaLastLsb +: MetaInfoWidth] : way_meta[w][MetaLastLsb +: MetaInfoWidth];
+    assign tag_write_data[w / HalfWays][Lsb+MetaSpareLsb +: MetaWidth-MetaSpareLsb] = '0;
   end
 
   // REPLACEMENT UPDATE
-  // A lookup discarded at this edge by a miss or a flush leaves the tree alone.
-  assign used_way = hit_way | fill_way;
+  // A lookup discarded at this edge by a miss or a flush leaves the tree
+  // alone. The way goes to the commit register in parts, the matching way
+  // and the fallback with its select, so the compare meets no way choice.
+  assign matched_way = hit_way | same_way;
   assign replace_update = (any_hit & ~lkp_flush) | fill_write;
+  assign use_fallback = fill_fallback;
   assign evict_event = fill_write & ~any_same & ~any_invalid;
 
   always_comb begin
-    replace_way = '0;
+    match_way = '0;
+    fallback_way = '0;
     for (int w = 0; w < Ways; w++) begin
-      replace_way = replace_way | ({WayWidth{used_way[w]}} & WayWidth'(w));
+      match_way = match_way | ({WayWidth{matched_way[w]}} & WayWidth'(w));
+      fallback_way = fallback_way | ({WayWidth{fallback_onehot[w]}} & WayWidth'(w));
     end
   end
 
