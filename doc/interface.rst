@@ -468,7 +468,8 @@ Meetings of requests
      - As Flush above. The lookup buffer, TAG, COMPARE, DATA, SCAN and the
        queue are emptied. A fill in TAG or COMPARE goes on.
    * - ``lkp_flush`` and a miss response in one cycle
-     - Both apply. The flush also empties DATA, SCAN and the queue.
+     - Both apply. The flush also empties DATA, SCAN and the queue, and a
+       lookup transferred at that edge is discarded, as after any miss.
    * - Back-pressure at each stage
      - No line moves out of SCAN while the queue is full. Lines in COMPARE and
        DATA always advance, because their tag reads were issued only with room
