@@ -214,14 +214,27 @@ def directed_cases():
         [zero(RAX, SIZE_64), mov(RBX, RCX), alu(ADD, RDX, RAX, RBX, FLAGS),
          make_op(XOR, dst=RSI, src1=RBX, src2=RBX, size=SIZE_64), alu(ADD, RDI, RSI, RDX)])
 
-    # chains rooted at every slot, so that every index bit of a looked-through tag is set
-    for root in range(6):
-        for register in (63, 0, 42, 21):
-            filler = [alu(ADD, RSI, RSI, RDI) for _ in range(root)]
-            chain = [mov(9, register), mov(10, 9), mov(11, 10), mov(12, 11)][:min(4, 7 - root)]
-            ops = (filler + chain)[:7]
-            readers = [alu(ADD, RDI, 8 + len(chain), 9, 10)]
-            add(f"move chain rooted at slot {root} from register {register}", (ops + readers)[:8])
+    # Chains rooted at every slot, from a high and a low outside register, a 32-bit producer
+    # and a zero idiom, with a reader of every move that is looked through.
+    for root in range(7):
+        for length in (2, 3, 4):
+            for origin in ("register 63", "register 5", "a 32-bit producer", "a zero idiom"):
+                head = [alu(ADD, RSI, RSI, RDI) for _ in range(root)]
+                if origin.startswith("register"):
+                    source = int(origin.split()[1])
+                    size = SIZE_64
+                else:
+                    head.append(alu(ADD, 8, 8, RDX, size=SIZE_32) if "producer" in origin
+                                else zero(8, SIZE_32))
+                    source = 8
+                    size = SIZE_32
+                chain = []
+                for step in range(length):
+                    chain.append(mov(9 + step, source if step == 0 else 8 + step, size))
+                reader = alu(ADD, RDI, *[9 + step for step in range(length - 1, 0, -1)][:3])
+                ops = head + chain + [reader]
+                if len(ops) <= 8:
+                    add(f"chain of {length} moves rooted at slot {root} from {origin}", ops)
 
     # opcodes one bit away from an idiom, at every slot
     near = []

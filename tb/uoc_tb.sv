@@ -101,7 +101,6 @@ module uoc_tb;
   bit reset_edge = 1'b0;              // the last edge sampled rst_n low
   bit lookup_taken = 1'b0;            // transfers at the last edge
   bit fill_taken = 1'b0;
-  bit line_taken = 1'b0;
   int last_backpressure_edge = 0;
   bit hold_line = 1'b0;
   logic [47:0] held_addr;
@@ -326,7 +325,6 @@ module uoc_tb;
                fill_valid, fill_ready, fill_addr, ren_valid, ren_ready, ren_addr, pending.size(), expected.size());
     lookup_taken = 1'b0;
     fill_taken = 1'b0;
-    line_taken = 1'b0;
 
     // rename port holds while back-pressured
     if (hold_line) begin
@@ -389,7 +387,6 @@ module uoc_tb;
           end
         end
         if (ren_ready === 1'b1) begin
-          line_taken = 1'b1;
           void'(expected.pop_front());
           head_first_edge = -1;
           model_count(COUNTER_LINE);
@@ -1049,51 +1046,37 @@ module uoc_tb;
   endtask
 
   // TEST: RANDOM TRAFFIC
-  // Lookups of lines that the model holds go back to back, and those of lines it does not
-  // hold go one at a time, so that a miss drops nothing.
-  task automatic look_up_all(logic [47:0] lines [$]);
-    foreach (lines[index])
-      if (model_find(lines[index]) >= 0)
-        offer_lookup(lines[index]);
-    foreach (lines[index])
-      if (model_find(lines[index]) < 0)
-        probe(lines[index]);
+  // Every set is filled, then each round hits a few of its ways and fills one more line. The
+  // line that the model's tree names as the victim must then miss, while the others still hit.
+  task automatic sweep_sets(int rounds);
+    logic [47:0] victims [64];
+    phase = "pseudo-LRU in every set";
+    for (int row = 0; row < 64; row++)
+      for (int way = 0; way < 8; way++)
+        offer_random_fill(random_address(row));
+    quiesce();
+    for (int round = 0; round < rounds; round++) begin
+      for (int row = 0; row < 64; row++)
+        repeat (1 + core_random(5))
+          offer_lookup(model_address[row][core_random(8)]);
+      quiesce(4);
+      for (int row = 0; row < 64; row++) begin
+        victims[row] = model_address[row][plru_victim(model_tree[row])];
+        offer_random_fill(random_address(row));
+      end
+      quiesce();
+      for (int row = 0; row < 64; row++)
+        probe(victims[row]);
+      quiesce(4);
+    end
+    for (int row = 0; row < 64; row++)
+      for (int way = 0; way < 8; way++)
+        offer_lookup(model_address[row][way]);
     quiesce(4);
   endtask
 
-  // Every set is filled, hit in a random order and filled again past its eight ways,
-  // so that each set's tree chooses victims.
-  task automatic sweep_sets(int rounds);
-    logic [47:0] lines [$];
-    phase = "pseudo-LRU in every set";
-    for (int row = 0; row < 64; row++)
-      for (int way = 0; way < 8; way++) begin
-        lines.push_back(random_address(row));
-        offer_random_fill(lines[lines.size() - 1]);
-      end
-    quiesce();
-    for (int round = 0; round < rounds; round++) begin
-      for (int index = 0; index < 6 * 64; index++) begin
-        logic [47:0] line = lines[core_random(lines.size())];
-        if (model_find(line) >= 0)
-          offer_lookup(line);
-      end
-      quiesce(4);
-      for (int row = 0; row < 64; row++)
-        for (int count = 0; count < 2; count++) begin
-          lines.push_back(random_address(row));
-          offer_random_fill(lines[lines.size() - 1]);
-        end
-      quiesce();
-      look_up_all(lines);
-      for (int index = lines.size() - 1; index >= 0; index--)
-        if (model_find(lines[index]) < 0)
-          lines.delete(index);
-    end
-  endtask
-
   task automatic test_random();
-    sweep_sets(3);
+    sweep_sets(12);
     phase = "random traffic";
     make_pool(6, 11, 10);
     fill_pool(24);
@@ -1755,15 +1738,15 @@ module uoc_tb;
 
   // TEST: DEPENDENCE SCAN
   task automatic test_scan();
-    logic [519:0] file_lines [256];
-    logic [719:0] file_tagged [256];
+    logic [519:0] file_lines [512];
+    logic [719:0] file_tagged [512];
     logic [47:0] addresses [$];
     int cases = 0;
     exact_fills = 1'b1;
     ren_ready = 1'b1;
     $readmemh("tests/cases/scan_lines.hex", file_lines);
     $readmemh("tests/cases/scan_expected.hex", file_tagged);
-    while (cases < 256 && file_lines[cases][519:516] === 4'h1)
+    while (cases < 512 && file_lines[cases][519:516] === 4'h1)
       cases++;
     if (cases < 40)
       fail($sformatf("only %0d cases read from tests/cases", cases));
