@@ -892,9 +892,6 @@ module uoc_tb;
           lkp_addr = address;
         end
       end
-      // A flush and a miss at one edge both apply, so a lookup transferred there would be lost.
-      if (lkp_flush && rsp_valid === 1'b1 && rsp_hit !== 1'b1)
-        lkp_valid = 1'b0;
 
       // fills
       if (!fill_valid && refill_requests.size() != 0) begin
