@@ -8,13 +8,16 @@ SYNTH_SDC := constraints/uoc_func.sdc
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(addprefix $(LIB_DIR)/,asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
     asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
-    asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib fakeram_256x64.lib fakeram7_64x256.lib)
+    asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(foreach vt,LVT SLVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+    fakeram_256x64.lib fakeram7_64x256.lib)
 
 include tools/tools.mk
 
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan macros pins taps grid scan place stitch detail timing check-floorplan \
+.PHONY: all synth floorplan macros pins taps grid scan place stitch detail timing picture check-floorplan \
         check-floorplan-fault equiv flow-ci ci early clean FORCE
 all: timing check-floorplan
 
@@ -69,6 +72,14 @@ $(STAMPS)/timing.sum: FORCE flow/timing.tcl $(FLOW_COMMON) $(BUILD)/10_detail.od
 $(BUILD)/reports/timing_placed.rpt: $(STAMPS)/timing.sum
 	$(ROUTER) flow/timing.tcl > $(BUILD)/logs/timing.log 2>&1 || { tail -20 $(BUILD)/logs/timing.log; exit 1; }
 	@head -4 $@
+
+# LAYOUT PICTURE
+# Cells and macros of the placed design, reduced to eight colours for the documents.
+picture: $(BUILD)/reports/placed.png
+$(BUILD)/reports/placed.png: $(BUILD)/10_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+	convert $@ -colors 8 PNG8:$@
 
 # CHECKS
 check-floorplan: $(BUILD)/10_detail.def

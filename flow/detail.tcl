@@ -8,10 +8,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# RVT and LVT first. SLVT is then freed for the cells of the ends that still miss the margin, and
+# for those alone.
+repair_timing -setup -setup_margin $setup_margin
+report_worst_slack -max
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin $setup_margin -few_cells
+set_dont_use $slvt_cells
+report_worst_slack -max
+
 # LEGALIZE
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
 
 save_stage 10_detail
 write_verilog $build/10_detail.v

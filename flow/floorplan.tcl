@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_lef $tech_lef
-read_lef $cell_lef
+foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
 read_libraries
 read_verilog $build/synth/uoc.v

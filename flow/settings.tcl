@@ -1,19 +1,34 @@
 # PLATFORM
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set cell_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_64x256.lef]
+# Flops and clock gates exist in RVT alone, since no other SEQ view is read. Repairs may use LVT
+# logic, and SLVT only in the last pass of setup repair, which keeps it far under the
+# specification's 25% of cells.
 set slow_libs [list \
     $platform/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
     $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
     $platform/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
     $platform/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
     $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $platform/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
     $platform/lib/NLDM/fakeram_256x64.lib \
     $platform/lib/NLDM/fakeram7_64x256.lib]
 set site asap7sc7p5t
 # Repairs keep to cells that have a scan twin, as synthesis does.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *_ASAP7_75t_SL}
+set slvt_cells *_ASAP7_75t_SL
 set flow_sdc constraints/uoc_flow.sdc
 set func_sdc constraints/uoc_func.sdc
 
@@ -55,6 +70,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.62
+set setup_margin 40           ;# ps, the flops' spread behind their mean that the clock tree may leave
 
 # ROUTING LAYERS
 # Signals stay on M1 to M7 and M8/M9 carry the power mesh only. Cells reach M1 through their own

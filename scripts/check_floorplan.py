@@ -84,14 +84,24 @@ class Def:
                 self.net_of[(inst, pin)] = name
             self.signal_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+)", block))
 
+    def driver(self, net, masters):
+        """The cell of one of these masters that drives the net, or None."""
+        drivers = [inst for inst, pin in self.pins_on.get(net, []) if pin == "Y"
+                   and re.match(masters, self.components.get(inst, ("",))[0])]
+        return drivers[0] if drivers else None
+
     def behind_buffers(self, net):
-        """The net that a chain of buffers copies onto this one."""
+        """The net that a chain of buffers and inverter pairs copies onto this one."""
         while net is not None:
-            drivers = [inst for inst, pin in self.pins_on.get(net, []) if pin == "Y"
-                       and re.match(r"(BUF|HB)", self.components.get(inst, ("",))[0])]
-            if not drivers:
+            buffer = self.driver(net, r"(BUF|HB)")
+            if buffer:
+                net = self.net_of.get((buffer, "A"))
+                continue
+            second = self.driver(net, r"INV")
+            first = second and self.driver(self.net_of.get((second, "A")), r"INV")
+            if not first:
                 return net
-            net = self.net_of.get((drivers[0], "A"))
+            net = self.net_of.get((first, "A"))
         return net
 
     @staticmethod
@@ -128,7 +138,8 @@ def main():
     check = Check()
     settings = read_settings(args.settings)
     design = Def(args.def_path)
-    lefs = [settings["cell_lef"]] + settings["macro_lefs"].replace("[list", "").rstrip("]").split()
+    lefs = [path for key in ("cell_lefs", "macro_lefs")
+            for path in settings[key].replace("[list", "").rstrip("]").replace("\\", " ").split()]
     sizes = lef_sizes(lefs)
     row_height = sizes[settings["tap_cell"]][1]
 
