@@ -81,6 +81,58 @@ $(BUILD)/reports/placed.png: $(BUILD)/10_detail.odb flow/picture.tcl
 	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 	convert $@ -colors 8 PNG8:$@
 
+# BACK END
+# Clock tree with timing and hold repair, routing, the GDS and its picture, and the checks of the
+# clock targets and of the hold buffers' area.
+.PHONY: cts route gds final-picture clock-report hold-area back-end-checks back-end-checks-fault
+BACK_END := flow/common_back.tcl flow/settings_back.tcl
+$(eval $(call stage,cts,11_cts,$(BUILD)/10_detail.odb $(BACK_END)))
+$(eval $(call stage,route,final,$(BUILD)/11_cts.odb $(BACK_END)))
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The SRAM macros have no layout in the kit and stay empty cells in the GDS.
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	python3 flow/gds.py --def $< --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --output $@ \
+	    > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@grep "^gds:" $(BUILD)/logs/gds.log
+
+final-picture: $(BUILD)/reports/final.png
+$(BUILD)/reports/final.png: $(BUILD)/final.def flow/final_picture.tcl
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/final_picture.tcl \
+	    > $(BUILD)/logs/final_picture.log 2>&1 || { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
+
+# Arrivals at every flop and macro clock pin of the routed design, with extracted wires, at SS
+# and FF.
+$(BUILD)/reports/clock_arrivals.tsv: $(BUILD)/final.odb scripts/clock_arrivals.tcl $(FLOW_COMMON) $(BACK_END)
+	CLOCK_STAGE=final CLOCK_PARASITICS=extracted CLOCK_ARRIVALS=$@ $(ROUTER) scripts/clock_arrivals.tcl \
+	    > $(BUILD)/logs/clock_arrivals.log 2>&1 || { tail -20 $(BUILD)/logs/clock_arrivals.log; exit 1; }
+
+clock-report: $(BUILD)/reports/clock_arrivals.tsv
+	python3 scripts/clock_report.py $< --max-skew 80 --max-insertion 350 --output $(BUILD)/reports/clock.rpt
+
+hold-area: $(BUILD)/final.def
+	python3 scripts/hold_area.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) --max-percent 10
+
+back-end-checks: clock-report hold-area
+
+# Each check must fail with a tightened limit and on an empty input.
+back-end-checks-fault: $(BUILD)/reports/clock_arrivals.tsv $(BUILD)/final.def
+	! python3 scripts/clock_report.py $(BUILD)/reports/clock_arrivals.tsv --max-skew 10
+	! python3 scripts/clock_report.py $(BUILD)/reports/clock_arrivals.tsv --max-insertion 100
+	head -1 $(BUILD)/reports/clock_arrivals.tsv > $(BUILD)/empty_arrivals.tsv
+	! python3 scripts/clock_report.py $(BUILD)/empty_arrivals.tsv
+	! python3 scripts/hold_area.py --def $(BUILD)/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) --max-percent 1
+	head -3 $(BUILD)/final.def > $(BUILD)/empty.def
+	! python3 scripts/hold_area.py --def $(BUILD)/empty.def $(addprefix --lef ,$(LAYOUT_LEFS))
+
 # CHECKS
 check-floorplan: $(BUILD)/10_detail.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/10_detail.def --settings flow/settings.tcl \

@@ -1,0 +1,64 @@
+source flow/common_back.tcl
+set ::clock_tree_built 1
+load_corners 11_cts
+
+# GLOBAL ROUTE
+# Signals and clocks stay on M2 to M7, under the M8 and M9 mesh. The route stops with an error
+# on any overflow, so that detailed routing never starts on a congested design.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+puts "route: global route ended without overflow"
+
+# REPAIR ON GLOBAL ROUTES
+# Hold is repaired again with the wires of the global route, at both corners. The routes of the
+# cells that move are updated before detailed routing.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set report $build/reports/timing_global_route.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+foreach corner {ss ff} {
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end -digits 1 >> $report
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# ANTENNAS
+# The kit has no antenna rules, so the check passes trivially. It stays in the flow for a kit
+# that has them.
+check_antennas -report_file $build/reports/antenna.rpt
+
+# FILL
+# Every gap in the rows is filled, since each n-well must reach a tap.
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+save_stage final
+write_verilog $build/final.v
+
+# ROUTED TIMING
+# Extraction comes after the database is written, because it drops the router's patches.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set report $build/reports/timing_route.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+foreach corner {ss ff} {
+    report_checks -path_delay max -scenes $corner -group_path_count 3 -sort_by_slack -digits 1 >> $report
+    report_checks -path_delay min -scenes $corner -group_path_count 3 -sort_by_slack -digits 1 >> $report
+}
+report_clock_skew >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report

@@ -1,0 +1,24 @@
+# CORNERS
+# Setup is timed at SS, hold at SS and FF. Each cell library has its FF twin, and the macros have
+# one view, which serves both corners under the SDC's 10% derate.
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+                   BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set root_gate_cell ICGx5_ASAP7_75t_R
+set clock_wire_layer M5          ;# 19 ohm/um against the platform's 51, for the leaf nets
+set clock_max_skew 40            ;# ps, balanced tree before the macro lead
+set macro_clock_lead 40          ;# ps, macro clock pins ahead of the flop mean
+set macro_max_skew 20            ;# ps, among the macros
+set macro_root_buffer BUFx12f_ASAP7_75t_R
+set macro_delay_buffer BUFx4_ASAP7_75t_R
+set lone_clock_buffer BUFx4_ASAP7_75t_R
+
+# TIMING REPAIR
+set hold_margin 5                ;# ps
+
+# ROUTING
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
