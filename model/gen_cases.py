@@ -236,6 +236,19 @@ def directed_cases():
                 if len(ops) <= 8:
                     add(f"chain of {length} moves rooted at slot {root} from {origin}", ops)
 
+    # Long chains with every pattern of 32-bit and 64-bit moves, from an outside register,
+    # a 32-bit producer and a zero idiom. Each move's source tag shows the look-through.
+    for pattern in range(256):
+        sizes = [SIZE_64 if (pattern >> step) & 1 else SIZE_32 for step in range(8)]
+        add(f"eight moves from an outside register, widths {pattern:08b}",
+            [mov(9 + step, RAX if step == 0 else 8 + step, sizes[step]) for step in range(8)])
+    for pattern in range(128):
+        sizes = [SIZE_64 if (pattern >> step) & 1 else SIZE_32 for step in range(7)]
+        for origin in ("a 32-bit producer", "a zero idiom"):
+            root = alu(ADD, 8, 8, RDX, size=SIZE_32) if "producer" in origin else zero(8, SIZE_32)
+            add(f"seven moves from {origin}, widths {pattern:07b}",
+                [root] + [mov(9 + step, 8 + step, sizes[step]) for step in range(7)])
+
     # opcodes one bit away from an idiom, at every slot
     near = []
     for code in [MOV, XOR, SUB] + list(VECTOR_ZERO_OPCODES):

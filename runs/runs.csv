@@ -5,3 +5,8 @@ synth_depth3,6eb270e+,3,synthesis,22659,7408,204,3696.5,,,-15,,,,,
 placed_depth2_first,f3508b5+,2,detailed placement,22011,6777,184,,239.2 x 159.6,52.8,-346.2,-253477,-7.6,,0.0997,
 placed_depth2,6eb270e+,2,detailed placement,21491,6779,184,4754,239.3 x 159.6,52.8,-393.0,-38637,-1.7,435,0.0998,
 placed_depth2_counters,bfed7a8+,2,detailed placement,21412,6789,184,4768,239.3 x 159.6,52.9,-161.4,-68064,1.8,1395,0.0986,
+placed_depth2_base,df22b78,2,detailed placement,22113,6869,180,4482,239.8 x 159.8,52.8,-69.7,-365,-6.6,9,,
+placed_depth2_repair_first,df22b78,2,detailed placement,22113,6869,180,,239.8 x 159.8,,3.2,0,-6.6,0,,
+placed_depth2_repair_rvt,df22b78,2,detailed placement,22113,6869,180,4525,239.8 x 159.8,52.9,47.1,0,-5.4,0,,
+placed_depth2_repair_rvt_margin,df22b78,2,detailed placement,22113,6869,180,4520,239.8 x 159.8,52.9,49.7,0,-5.4,0,,
+placed_depth2_repair_lvt,df22b78,2,detailed placement,22113,6869,180,4426,239.8 x 159.8,52.7,92.1,0,-6.3,0,0.0984,

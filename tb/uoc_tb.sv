@@ -1427,6 +1427,28 @@ module uoc_tb;
       quiesce();
     end
 
+    // Core reset while lines and lookups wait behind back-pressure, with no transfer going on
+    phase = "core reset with lines waiting";
+    for (int round = 0; round < 3; round++) begin
+      quiesce(4);
+      ren_ready = 1'b0;
+      lkp_valid = 1'b1;
+      lkp_addr = pick_held_line();
+      for (int cycle = 0; cycle < 30; cycle++) begin
+        next_cycle();
+        if (lookup_taken)
+          lkp_addr = pick_held_line();
+      end
+      lkp_valid = 1'b0;
+      wait_cycles(8);
+      pulse_core_reset(1 + round);
+      wait_ready_after_reset();
+      ren_ready = 1'b1;
+      wait_cycles(16);
+      fill_pool(30);
+      quiesce();
+    end
+
     // CTRL is cleared by a core reset
     phase = "CTRL and core reset";
     apb_write(OFFSET_CTRL, 32'h1);
@@ -1735,33 +1757,37 @@ module uoc_tb;
 
   // TEST: DEPENDENCE SCAN
   task automatic test_scan();
-    logic [519:0] file_lines [512];
-    logic [719:0] file_tagged [512];
+    logic [519:0] file_lines [1024];
+    logic [719:0] file_tagged [1024];
     logic [47:0] addresses [$];
     int cases = 0;
     exact_fills = 1'b1;
     ren_ready = 1'b1;
     $readmemh("tests/cases/scan_lines.hex", file_lines);
     $readmemh("tests/cases/scan_expected.hex", file_tagged);
-    while (cases < 512 && file_lines[cases][519:516] === 4'h1)
+    while (cases < 1024 && file_lines[cases][519:516] === 4'h1)
       cases++;
     if (cases < 40)
       fail($sformatf("only %0d cases read from tests/cases", cases));
 
     // directed and generated cases from the files
     phase = "scan cases from tests/cases";
-    for (int index = 0; index < cases; index++) begin
-      logic [47:0] address = random_address(index % 64);
-      if (scan_line(file_lines[index][511:0], file_lines[index][514:512]) !== file_tagged[index])
-        fail($sformatf("case %0d: the bench's scan and tests/cases/scan_expected.hex differ", index));
-      file_expected[address] = file_tagged[index];
-      addresses.push_back(address);
-      offer_fill(address, file_lines[index][514:512], file_lines[index][511:0], core_random64());
+    // Sixty-four cases at a time, one a set, are filled and then looked up.
+    for (int first = 0; first < cases; first += 64) begin
+      addresses.delete();
+      for (int index = first; index < cases && index < first + 64; index++) begin
+        logic [47:0] address = random_address(index % 64);
+        if (scan_line(file_lines[index][511:0], file_lines[index][514:512]) !== file_tagged[index])
+          fail($sformatf("case %0d: the bench's scan and tests/cases/scan_expected.hex differ", index));
+        file_expected[address] = file_tagged[index];
+        addresses.push_back(address);
+        offer_fill(address, file_lines[index][514:512], file_lines[index][511:0], core_random64());
+      end
+      wait_cycles(8);
+      foreach (addresses[index])
+        offer_lookup(addresses[index]);
+      quiesce(4);
     end
-    wait_cycles(8);
-    foreach (addresses[index])
-      offer_lookup(addresses[index]);
-    quiesce();
 
     // random lines through fill and lookup
     phase = "random lines through the scan";
@@ -1817,6 +1843,27 @@ module uoc_tb;
       quiesce(4);
       if (variant < 4 && drops_by_miss == drops_before)
         fail($sformatf("case %0d: no lookup after the miss was dropped", variant));
+    end
+
+    // Held back-pressure from an empty pipeline: tag reads go on while the queue and the
+    // lines in SCAN, DATA and COMPARE come to at most four, so five hits are answered.
+    phase = "hits against held back-pressure";
+    for (int variant = 0; variant < 4; variant++) begin
+      longint hits_before = events_total[COUNTER_HIT];
+      ren_ready = 1'b0;
+      lkp_valid = 1'b1;
+      lkp_addr = hits[core_random(12)];
+      for (int cycle = 0; cycle < 40; cycle++) begin
+        next_cycle();
+        if (lookup_taken)
+          lkp_addr = hits[core_random(12)];
+        if (variant >= 2 && cycle % 3 == 0)
+          lkp_valid = !lkp_valid;
+      end
+      lkp_valid = 1'b0;
+      if (events_total[COUNTER_HIT] - hits_before != 5)
+        fail($sformatf("%0d hits answered while ren_ready was held low", events_total[COUNTER_HIT] - hits_before));
+      quiesce(4);
     end
 
     // (b) a flush at every position of a stream of hits, with and without back-pressure
