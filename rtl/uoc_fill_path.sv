@@ -2,7 +2,7 @@
 module uoc_fill_path
   import uoc_pkg::*;
 #(
-  parameter int FILL_DEPTH = 2
+  parameter int FILL_DEPTH = 3
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
