@@ -1,6 +1,6 @@
 DESIGN := uoc
 BUILD ?= build/$(DESIGN)
-FILL_DEPTH ?= 2
+FILL_DEPTH ?= 3
 CLOCK_GATING ?= 1
 CLOCK_GATE_BITS ?= 32
 RTL_FILES ?= rtl/uoc_pkg.sv $(filter-out rtl/uoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
