@@ -21,9 +21,9 @@ With repair_design alone, the flow missed setup by 70 ps on 9 endpoints::
    worst slack min -6.64
 
 The worst paths start at the registered bank select ``u_data_read.slot_half[7]``
-and end at ``u_data_read.line_ops[448:479]``. Synthesis drives the 64 mux
-selects of slot 7 through a chain of ten INVx1 and INVx2 with fanouts of 5 to
-20. After global placement the path met with 129 ps. Legalization then pushed
+and end at slot 7's bits of ``u_data_read.line_ops`` (448 to 511). Synthesis
+drives the mux selects of slot 7 through a chain of eleven inverters (INVx1 to
+INVx3) with fanouts of 2 to 20. After global placement the path met with 129 ps. Legalization then pushed
 cells of the chain off the slot 7 macros, where global placement had left
 them, into the rows below the south channel and the queue column, and
 ``rebuffer628`` went from 8 to 20 fF (126 to 182 ps). The path ended at 1,175
@@ -60,8 +60,8 @@ Margin and threshold voltages
 
 Legalization after the repair moved the worst slack by less than 5 ps (+46.3
 to +47.1 ps on RVT, +96.8 to +92.1 ps with LVT), so no margin is needed for
-it, and the margin is kept for the clock tree. Micro-op cache plan, Clock tree lets
-the flops spread up to 40 ps behind their mean, so ``setup_margin`` is 40 ps.
+it, and the margin is kept for the clock tree. Micro-op cache plan, Clock tree
+lets the flops sit up to 40 ps after their mean, so ``setup_margin`` is 40 ps.
 
 With RVT cells only and the 40 ps margin, repair stopped at +49.7 ps on the
 counter increment (a ripple of 15 OR gates, 1,007 ps). Repair may now also use
@@ -146,14 +146,16 @@ read data and the south row with its address. The worst slack of each row:
      - 520 to 729
 
 Turning a row over would move about 40 um of wire from one side to the other
-of paths that keep over 160 ps, so both rows stay as drawn. The compare and way
-select cells sit at the south mouth of the tag channel (x 65 to 80 um, y 50 to
-57 um, next to the tag ``rd_out`` pins). The chip enable leaves the mouth
-through one BUFx5 at (101, 107) um and arrives at slot 3 of the north row at
-761 ps and at slot 7 of the south row at 773 ps, so the fan-out to the data
-macros is balanced. Its longest branch carries 137 ps of wire to slot 7, which
-a buffer would shorten if these paths ever bind. ``make picture`` draws the
-placed layout (``doc/placement.png``).
+of paths that keep over 160 ps, so both rows stay as drawn.
+
+The compare and way select cells sit at the south mouth of the tag channel (x
+65 to 80 um, y 50 to 57 um), next to the tag ``rd_out`` pins. From there the
+chip enables reach the 16 op macros between 841 and 929 ps and the immediate
+pair at 795 and 859 ps. The latest are the west halves of slots 2 and 3, in the
+north-east, so the spread of 88 ps follows the distance from the mouth, and
+every enable keeps at least 162 ps. The branch to slot 7 carries 137 ps of wire
+behind one BUFx5, which a repeater would shorten if these paths ever bind.
+``make picture`` draws the placed layout (``doc/placement.png``).
 
 Paths that remain
 -----------------
@@ -252,6 +254,6 @@ early sign-off check (lock, placement, exceptions, constrained, sdc) passed on
 the placed DEF with its LVT cells.
 
 Repair rebuilt 172 cones of logic. Equivalence of this placed netlist to the
-RTL had not concluded after 10 minutes and was stopped, so it is unchecked.
+RTL had not concluded after 18 minutes and was stopped, so it is unchecked.
 No clock tree was built and nothing was routed, so skew, the early macro clock
 and hold repair are not in these figures.
