@@ -634,8 +634,8 @@ APB traffic every root-level gate is closed, so only the tree above the gates
 and the ungated crossing flops toggle. The ratio is taken from measured
 activity of the idle and sustained runs.
 
-Cells are RVT by default. SLVT is used only where timing repair needs it, up
-to 25% of cells.
+Cells are RVT by default. Timing repair may use LVT logic cells, and SLVT only
+where LVT does not close a path, up to 25% of cells.
 
 Power grid
 ----------
