@@ -19,6 +19,12 @@ set_dont_use $slvt_cells
 report_worst_slack -max
 
 # LEGALIZE
+# Legalizing can stretch the nets of small cells that global placement had stacked, so the ends
+# that fall below the margin are repaired once more in place and legalized again.
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -setup_margin $setup_margin -few_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -91,18 +91,16 @@ class Def:
         return drivers[0] if drivers else None
 
     def behind_buffers(self, net):
-        """The net that a chain of buffers and inverter pairs copies onto this one."""
+        """The net that a chain of buffers and inverters copies onto this one, and whether the
+        chain inverts it."""
+        inverted = False
         while net is not None:
-            buffer = self.driver(net, r"(BUF|HB)")
-            if buffer:
-                net = self.net_of.get((buffer, "A"))
-                continue
-            second = self.driver(net, r"INV")
-            first = second and self.driver(self.net_of.get((second, "A")), r"INV")
-            if not first:
-                return net
-            net = self.net_of.get((first, "A"))
-        return net
+            cell = self.driver(net, r"(BUF|HB|INV|CKINV)")
+            if not cell:
+                break
+            inverted ^= "INV" in self.components[cell][0]
+            net = self.net_of.get((cell, "A"))
+        return net, inverted
 
     @staticmethod
     def section(text, name):
@@ -253,15 +251,16 @@ def main():
         clocks = {clock for clock, _ in flops}
         wanted = {"apb_clk"} if chain == apb_chain else {"clk"}
         check.expect(clocks == wanted, "chain %d: %d flops on %s" % (chain, len(flops), " ".join(sorted(clocks))))
-        net = design.behind_buffers(design.net_of.get(("PIN", "scan_in[%d]" % chain)))
+        source = design.behind_buffers(design.net_of.get(("PIN", "scan_in[%d]" % chain)))
         broken = 0
         for _, name in flops:
-            if net is None or design.behind_buffers(design.net_of.get((name, "SI"))) != net:
+            if source[0] is None or design.behind_buffers(design.net_of.get((name, "SI"))) != source:
                 broken += 1
-            net = design.net_of.get((name, "QN"))
+            source = (design.net_of.get((name, "QN")), False)
         check.expect(broken == 0, "chain %d: %d breaks in the shift path" % (chain, broken))
         port = design.behind_buffers(design.net_of.get(("PIN", "scan_out[%d]" % chain)))
-        check.expect(port is not None and port == net, "chain %d: scan_out[%d] follows its last flop" % (chain, chain))
+        check.expect(port[0] is not None and port == source,
+                     "chain %d: scan_out[%d] follows its last flop" % (chain, chain))
         check.expect("u_sync_" not in flops[-1][1], "chain %d ends on %s" % (chain, flops[-1][1]))
     return 1 if check.failures else 0
 
