@@ -155,7 +155,6 @@ pair at 795 and 859 ps. The latest are the west halves of slots 2 and 3, in the
 north-east, so the spread of 88 ps follows the distance from the mouth, and
 every enable keeps at least 162 ps. The branch to slot 7 carries 137 ps of wire
 behind one BUFx5, which a repeater would shorten if these paths ever bind.
-``make picture`` draws the placed layout (``doc/placement.png``).
 
 Paths that remain
 -----------------
@@ -213,6 +212,91 @@ the scan input of ``u_output_stage.store_line[1410]``. It belongs to hold
 repair behind the clock tree, where the port's delay follows the tree's mean
 arrival.
 
+Fill depth 3
+------------
+
+The RTL then set the fill buffer to three lines (e1306d6), and the flow builds
+at that depth. Synthesis gave 23,322 cells, 7,498 registers and 200 clock
+gates. The floorplan grew to 241.4 by 160.9 um for 4,319 um2 of cells.
+
+On that netlist, legalization took 30 ps from the fill's tag write (+89.2 to
++58.1 ps). An INVx1 and the last AO32x1 before tag macro ``wd_in`` now drove
+10 fF each, at 90 and 138 ps. ``flow/detail.tcl`` therefore repairs the ends
+below the margin once more after legalizing (``-few_cells``) and legalizes
+again. That pass changed one cell and ended at +81.3 ps. The floorplan check
+first failed on three chain links, which ran through buffers between two
+inverters, one of them a CKINVDCx20. It now follows any run of buffers and
+inverters and asks for an even number of inversions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Depth 2
+     - Depth 3
+   * - Worst setup slack
+     - +92.1 ps
+     - +81.3 ps
+   * - Worst hold slack (ideal clocks)
+     - -6.3 ps
+     - -1.4 ps
+   * - Cell area without taps
+     - 4,332 um2 (+6.9%)
+     - 4,566 um2 (+5.7%)
+   * - Utilization (floorplan check)
+     - 52.7%
+     - 52.6%
+   * - LVT, SLVT cells
+     - 5.9%, 0
+     - 6.2%, 0
+
+The area growth is counted against the cell area that sized the floorplan.
+``make picture`` draws the placed layout, and ``doc/placement.png`` holds it at
+depth 3.
+The groups at depth 3::
+
+   group                  worst   failing         tns
+   replacement            131.3         0         0.0
+   tag_lookup             162.7         0         0.0
+   data_register          124.8         0         0.0
+   output_stage           102.0         0         0.0
+   fill_path              272.2         0         0.0
+   pipeline_control       153.7         0         0.0
+   apb_registers           87.2         0         0.0
+   tag_macros              81.3         0         0.0
+   data_macros            164.6         0         0.0
+   outputs                253.9         0         0.0
+   clk                    225.8         0         0.0
+
+These are the paths that bind now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Start and end
+     - Stages
+   * - 81.3
+     - ``u_fill_path.read_pointer[0]`` to tag macro half 1 ``wd_in[186]``
+     - The read pointer selects among three fill entries through three
+       buffers of fanout 17, 15 and 34 (381 ps), then the row merge to 875
+       ps, and the last AO32x1 takes 124 ps into 10.6 fF, 1,010 ps
+   * - 87.2
+     - ``u_apb_registers.event_delayed[0]`` to ``count[0][29]``
+     - Clock to output 100 ps, then 11 OR2 to OR4 cells of the increment's
+       carry (736 ps) and six cells of the sum and select (176 ps), 1,012 ps
+   * - 102.0
+     - ``u_data_read.line_ops[492]`` to ``u_output_stage.store_line[834]``
+     - Dependence scan, 22 cells, 996 ps, none above 72 ps
+   * - 124.8
+     - ``u_data_read.slot_half[7]`` to ``u_data_read.line_ops[497]``
+     - The bank select still runs through a chain of 13 inverters and
+       buffers, 948 ps, last stage 111 ps
+   * - 131.3
+     - ``u_fill_path.read_pointer[0]`` to ``u_replacement.captured_tree[4]``
+     - Entry select (fanout 15 and 7) into the pseudo-LRU capture, 16
+       cells, 965 ps
+
 Before and after
 ----------------
 
@@ -247,11 +331,9 @@ Before and after
 Checks and what was not run
 ---------------------------
 
-The floorplan check passes on the repaired layout. Repair can now put a pair of
-inverters between two flops of a chain, so the check follows inverter pairs as
-well as buffers along the shift path. It still fails on the damaged copy. The
-early sign-off check (lock, placement, exceptions, constrained, sdc) passed on
-the placed DEF with its LVT cells.
+The floorplan check passes on the repaired layout at both depths, and still
+fails on the damaged copy. The early sign-off check (lock, placement,
+exceptions, constrained, sdc) passed on the placed DEF with its LVT cells.
 
 Repair rebuilt 172 cones of logic. Equivalence of this placed netlist to the
 RTL had not concluded after 18 minutes and was stopped, so it is unchecked.
