@@ -9,22 +9,22 @@ estimate_parasitics -placement
 repair_design
 
 # SETUP REPAIR
-# RVT and LVT first. SLVT is then freed for the cells of the ends that still miss the margin, and
-# for those alone.
+# RVT and LVT first. SLVT is then freed for threshold swaps alone, on the paths of the ends that
+# still miss the margin.
 repair_timing -setup -setup_margin $setup_margin
 report_worst_slack -max
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin $setup_margin -few_cells
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
 set_dont_use $slvt_cells
 report_worst_slack -max
 
 # LEGALIZE
 # Legalizing can stretch the nets of small cells that global placement had stacked, so the ends
-# that fall below the margin are repaired once more in place and legalized again.
+# that fall below the margin are sized once more, without new buffers, and legalized again.
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
-repair_timing -setup -setup_margin $setup_margin -few_cells
+repair_timing -setup -setup_margin $setup_margin -sequence sizedown,sizeup,vt_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
