@@ -7,9 +7,9 @@ unit. Every run used the RTL of commit df22b78 at fill-buffer depth 2.
 Synthesis gave 22,113 cells, 6,869 registers and 180 inferred clock gates.
 Timing is ``make timing``: SS, ideal clocks, 5% OCV on cells and nets, 10% on
 the macros, 35 ps setup and 8 ps hold uncertainty, wires estimated from the
-placement. Figures through a macro rest on the
-typical-only abstract views and are estimates. In ``runs.csv`` the
-``wns_ps`` of a run that meets setup is its worst slack.
+placement. Figures through a macro rest on the typical-only abstract views and
+are estimates. In ``runs.csv`` the ``wns_ps`` of a run that meets setup is its
+worst slack.
 
 Starting point
 --------------
@@ -23,11 +23,11 @@ With repair_design alone, the flow missed setup by 70 ps on 9 endpoints::
 The worst paths start at the registered bank select ``u_data_read.slot_half[7]``
 and end at slot 7's bits of ``u_data_read.line_ops`` (448 to 511). Synthesis
 drives the mux selects of slot 7 through a chain of eleven inverters (INVx1 to
-INVx3) with fanouts of 2 to 20. After global placement the path met with 129 ps. Legalization then pushed
-cells of the chain off the slot 7 macros, where global placement had left
-them, into the rows below the south channel and the queue column, and
-``rebuffer628`` went from 8 to 20 fF (126 to 182 ps). The path ended at 1,175
-ps against 1,105. The other misses were the 32-bit counter increment in
+INVx3) with fanouts of 2 to 20. After global placement the path met with 129
+ps. Legalization then pushed cells of the chain off the slot 7 macros, where
+global placement had left them, into the rows below the south channel and the
+queue column, and ``rebuffer628`` went from 8 to 20 fF (126 to 182 ps). The
+path ended at 1,175 ps against 1,105. The other misses were the 32-bit counter increment in
 ``u_apb_registers`` (-16 ps) and two tag macro ``wd_in`` bits of the fill's
 read-modify-write (-8 ps).
 
@@ -38,11 +38,11 @@ Setup repair before legalizing
 before detailed placement, on the placement estimate of the wires.
 
 The first such run met in the functional mode (worst slack +3 ps), but the
-repair spent itself on 82 endpoints of the flow constraints that missed by up to
-694 ps::
+repair spent itself on 83 endpoints of the flow constraints that missed by up
+to 694 ps::
 
-   0 |  -694.249 |  -56104.8 |  83 | u_apb_registers.access_word\[3\]$_DFFE_PP_/SE
-   [INFO LPN-0116] The worst path runs from scan_en to u_apb_registers.access_data\[12\]$_DFFE_PP_/SE
+   worst endpoint                                  slack
+   u_apb_registers.access_word[3]$_DFFE_PP_/SE     -694 ps, from scan_en
 
 The flow constraints leave ``scan_en`` free so that repair sees the shift
 paths, but gave it a delay only against ``clk``. Into the ``apb_clk``
@@ -66,9 +66,9 @@ lets the flops sit up to 40 ps after their mean, so ``setup_margin`` is 40 ps.
 With RVT cells only and the 40 ps margin, repair stopped at +49.7 ps on the
 counter increment (a ripple of 15 OR gates, 1,007 ps). Repair may now also use
 LVT logic cells. Flops and clock gates stay RVT, since no other sequential view
-is read. SLVT is barred in the first pass and freed in a second pass with
-``-few_cells``, so that it can only go on the ends still below the margin.
-After the first pass none were left, so the design has no SLVT cells.
+is read. SLVT is barred in the first pass and freed in a second pass that
+only works on the ends still below the margin. After the first pass none were
+left, so the design has no SLVT cells.
 
 Synthesis stays on RVT. A trial synthesis with the LVT views as well chose
 1,186 LVT cells (5%) and moved its estimate from 13 ps short to 3 ps to spare,
@@ -116,8 +116,8 @@ path needs it, and the plan keeps RVT as the default.
 
 Cell area excludes the 93.7 um2 of taps. Leakage is that of the standard cells
 at SS and 100 C, from the libraries' tables. LVT costs 10 uW of it, next to
-2.6 mW for the macros. The repair takes out 944 buffers that global placement
-had added and sizes cells down off the critical paths, so the area is 2% below
+2.6 mW for the macros. The repair takes out 944 buffers and sizes cells down
+off the critical paths, so the area is 2% below
 the RVT runs.
 
 The floorplan sized the core for 4,052 um2 of cells. The placed design holds
@@ -219,14 +219,18 @@ The RTL then set the fill buffer to three lines (e1306d6), and the flow builds
 at that depth. Synthesis gave 23,322 cells, 7,498 registers and 200 clock
 gates. The floorplan grew to 241.4 by 160.9 um for 4,319 um2 of cells.
 
-On that netlist, legalization took 30 ps from the fill's tag write (+89.2 to
+On that netlist, legalization took 31 ps from the fill's tag write (+89.2 to
 +58.1 ps). An INVx1 and the last AO32x1 before tag macro ``wd_in`` now drove
-10 fF each, at 90 and 138 ps. ``flow/detail.tcl`` therefore repairs the ends
-below the margin once more after legalizing (``-few_cells``) and legalizes
-again. That pass changed one cell and ended at +81.3 ps. The floorplan check
-first failed on three chain links, which ran through buffers between two
-inverters, one of them a CKINVDCx20. It now follows any run of buffers and
-inverters and asks for an even number of inversions.
+10 fF each, at 90 and 138 ps. ``flow/detail.tcl`` therefore sizes the cells
+of the ends below the margin once more after legalizing, with threshold swaps
+but no new buffers, and legalizes again. A first version that touched only the
+cells of the failing paths changed one cell and ended at +81.3 ps. Sizing
+every cell below the margin resized 1,313 cells (633 of them by threshold),
+moved none and ended at +89.2 ps. The SLVT pass now swaps thresholds only, and
+it found no end below the margin at either depth. The floorplan check first
+failed on three chain links, which ran through buffers between two inverters,
+one of them a CKINVDCx20. It now follows any run of buffers and inverters and
+asks for an even number of inversions.
 
 .. list-table::
    :header-rows: 1
@@ -236,37 +240,36 @@ inverters and asks for an even number of inversions.
      - Depth 3
    * - Worst setup slack
      - +92.1 ps
-     - +81.3 ps
+     - +89.2 ps
    * - Worst hold slack (ideal clocks)
      - -6.3 ps
      - -1.4 ps
    * - Cell area without taps
      - 4,332 um2 (+6.9%)
-     - 4,566 um2 (+5.7%)
+     - 4,561 um2 (+5.6%)
    * - Utilization (floorplan check)
      - 52.7%
-     - 52.6%
+     - 52.5%
    * - LVT, SLVT cells
      - 5.9%, 0
-     - 6.2%, 0
+     - 6.1%, 0
 
 The area growth is counted against the cell area that sized the floorplan.
 ``make picture`` draws the placed layout, and ``doc/placement.png`` holds it at
-depth 3.
-The groups at depth 3::
+depth 3. The groups at depth 3::
 
    group                  worst   failing         tns
-   replacement            131.3         0         0.0
-   tag_lookup             162.7         0         0.0
-   data_register          124.8         0         0.0
-   output_stage           102.0         0         0.0
-   fill_path              272.2         0         0.0
-   pipeline_control       153.7         0         0.0
-   apb_registers           87.2         0         0.0
-   tag_macros              81.3         0         0.0
-   data_macros            164.6         0         0.0
-   outputs                253.9         0         0.0
-   clk                    225.8         0         0.0
+   replacement            137.9         0         0.0
+   tag_lookup             139.8         0         0.0
+   data_register          173.9         0         0.0
+   output_stage           107.6         0         0.0
+   fill_path              244.3         0         0.0
+   pipeline_control       125.8         0         0.0
+   apb_registers           89.2         0         0.0
+   tag_macros             118.9         0         0.0
+   data_macros            179.6         0         0.0
+   outputs                248.5         0         0.0
+   clk                    226.9         0         0.0
 
 These are the paths that bind now:
 
@@ -276,29 +279,31 @@ These are the paths that bind now:
    * - Slack (ps)
      - Start and end
      - Stages
-   * - 81.3
-     - ``u_fill_path.read_pointer[0]`` to tag macro half 1 ``wd_in[186]``
-     - The read pointer selects among three fill entries through three
-       buffers of fanout 17, 15 and 34 (381 ps), then the row merge to 875
-       ps, and the last AO32x1 takes 124 ps into 10.6 fF, 1,010 ps
-   * - 87.2
-     - ``u_apb_registers.event_delayed[0]`` to ``count[0][29]``
-     - Clock to output 100 ps, then 11 OR2 to OR4 cells of the increment's
-       carry (736 ps) and six cells of the sum and select (176 ps), 1,012 ps
-   * - 102.0
-     - ``u_data_read.line_ops[492]`` to ``u_output_stage.store_line[834]``
-     - Dependence scan, 22 cells, 996 ps, none above 72 ps
-   * - 124.8
-     - ``u_data_read.slot_half[7]`` to ``u_data_read.line_ops[497]``
-     - The bank select still runs through a chain of 13 inverters and
-       buffers, 948 ps, last stage 111 ps
-   * - 131.3
-     - ``u_fill_path.read_pointer[0]`` to ``u_replacement.captured_tree[4]``
-     - Entry select (fanout 15 and 7) into the pseudo-LRU capture, 16
-       cells, 965 ps
+   * - 89.2
+     - ``u_apb_registers.count[3][0]`` to ``count[3][31]``
+     - Clock to output 110 ps, nine OR2 to OR4 cells of the increment's
+       carry to 675 ps, then 11 cells of the upper carry and the sum, 1,010
+       ps
+   * - 107.6
+     - ``u_data_read.line_ops[493]`` to ``u_output_stage.store_line[834]``
+     - Dependence scan, 21 cells, 991 ps, none above 70 ps
+   * - 118.9
+     - ``u_fill_path.read_pointer[0]`` to tag macro half 0 ``wd_in[188]``
+     - The read pointer selects among three fill entries through buffers of
+       fanout 10, 8 and 37 (310 ps) and an OA222x2 of 122 ps, then the row
+       merge to 836 ps, and the last AO32x1 takes 117 ps into 9 fF, 972 ps
+   * - 125.8
+     - Input ``fill_valid`` to ``u_pipeline_control.lkp_ready``
+     - 470 ps outside, then the slot reservation, 973 ps
+   * - 137.9
+     - ``u_fill_path.read_pointer[0]`` to ``u_replacement.captured_tree[5]``
+     - Entry select (fanouts 8 and 19) into the pseudo-LRU capture, 16
+       cells, 961 ps
 
 Before and after
 ----------------
+
+At depth 2, without and with setup repair:
 
 .. list-table::
    :header-rows: 1
@@ -333,9 +338,11 @@ Checks and what was not run
 
 The floorplan check passes on the repaired layout at both depths, and still
 fails on the damaged copy. The early sign-off check (lock, placement,
-exceptions, constrained, sdc) passed on the placed DEF with its LVT cells.
+exceptions, constrained, sdc) passed on the placed DEF of both depths, with
+their LVT cells.
 
-Repair rebuilt 172 cones of logic. Equivalence of this placed netlist to the
-RTL had not concluded after 18 minutes and was stopped, so it is unchecked.
+Repair rebuilt 172 cones of logic at depth 2. Equivalence of that placed
+netlist to the RTL had not concluded after 18 minutes and was stopped, and the
+netlist of depth 3 was not checked, so equivalence after repair is unchecked.
 No clock tree was built and nothing was routed, so skew, the early macro clock
 and hold repair are not in these figures.

@@ -11,3 +11,4 @@ placed_depth2_repair_rvt,df22b78,2,detailed placement,22113,6869,180,4525,239.8 
 placed_depth2_repair_rvt_margin,df22b78,2,detailed placement,22113,6869,180,4520,239.8 x 159.8,52.9,49.7,0,-5.4,0,,
 placed_depth2_repair_lvt,df22b78,2,detailed placement,22113,6869,180,4426,239.8 x 159.8,52.7,92.1,0,-6.3,0,0.0984,
 placed_depth3_repair_lvt,e1306d6,3,detailed placement,23322,7498,200,4660,241.4 x 160.9,52.6,81.3,0,-1.4,0,0.0980,
+placed_depth3_resize_after_legal,e1306d6,3,detailed placement,23322,7498,200,4655,241.4 x 160.9,52.5,89.2,0,-1.4,0,0.0980,
