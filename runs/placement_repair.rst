@@ -27,9 +27,9 @@ INVx3) with fanouts of 2 to 20. After global placement the path met with 129
 ps. Legalization then pushed cells of the chain off the slot 7 macros, where
 global placement had left them, into the rows below the south channel and the
 queue column, and ``rebuffer628`` went from 8 to 20 fF (126 to 182 ps). The
-path ended at 1,175 ps against 1,105. The other misses were the 32-bit counter increment in
-``u_apb_registers`` (-16 ps) and two tag macro ``wd_in`` bits of the fill's
-read-modify-write (-8 ps).
+path ended at 1,175 ps against 1,105. The other misses were the 32-bit
+counter increment in ``u_apb_registers`` (-16 ps) and two tag macro ``wd_in``
+bits of the fill's read-modify-write (-8 ps).
 
 Setup repair before legalizing
 ------------------------------
