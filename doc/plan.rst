@@ -186,7 +186,7 @@ Fill path and replacement
 -------------------------
 
 A fill line (eight ops, immediates, line address, last-op index) enters the
-fill buffer of ``FILL_DEPTH`` lines, planned at 2 and accepted from 1 to 3.
+fill buffer of ``FILL_DEPTH`` lines, set to 3 within the accepted range of 1 to 3 (see below).
 The eight recognizers read the head entry and set the marks. The idiom table
 and its operand-size and VEX rules are in Interface of the micro-op cache,
 Idiom recognition.
@@ -222,8 +222,8 @@ about 1,300 cells with its multiplexers. Flops of the planned block:
      - Flops
    * - Output queue, 4 lines of 836 bits
      - 3,344
-   * - Fill buffer, 2 lines of 628 bits
-     - 1,256
+   * - Fill buffer, 3 lines of 628 bits
+     - 1,884
    * - Data register
      - 644
    * - Valid bits and pseudo-LRU
@@ -233,14 +233,35 @@ about 1,300 cells with its multiplexers. Flops of the planned block:
    * - APB, crossing and 7 counters
      - 400
    * - Total
-     - 6,804
+     - 7,432
 
-With the logic around them we estimate 20,000 to 30,000 cells, against the
-specification's estimate of 48,000. The first synthesis counts the cells, and
-the depth is then set within 1 to 3 to come nearest 48,000. At 1,300 cells a
-line the reachable range is about 18,700 to 31,300 cells, so we expect depth 3.
-The planned size is then corrected to the measured count. Nothing outside the
-accepted range is added. The count at each depth tried is recorded in runs/.
+With the logic around them we estimated 20,000 to 30,000 cells, against the
+specification's estimate of 48,000. The first synthesis counted the cells at
+each depth (runs ``synth_depth1`` to ``synth_depth3`` in the runs table):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Depth
+     - Cells
+     - Registers
+   * - 1
+     - 20,549
+     - 6,150
+   * - 2
+     - 21,491
+     - 6,779
+   * - 3
+     - 22,659
+     - 7,408
+
+A line costs about 1,050 cells, so every depth in the accepted range stays
+below half of 48,000. Depth 3 comes nearest, so the fill buffer holds three
+lines. The planned size is corrected to the measured count: about 23,300
+cells after synthesis of the current RTL at depth 3 (run
+``placed_depth3_resize_after_legal``). Nothing outside the accepted range is
+added. The locked cell ceiling of 96,000 is unaffected.
 
 Dependence scan
 ---------------
