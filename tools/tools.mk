@@ -9,10 +9,13 @@ SYNTHESIS = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_REPORTS=$(2) SYNTH_STAGES=$
 ROUTER = laypnr -exit -no_splash -threads 8
 
 # EQUIVALENCE
-# The job runs in the real path of its folder; only exit status 0 is a pass.
-EQUIVALENCE_JOB = python3 tools/eqcheck_job.py --folder $(1) --reference $(2) --netlist $(3) --hints $(4) \
-    $(foreach lib,$(SLOW_LIBS),--lib $(lib))
-EQUIVALENCE = cd "$$(realpath $(1))" && eqcheck --config job.yaml
+# Two jobs in the real path of the folder: the placed netlist against the synthesized one, then
+# that against the RTL, within 60 s and 240 s. Only exit status 0 is a pass, and the damaged
+# copy must end with 1 (different), since 2 is no answer.
+EQUIVALENCE_JOB = python3 tools/eqcheck_job.py --folder $(1) --reference $(2) --synthesis $(3) --placed $(4) \
+    --hints $(5) --rtl-wall 240 --layout-wall 60 $(6) $(foreach lib,$(SLOW_LIBS),--lib $(lib))
+EQUIVALENCE = cd "$$(realpath $(1))" && eqcheck --config layout.yaml && eqcheck --config rtl.yaml
+EQUIVALENCE_FAULT = cd "$$(realpath $(1))" && { eqcheck --config layout.yaml; test $$? -eq 1; }
 
 # Reference of the RTL without the scan outputs, which only the layout drives.
 EQUIVALENCE_REFERENCE = gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
