@@ -18,7 +18,7 @@ include tools/tools.mk
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan macros pins taps grid scan place stitch detail timing picture check-floorplan \
-        check-floorplan-fault equiv flow-ci ci early clean FORCE
+        check-floorplan-fault equiv equiv-fault flow-ci ci early clean FORCE
 all: timing check-floorplan
 
 # CONTENT STAMPS
@@ -146,12 +146,24 @@ check-floorplan-fault: $(BUILD)/10_detail.def
 	    --chains $(BUILD)/reports/scan_chains.txt
 
 # EQUIVALENCE
-# The placed netlist, scan chains included, against the RTL with scan_en held low.
+# The placed netlist, scan chains included, against the synthesized one, and that against the
+# RTL, with scan_en held low.
 equiv: $(BUILD)/10_detail.odb
 	@mkdir -p $(BUILD)/equiv
-	$(call EQUIVALENCE_REFERENCE,$(BUILD)/equiv/ref.v) > $(BUILD)/equiv/reference.log 2>&1
-	$(call EQUIVALENCE_JOB,$(BUILD)/equiv,$(BUILD)/equiv/ref.v,$(BUILD)/10_detail.v,$(BUILD)/synth/stages)
+	$(call EQUIVALENCE_REFERENCE,$(BUILD)/equiv/ref.v) > $(BUILD)/equiv/reference.log 2>&1 \
+	    || { tail -20 $(BUILD)/equiv/reference.log; exit 1; }
+	$(call EQUIVALENCE_JOB,$(BUILD)/equiv,$(BUILD)/equiv/ref.v,$(BUILD)/synth/uoc.v,$(BUILD)/10_detail.v,$(BUILD)/synth/stages)
 	$(call EQUIVALENCE,$(BUILD)/equiv)
+
+# The check must find the difference in a copy of the placed netlist with one AND gate turned
+# into an OR.
+equiv-fault: $(BUILD)/10_detail.odb
+	@mkdir -p $(BUILD)/equiv-fault
+	$(call EQUIVALENCE_REFERENCE,$(BUILD)/equiv-fault/ref.v) > $(BUILD)/equiv-fault/reference.log 2>&1 \
+	    || { tail -20 $(BUILD)/equiv-fault/reference.log; exit 1; }
+	$(call EQUIVALENCE_JOB,$(BUILD)/equiv-fault,$(BUILD)/equiv-fault/ref.v,$(BUILD)/synth/uoc.v,$(BUILD)/10_detail.v,\
+	    $(BUILD)/synth/stages,--fault)
+	$(call EQUIVALENCE_FAULT,$(BUILD)/equiv-fault)
 
 # The layout flow's part of continuous integration: the flow through detailed placement, the
 # floorplan check on it, and the check's own failure on a damaged copy.
