@@ -169,6 +169,7 @@ foreach iterm $macro_pins {
 read_sdc $flow_sdc
 estimate_parasitics -placement
 repair_timing -setup
+unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -15,6 +15,7 @@ puts "route: global route ended without overflow"
 # cells that move are updated before detailed routing.
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

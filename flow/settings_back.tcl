@@ -18,6 +18,9 @@ set lone_clock_buffer BUFx4_ASAP7_75t_R
 
 # TIMING REPAIR
 set hold_margin 5                ;# ps
+# The delay cells are barred with the weak cells by the platform's pattern, but give hold repair
+# more delay for their area than any buffer.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
