@@ -30,6 +30,7 @@ step signoff-bench signoff run signoff/uoc.toml --only lock,design,bench,mutants
 # LAYOUT THROUGH PLACEMENT
 step flow make flow-ci
 step equivalence make equiv
+step equiv-fault make equiv-fault
 step early signoff run signoff/uoc.toml --early build/uoc/10_detail.def --out build/ci/signoff-early
 
 echo
