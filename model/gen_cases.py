@@ -236,18 +236,61 @@ def directed_cases():
                 if len(ops) <= 8:
                     add(f"chain of {length} moves rooted at slot {root} from {origin}", ops)
 
-    # Long chains with every pattern of 32-bit and 64-bit moves, from an outside register,
-    # a 32-bit producer and a zero idiom. Each move's source tag shows the look-through.
-    for pattern in range(256):
-        sizes = [SIZE_64 if (pattern >> step) & 1 else SIZE_32 for step in range(8)]
-        add(f"eight moves from an outside register, widths {pattern:08b}",
-            [mov(9 + step, RAX if step == 0 else 8 + step, sizes[step]) for step in range(8)])
-    for pattern in range(128):
-        sizes = [SIZE_64 if (pattern >> step) & 1 else SIZE_32 for step in range(7)]
-        for origin in ("a 32-bit producer", "a zero idiom"):
-            root = alu(ADD, 8, 8, RDX, size=SIZE_32) if "producer" in origin else zero(8, SIZE_32)
-            add(f"seven moves from {origin}, widths {pattern:07b}",
-                [root] + [mov(9 + step, 8 + step, sizes[step]) for step in range(7)])
+    # Chains of two to eight moves at every start slot, behind an outside register and
+    # behind 64-bit, 32-bit and 16-bit producers and a zero idiom, with a choice of width
+    # patterns. Each move's source tag shows the look-through.
+    rng = random.Random(11)
+    roots = {
+        "an outside register": None,
+        "a 64-bit producer": alu(ADD, 8, 8, RDX, size=SIZE_64),
+        "a 32-bit producer": alu(ADD, 8, 8, RDX, size=SIZE_32),
+        "a 16-bit producer": alu(ADD, 8, 8, RDX, size=SIZE_16),
+        "a zero idiom": zero(8, SIZE_32),
+    }
+    for length in range(2, 9):
+        patterns = list(range(1 << length))
+        if len(patterns) > 8:
+            patterns = [0, (1 << length) - 1] + rng.sample(patterns[1:-1], 6)
+        for start in range(0, 9 - length):
+            for origin, root in roots.items():
+                if root is not None and start == 0:
+                    continue
+                for pattern in patterns:
+                    head = [make_op(CMP, src1=RSI) for _ in range(start)]
+                    if root is not None:
+                        head[-1] = root
+                    chain = [mov(9 + step, 8 + step, SIZE_64 if (pattern >> step) & 1 else SIZE_32)
+                             for step in range(length)]
+                    add(f"{length} moves from slot {start} behind {origin}, widths {pattern:0{length}b}",
+                        head + chain)
+
+    # Two moves of a chain with a gap between them, and a reader of the second, for every
+    # pair of slots, so that every ancestor slot is looked through from every later move.
+    for root in range(6):
+        for second in range(root + 1, 7):
+            for register in (63, 5):
+                ops = [make_op(CMP, src1=RSI) for _ in range(8)]
+                ops[root] = mov(9, register)
+                ops[second] = mov(10, 9)
+                ops[7] = alu(ADD, RDI, 10, 9)
+                add(f"moves at slots {root} and {second} from register {register}", ops)
+            for register in (63, 5):
+                for middle in range(root + 1, second):
+                    ops = [make_op(CMP, src1=RSI) for _ in range(8)]
+                    ops[root] = mov(9, register)
+                    ops[middle] = mov(10, 9)
+                    ops[second] = mov(11, 10)
+                    ops[7] = alu(ADD, RDI, 11, 10, 9)
+                    add(f"moves at slots {root}, {middle} and {second} from register {register}", ops)
+            for third in range(second + 1, 7):
+                for register in (63, 5):
+                    ops = [make_op(CMP, src1=RSI) for _ in range(8)]
+                    ops[root] = mov(9, register)
+                    ops[(root + second) // 2 if (root + second) // 2 > root else second] = mov(10, 9)
+                    ops[second] = mov(11, 10) if (root + second) // 2 > root else ops[second]
+                    ops[third] = mov(12, 11 if (root + second) // 2 > root else 10)
+                    ops[7] = alu(ADD, RDI, 12, 11, 10)
+                    add(f"moves up to slot {third} from slot {root} and register {register}", ops)
 
     # opcodes one bit away from an idiom, at every slot
     near = []

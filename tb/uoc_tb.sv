@@ -1303,7 +1303,7 @@ module uoc_tb;
         end
         if (fill_taken) begin
           fills++;
-          set_fill(random_address(8 + fills % 4));
+          set_fill(random_address(8 + (fills / 6) % 4));
         end
       end
       fill_valid = 1'b0;
@@ -1350,12 +1350,19 @@ module uoc_tb;
 
     // fills back to back with no lookup
     phase = "fills back to back alone";
-    for (int index = 0; index < 20; index++)
-      offer_random_fill(random_address(12 + index % 4));
-    quiesce();
-    for (int index = 0; index < 8; index++)
-      probe(background_lines[index]);
-    quiesce();
+    begin
+      logic [47:0] lines [$];
+      for (int index = 0; index < 20; index++) begin
+        lines.push_back(random_address(index < 12 ? 12 : 13 + index % 2));
+        offer_random_fill(lines[index]);
+      end
+      quiesce();
+      foreach (lines[index])
+        probe(lines[index]);
+      for (int index = 0; index < 8; index++)
+        probe(background_lines[index]);
+      quiesce();
+    end
     check_counters("after fills against lookups");
   endtask
 
@@ -1757,15 +1764,15 @@ module uoc_tb;
 
   // TEST: DEPENDENCE SCAN
   task automatic test_scan();
-    logic [519:0] file_lines [1024];
-    logic [719:0] file_tagged [1024];
+    logic [519:0] file_lines [2048];
+    logic [719:0] file_tagged [2048];
     logic [47:0] addresses [$];
     int cases = 0;
     exact_fills = 1'b1;
     ren_ready = 1'b1;
     $readmemh("tests/cases/scan_lines.hex", file_lines);
     $readmemh("tests/cases/scan_expected.hex", file_tagged);
-    while (cases < 1024 && file_lines[cases][519:516] === 4'h1)
+    while (cases < 2048 && file_lines[cases][519:516] === 4'h1)
       cases++;
     if (cases < 40)
       fail($sformatf("only %0d cases read from tests/cases", cases));
