@@ -87,6 +87,19 @@ foreach clock {clk apb_clk} {
     }
 }
 
+# The clock port has only the weak driver of the SDC, so the root buffer of each tree moves next
+# to its port, where the driver sees no long wire.
+foreach clock {clk apb_clk} {
+    foreach iterm [[port_net $clock] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [center [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]] port_x port_y
+        set port_x [expr {min(max($port_x, [microns [$core xMin]] + 1.0), [microns [$core xMax]] - 1.0)}]
+        set port_y [expr {min(max($port_y, [microns [$core yMin]] + 0.3), [microns [$core yMax]] - 0.3)}]
+        place_inst -name [[$iterm getInst] getName] -location [list $port_x $port_y]
+    }
+}
+detailed_placement
+
 # MACRO TREE
 # The register tree balances the macros with the flops, and no net of it has the arrival that
 # the lead asks for. The macros leave it, with the buffers that served them alone, and get a tree
@@ -147,18 +160,44 @@ proc macro_mean {} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-set step 0.0
-for {set count 0} {$count < 12} {incr count} {
+# A buffer that takes the macros further from the target than they were is taken out again.
+set count 0
+while {$count < 12} {
     set previous [macro_mean]
-    if {$target - $previous < $step / 2 || $target - $previous < 5.0} break
-    insert_buffer -load_pins [get_pins macro_clock_root/A] -buffer_cell $macro_delay_buffer \
-        -buffer_name macro_clock_delay -net_name macro_clock_delay -location [list $root_x $root_y]
+    if {$target - $previous < 5.0} break
+    set source [[[$block findInst macro_clock_root] findITerm A] getNet]
+    set delay [insert_buffer -load_pins [get_pins macro_clock_root/A] -buffer_cell $macro_delay_buffer \
+                   -buffer_name macro_clock_delay -net_name macro_clock_delay -location [list $root_x $root_y]]
     detailed_placement
     estimate_parasitics -placement
-    set step [expr {[macro_mean] - $previous}]
+    if {abs($target - [macro_mean]) < abs($target - $previous)} {
+        incr count
+        continue
+    }
+    set inserted [$block findInst [get_full_name $delay]]
+    set between [[$inserted findITerm Y] getNet]
+    set root_input [[$block findInst macro_clock_root] findITerm A]
+    $root_input disconnect
+    odb::dbInst_destroy $inserted
+    odb::dbNet_destroy $between
+    $root_input connect $source
+    estimate_parasitics -placement
+    break
 }
-puts [format "cts: flop mean %.1f ps at SS, macro mean %.1f ps after %d delay buffers" \
-          $flop_mean [macro_mean] $count]
+# The root buffer's size then trims what a whole buffer of the chain can't.
+set root [$block findInst macro_clock_root]
+set best [list [expr {abs($target - [macro_mean])}] [[$root getMaster] getName]]
+foreach cell $clock_buffers {
+    $root swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set miss [expr {abs($target - [macro_mean])}]
+    if {$miss < [lindex $best 0]} { set best [list $miss $cell] }
+}
+$root swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: flop mean %.1f ps at SS, macro mean %.1f ps after %d delay buffers and a root %s" \
+          $flop_mean [macro_mean] $count [lindex $best 1]]
 foreach iterm $macro_pins {
     set pin [get_pins [[$iterm getInst] getName]/clk]
     puts [format "cts: %s at %.1f ps" [get_full_name $pin] [arrival $pin]]

@@ -1,6 +1,7 @@
 source flow/common_back.tcl
 set ::clock_tree_built 1
 load_corners 11_cts
+set block [ord::get_db_block]
 
 # GLOBAL ROUTE
 # Signals and clocks stay on M2 to M7, under the M8 and M9 mesh. The route stops with an error
@@ -16,7 +17,8 @@ puts "route: global route ended without overflow"
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -31,6 +33,39 @@ foreach corner {ss ff} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# HOLD ON THE ROUTED WIRES
+# A clock leaf can come out longer than its global route, and a flop close to hold then misses.
+# Each such end gets a delay cell in front of it, and the nets that changed are routed again.
+proc hold_misses {margin} {
+    set pins {}
+    foreach corner {ss ff} {
+        with_output_to_variable text {
+            report_checks -path_delay min -scenes $corner -slack_max $margin -group_path_count 1000 \
+                -endpoint_path_count 1 -format end -digits 3
+        }
+        foreach {-> pin slack} [regexp -all -inline -line {^(\S+/\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+)} $text] {
+            if {$slack < $margin && $pin ni $pins} { lappend pins $pin }
+        }
+    }
+    return $pins
+}
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set misses [hold_misses $routed_hold_margin]
+puts "route: [llength $misses] ends under the hold margin after detailed routing"
+if {[llength $misses]} {
+    global_route -start_incremental
+    foreach pin $misses {
+        set patch [insert_buffer -load_pins [get_pins $pin] -buffer_cell $hold_patch_cell -buffer_name hold_patch \
+                       -net_name hold_patch]
+        set net [[[$block findInst [get_full_name $patch]] findITerm A] getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+}
 
 # ANTENNAS
 # The kit has no antenna rules, so the check passes trivially. It stays in the flow for a kit

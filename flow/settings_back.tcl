@@ -11,17 +11,26 @@ set root_gate_cell ICGx5_ASAP7_75t_R
 set clock_wire_layer M5          ;# 19 ohm/um against the platform's 51, for the leaf nets
 set clock_max_skew 40            ;# ps, balanced tree before the macro lead
 set macro_clock_lead 40          ;# ps, macro clock pins ahead of the flop mean
-set macro_max_skew 20            ;# ps, among the macros
+set macro_max_skew 10            ;# ps, among the macros
 set macro_root_buffer BUFx12f_ASAP7_75t_R
-set macro_delay_buffer BUFx4_ASAP7_75t_R
+set macro_delay_buffer BUFx2_ASAP7_75t_R
 set lone_clock_buffer BUFx4_ASAP7_75t_R
 
 # TIMING REPAIR
-set hold_margin 5                ;# ps
+set hold_margin 5                ;# ps, after the tree
+set route_hold_margin 10         ;# ps, on global routes, for what detailed routing moves
+set routed_hold_margin 2         ;# ps, after detailed routing
+set hold_patch_cell HB1xp67_ASAP7_75t_R
 # The delay cells are barred with the weak cells by the platform's pattern, but give hold repair
 # more delay for their area than any buffer.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage has its own implant, so the rows are filled with the cells of the same
+# flavour as their neighbours.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

@@ -10,16 +10,23 @@ if {$::env(CLOCK_PARASITICS) eq "extracted"} {
 # ARRIVALS
 # One line for each rising-edge register and macro clock pin at each corner: the arrival midway
 # between early and late, so that the derates cancel.
+set macros {}
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macros [$inst getName] 1
+        dict set macro_masters [[$inst getMaster] getName] 1
+    }
+}
 set output [open $::env(CLOCK_ARRIVALS) w]
 puts $output "clock\tcorner\tkind\tpin\tarrival_ps"
 foreach clock {clk apb_clk} {
     set pins {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-        lappend pins flop $pin
+        if {![dict exists $macro_masters [get_property [$pin instance] ref_name]]} { lappend pins flop $pin }
     }
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    foreach name [dict keys $macros] {
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
             if {[get_property $pin is_register_clock]} { lappend pins macro $pin }
         }
     }
