@@ -20,8 +20,10 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+# M6 and M8 both run across, so the mesh comes down where M8 crosses the M5 straps. Where M6 lay
+# under M8, pdngen drew via arrays along the whole strap, whose M7 broke the width rule of the kit.
 # The default V6 and V8 arrays break the via spacing rules of the kit, so the cuts get a wider pitch.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
