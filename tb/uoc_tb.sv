@@ -1796,6 +1796,52 @@ module uoc_tb;
       quiesce(4);
     end
 
+    // Chains of five to eight moves with every pattern of widths, at every start slot, behind
+    // an outside register and behind 64-bit, 32-bit and 16-bit producers and a zero idiom.
+    phase = "long move chains with every width pattern";
+    begin
+      logic [511:0] chains [$];
+      logic [2:0] lasts [$];
+      for (int length = 5; length <= 8; length++)
+        for (int start = 0; start + length <= 8; start++)
+          for (int root = 0; root < 5; root++)
+            if (root == 0 || start > 0)
+              for (int pattern = 0; pattern < (1 << length); pattern++) begin
+                logic [511:0] ops = '0;
+                for (int slot = 0; slot < start; slot++)
+                  ops[64 * slot +: 64] = make_op(10'h051, 1'b0, 6'd0, 1'b1, 6'd6, 1'b0, 6'd0, 1'b0, 6'd0,
+                                                 2'd3, 1'b0, 1'b0, 22'd0);
+                case (root)
+                  1: ops[64 * (start - 1) +: 64] = make_op(10'h040, 1'b1, 6'd8, 1'b1, 6'd8, 1'b1, 6'd2,
+                                                           1'b0, 6'd0, 2'd3, 1'b1, 1'b0, 22'd0);
+                  2: ops[64 * (start - 1) +: 64] = make_op(10'h040, 1'b1, 6'd8, 1'b1, 6'd8, 1'b1, 6'd2,
+                                                           1'b0, 6'd0, 2'd2, 1'b1, 1'b0, 22'd0);
+                  3: ops[64 * (start - 1) +: 64] = make_op(10'h040, 1'b1, 6'd8, 1'b1, 6'd8, 1'b1, 6'd2,
+                                                           1'b0, 6'd0, 2'd1, 1'b1, 1'b0, 22'd0);
+                  4: ops[64 * (start - 1) +: 64] = make_op(OPCODE_XOR, 1'b1, 6'd8, 1'b1, 6'd8, 1'b1, 6'd8,
+                                                           1'b0, 6'd0, 2'd2, 1'b1, 1'b0, 22'd0);
+                  default: ;
+                endcase
+                for (int step = 0; step < length; step++)
+                  ops[64 * (start + step) +: 64] = make_op(OPCODE_MOV, 1'b1, 6'(9 + step), 1'b1, 6'(8 + step),
+                                                           1'b0, 6'd0, 1'b0, 6'd0, pattern[step] ? 2'd3 : 2'd2,
+                                                           1'b0, 1'b0, 22'(pattern));
+                chains.push_back(ops);
+                lasts.push_back(3'(start + length - 1));
+              end
+      for (int first = 0; first < chains.size(); first += 64) begin
+        addresses.delete();
+        for (int index = first; index < chains.size() && index < first + 64; index++) begin
+          addresses.push_back(random_address(index % 64));
+          offer_fill(addresses[index - first], lasts[index], chains[index], core_random64());
+        end
+        wait_cycles(8);
+        foreach (addresses[index])
+          offer_lookup(addresses[index]);
+        quiesce(4);
+      end
+    end
+
     // random lines through fill and lookup
     phase = "random lines through the scan";
     for (int round = 0; round < 16; round++) begin
