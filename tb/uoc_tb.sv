@@ -1694,6 +1694,8 @@ module uoc_tb;
       for (int kind = 0; kind < 4; kind++)
         for (int offset = 0; offset < 46; offset += offset < 20 ? 1 : 3)
           apb_reset_phase(width, kind, offset);
+    apb_write(OFFSET_CTRL, 32'h0);
+    apb_write(OFFSET_RSP_COUNT, 32'h0);
     check_counters("after reset pulses");
   endtask
 
@@ -1756,8 +1758,8 @@ module uoc_tb;
         fail($sformatf("read with %s returned %h with OKAY", where, data));
       end
     end
+    // The next access starts with its own write, so the model only follows the reset here.
     model_disable = 1'b0;
-    apb_write(address, 32'h0);
     for (int counter = 0; counter < COUNTERS; counter++)
       model_counter[counter] = '0;
   endtask
