@@ -39,18 +39,27 @@ proc is_free {x y} {
 # The gates on the clock port move to the free spot nearest the die centre, so that their
 # subtrees start from one point. They are sized for those subtrees and kept out of the copying
 # that the tree builder does at the leaves.
+# Of the free spots about as near the centre, the one nearest the clock port is taken, so that the
+# trunk does not pass the centre first.
 set core [$block getCoreArea]
 set die [$block getDieArea]
 lassign [center $die] center_x center_y
-set best {}
+lassign [center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] clock_x clock_y
+set spots {}
 for {set x [expr {[microns [$core xMin]] + 2}]} {$x < [microns [$core xMax]] - 2} {set x [expr {$x + 1.0}]} {
     for {set y [expr {[microns [$core yMin]] + 2}]} {$y < [microns [$core yMax]] - 2} {set y [expr {$y + 1.0}]} {
-        set distance [expr {hypot($x - $center_x, $y - $center_y)}]
-        if {[llength $best] && $distance >= [lindex $best 0]} continue
-        if {[is_free $x $y]} { set best [list $distance $x $y] }
+        if {[is_free $x $y]} { lappend spots [list [expr {hypot($x - $center_x, $y - $center_y)}] $x $y] }
     }
 }
-lassign $best distance gate_x gate_y
+set nearest [lindex [lsort -real -index 0 $spots] 0 0]
+set best {}
+foreach spot $spots {
+    lassign $spot distance x y
+    if {$distance > $nearest + $gate_spot_tolerance} continue
+    set to_port [expr {hypot($x - $clock_x, $y - $clock_y)}]
+    if {![llength $best] || $to_port < [lindex $best 0]} { set best [list $to_port $distance $x $y] }
+}
+lassign $best to_port distance gate_x gate_y
 set root_gates {}
 foreach iterm [[port_net clk] getITerms] {
     set inst [$iterm getInst]

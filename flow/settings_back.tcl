@@ -8,6 +8,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
                    BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_root_buffer BUFx24_ASAP7_75t_R
 set root_gate_cell ICGx5_ASAP7_75t_R
+set gate_spot_tolerance 5.0     ;# um, spots this much further from the die centre than the nearest
 set clock_wire_layer M5          ;# 19 ohm/um against the platform's 51, for the leaf nets
 set clock_max_skew 40            ;# ps, balanced tree before the macro lead
 set macro_clock_lead 40          ;# ps, macro clock pins ahead of the flop mean
