@@ -165,6 +165,68 @@ equiv-fault: $(BUILD)/10_detail.odb
 	    $(BUILD)/synth/stages,--fault)
 	$(call EQUIVALENCE_FAULT,$(BUILD)/equiv-fault)
 
+# SIGN-OFF SCRIPTS
+# Scan shift through every chain of a netlist, and the four-state reset check on the RTL and on
+# that netlist, each with its own failure on a damaged copy. SIM_NETLIST may name the routed
+# netlist, whose stage then comes first.
+.PHONY: signoff-scripts scan-shift scan-shift-fault reset-check reset-check-rtl reset-check-netlist \
+        reset-check-fault
+include tools/poppy.mk
+SIM_NETLIST ?= $(BUILD)/10_detail.v
+SIM_STAGE ?= $(basename $(SIM_NETLIST)).odb
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+SIM_WORK := build/scanchk/$(notdir $(basename $(SIM_NETLIST)))
+SIM_CELL_LIBS := $(filter-out %/fakeram_256x64.lib %/fakeram7_64x256.lib,$(SLOW_LIBS))
+SIM_MACROS := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv
+RESET_DIR := build/resetchk
+
+signoff-scripts: scan-shift scan-shift-fault reset-check reset-check-fault
+
+$(SIM_WORK)/cells.v: $(SIM_STAGE) scripts/sim_cells.py
+	@mkdir -p $(@D)
+	python3 scripts/sim_cells.py $(addprefix --lib ,$(SIM_CELL_LIBS)) --netlist $(SIM_NETLIST) --output $@
+
+$(RESET_DIR)/cells.v: scripts/sim_cells.py
+	@mkdir -p $(@D)
+	python3 scripts/sim_cells.py $(addprefix --lib ,$(SIM_CELL_LIBS)) --output $@
+
+scan-shift: $(SIM_WORK)/cells.v
+	python3 scripts/scan_shift.py --netlist $(SIM_NETLIST) --chains $(SCAN_CHAINS) --cells $< \
+	    $(addprefix --macro ,$(SIM_MACROS)) --work $(SIM_WORK)
+
+# The check must fail on a copy of the netlist with two scan inputs of chain 3 swapped and one of
+# chain 15 tied low, and the simulation must find both chains and no other.
+scan-shift-fault: $(SIM_WORK)/cells.v
+	@mkdir -p build/scanchk/fault
+	python3 scripts/scan_shift.py --netlist $(SIM_NETLIST) --chains $(SCAN_CHAINS) \
+	    --damage-to build/scanchk/fault/damaged.v
+	python3 scripts/scan_shift.py --netlist build/scanchk/fault/damaged.v --chains $(SCAN_CHAINS) --cells $< \
+	    $(addprefix --macro ,$(SIM_MACROS)) --work build/scanchk/fault > build/scanchk/fault/check.log 2>&1; \
+	    status=$$?; cat build/scanchk/fault/check.log; test $$status -eq 1 \
+	    && grep -q "^scan shift: FAIL on chains 3 15$$" build/scanchk/fault/check.log \
+	    && test $$(grep -c "simulation FAIL" build/scanchk/fault/check.log) -eq 2
+
+reset-check: reset-check-rtl reset-check-netlist
+
+reset-check-rtl: $(RESET_DIR)/cells.v
+	printf '%s\n' $(RTL_FILES) $< $(SIM_MACROS) tb/reset_check_tb.sv > $(RESET_DIR)/rtl.f
+	$(call RESET_CHECK,$(RESET_DIR)/rtl.f,$(RESET_DIR)/rtl.log)
+
+reset-check-netlist: $(SIM_WORK)/cells.v
+	printf '%s\n' $< $(SIM_MACROS) $(SIM_NETLIST) tb/reset_check_tb.sv > $(RESET_DIR)/netlist.f
+	$(call RESET_CHECK,$(RESET_DIR)/netlist.f,$(RESET_DIR)/netlist.log)
+
+# The check must fail on a copy of the RTL whose ren_valid flop has lost its reset.
+reset-check-fault: $(RESET_DIR)/cells.v
+	rm -rf $(RESET_DIR)/fault
+	mkdir -p $(RESET_DIR)/fault/rtl
+	cp $(RTL_FILES) $(RESET_DIR)/fault/rtl/
+	sed -i "/ren_valid <= 1'b0;/d" $(RESET_DIR)/fault/rtl/uoc_output_stage.sv
+	! cmp -s rtl/uoc_output_stage.sv $(RESET_DIR)/fault/rtl/uoc_output_stage.sv
+	printf '%s\n' $(addprefix $(RESET_DIR)/fault/,$(RTL_FILES)) $< $(SIM_MACROS) tb/reset_check_tb.sv \
+	    > $(RESET_DIR)/fault/rtl.f
+	$(call RESET_CHECK_FAULT,$(RESET_DIR)/fault/rtl.f,$(RESET_DIR)/fault/rtl.log,ren_valid is unknown)
+
 # The layout flow's part of continuous integration: the flow through detailed placement, the
 # floorplan check on it, and the check's own failure on a damaged copy.
 flow-ci: timing check-floorplan check-floorplan-fault
