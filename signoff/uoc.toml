@@ -100,3 +100,25 @@ modes = ["shift"]
 input_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-aligned, so the byte offset is ignored, and the slave raises its request at the end of the setup phase, so the access phase needs no decode of apb_penable"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.request", "u_apb_registers.acknowledge"]
+reason = "four-phase request and acknowledge levels between apb_clk and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.access_word", "u_apb_registers.access_write", "u_apb_registers.access_data"]
+reason = "address, direction and write data are held by the APB side while the request is high, and the clk side acts only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.response_data", "u_apb_registers.response_error"]
+reason = "read data and response are held by the clk side while the acknowledge is high, and the APB side takes them only on the synchronized acknowledge"
