@@ -15,15 +15,17 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 1.0 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run across, so the mesh comes down where M8 crosses the M5 straps. Where M6 lay
-# under M8, pdngen drew via arrays along the whole strap, whose M7 broke the width rule of the kit.
-# The default V6 and V8 arrays break the via spacing rules of the kit, so the cuts get a wider pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# M6 and M8 both run across, so M7 straps join them. A via stack from M5 or M6 straight to M8 has
+# pads on M6 and M7 that break the kit's width and enclosure rules. The default V6 and V8 arrays
+# break its via spacing rules, so their cuts get a wider pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
