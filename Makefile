@@ -82,8 +82,8 @@ $(BUILD)/reports/placed.png: $(BUILD)/10_detail.odb flow/picture.tcl
 	convert $@ -colors 8 PNG8:$@
 
 # BACK END
-# Clock tree with timing and hold repair, routing, the GDS and its picture, and the checks of the
-# clock targets and of the hold buffers' area.
+# Clock tree with timing and hold repair, routing, the GDS and its picture (reduced to eight
+# colours for the documents), and the checks of the clock targets and of the hold buffers' area.
 .PHONY: cts route gds final-picture clock-report hold-area back-end-checks back-end-checks-fault
 BACK_END := flow/common_back.tcl flow/settings_back.tcl
 $(eval $(call stage,cts,11_cts,$(BUILD)/10_detail.odb $(BACK_END)))
@@ -108,6 +108,7 @@ final-picture: $(BUILD)/reports/final.png
 $(BUILD)/reports/final.png: $(BUILD)/final.def flow/final_picture.tcl
 	LAYOUT_LEFS="$(LAYOUT_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/final_picture.tcl \
 	    > $(BUILD)/logs/final_picture.log 2>&1 || { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
+	convert $@ -colors 8 PNG8:$@
 
 # Arrivals at every flop and macro clock pin of the routed design, with extracted wires, at SS
 # and FF.
