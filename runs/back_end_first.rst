@@ -161,13 +161,44 @@ route stage 20 to 25 s (global route 1.5 s, detailed route 9 to 15 s), the
 GDS 11 s, the picture 5 s and the clock arrivals 7 s. From synthesis to GDS
 the flow takes under three minutes, so ideas were judged on whole runs.
 
+Sign-off timing
+---------------
+
+Sign-off's slack, clocks and electrical checks ran on the last layout, with its
+own extraction, in both modes at SS, TT and FF::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 270 ports meet logic with no buffer or pad between
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+   * - Setup slack, SS
+     - +53.5 ps
+   * - Hold slack, FF
+     - +1.0 ps
+   * - Clock latency (mean, SS)
+     - 327 ps
+   * - Clock skew (flops)
+     - 46 ps
+   * - Clock-pin slew, TT
+     - 32.9 ps
+   * - Port skew
+     - 24 ps
+
+The unbuffered ports come from the placement stages, which leave the inputs
+and outputs without a buffer. Hold at FF keeps only 1 ps, which the next
+routed run may lose.
+
 Not checked
 -----------
 
-Sign-off timing, clocks, power and IR drop were not run on these layouts, so
-the clock-pin slew at the typical corner and the port skew at each corner are
-unchecked. The flow's own timing uses the flow constraints, not the sign-off
-modes. The M7 straps change the grid's resistance, and IR drop has not been
-looked at since. The ``drc`` column counts sign-off DRC markers beyond what
-stock blocks show; the router ended with none in both runs. ``clock_gates``
-counts the gate instances of the synthesized netlist, root gates included.
+Power, IR drop and the logic checks were not run on these layouts. The M7
+straps change the grid's resistance, and IR drop has not been looked at since.
+The ``drc`` column counts sign-off DRC markers beyond what stock blocks show;
+the router ended with none in both runs. ``clock_gates`` counts the gate
+instances of the synthesized netlist, root gates included.
