@@ -4,7 +4,8 @@
 
 BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 4
-BENCH_OPT ?= -O1
+# The testbench's long tasks take minutes to optimise, while every run takes seconds without.
+BENCH_OPT ?= -O0
 BENCH_PERIOD_NS ?= 1.176
 BENCH_RTL ?= rtl/uoc_pkg.sv $(filter-out rtl/uoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MACROS ?= tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv

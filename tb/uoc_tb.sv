@@ -572,7 +572,6 @@ module uoc_tb;
     return line_registers[core_random(5)];
   endfunction
 
-  // A small register alphabet makes chains, flags and idioms frequent.
   // Half of the first sources read the destination of an earlier op of the line, which
   // builds move chains, and the flags are read in every source field.
   logic [5:0] line_destinations [$];
