@@ -1,6 +1,11 @@
 source flow/common.tcl
 load_stage 9_stitch
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so the neighbours see one known load and
+# driver and no port meets logic directly. The clock ports are left to the tree builder.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # Slew, load and fanout are repaired before legalizing. This also builds the buffer tree of
 # scan_en, which reaches every scan flop and clock gate.
