@@ -228,6 +228,44 @@ reset-check-fault: $(RESET_DIR)/cells.v
 	    > $(RESET_DIR)/fault/rtl.f
 	$(call RESET_CHECK_FAULT,$(RESET_DIR)/fault/rtl.f,$(RESET_DIR)/fault/rtl.log,ren_valid is unknown)
 
+# POWER AND THRESHOLD MIX
+# Idle against full-load standard-cell power from the bench's activity on a netlist, wires
+# estimated from its placement or, with POWER_SPEF, extracted. The Vt mix and utilization are
+# counted on the routed layout.
+.PHONY: power-ratio power-ratio-fault vt-mix vt-mix-fault
+include tools/power.mk
+POWER_WORK := build/power
+POWER_NETLIST ?= $(BUILD)/10_detail.v
+POWER_DEF ?= $(basename $(POWER_NETLIST)).def
+POWER_SPEF ?=
+POWER_ARGS = --netlist $(POWER_NETLIST) --def $(POWER_DEF) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+    --simulator "$(POWER_SIMULATOR)" --work $(POWER_WORK)
+VT_DEF ?= $(BUILD)/final.def
+
+signoff-scripts: power-ratio power-ratio-fault vt-mix vt-mix-fault
+
+power-ratio: $(POWER_NETLIST) $(POWER_DEF)
+	python3 scripts/power_ratio.py $(POWER_ARGS) --report $(POWER_WORK)/power_ratio.rpt
+
+# The check must fail with the workload's activity standing for idle, and on a dump that names
+# no pin of the block.
+power-ratio-fault: $(POWER_NETLIST) $(POWER_DEF)
+	! python3 scripts/power_ratio.py $(POWER_ARGS) --idle-activity workload
+	! python3 scripts/power_ratio.py $(POWER_ARGS) --scope power_tb/bench
+
+vt-mix: $(VT_DEF)
+	python3 scripts/vt_mix.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) --max-slvt-percent 25
+
+# The check must fail on a copy of the layout turned to SLVT, with a utilization limit below the
+# layout's, and on a copy without rows.
+vt-mix-fault: $(VT_DEF)
+	@mkdir -p $(POWER_WORK)
+	sed -E '/TAPCELL/!s/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $< > $(POWER_WORK)/slvt.def
+	! python3 scripts/vt_mix.py --def $(POWER_WORK)/slvt.def $(addprefix --lef ,$(LAYOUT_LEFS))
+	! python3 scripts/vt_mix.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) --max-utilization 40
+	grep -v '^ROW' $< > $(POWER_WORK)/no_rows.def
+	! python3 scripts/vt_mix.py --def $(POWER_WORK)/no_rows.def $(addprefix --lef ,$(LAYOUT_LEFS))
+
 # The layout flow's part of continuous integration: the flow through detailed placement, the
 # floorplan check on it, and the check's own failure on a damaged copy.
 flow-ci: timing check-floorplan check-floorplan-fault
