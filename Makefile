@@ -270,6 +270,18 @@ vt-mix-fault: $(VT_DEF)
 # floorplan check on it, and the check's own failure on a damaged copy.
 flow-ci: timing check-floorplan check-floorplan-fault
 
+# SIGN-OFF
+# Every stage to GDS, then the sign-off command and the project's own scripts on the routed layout.
+# Both always run, and a failure of either fails the target: the misses are the next work.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) back-end-checks signoff-scripts POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def \
+	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(BUILD)/final.v || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # The model's tests, the sign-off command's function checks, the flow through placement with its
 # checks, equivalence of the placed netlist, and the early constraint check on the placed design.
