@@ -56,7 +56,7 @@ set tap_distance 25
 
 # GRID
 set rail_width 0.018
-set strap_pitch 10.8         ;# M5 and M6 straps over the rows
+set strap_pitch 5.4          ;# M5 and M6 straps over the rows
 set mesh_pitch 20.0          ;# M8 and M9 mesh
 set mesh_width 1.6
 
