@@ -166,17 +166,19 @@ made yet are marked so, and their results will be recorded in runs/.
      - ``test=fill_lookup`` (slot reservation, latency with fills waiting),
        ``test=workload`` (``lookup_latency_cycles``)
 
-.. RUNS NOT YET MADE
+.. RUNS
 
-.. |synthesis| replace:: first synthesis (``make synth``), not yet run
-.. |floorplan-check| replace:: floorplan check on the placed design, not yet
-   run
-.. |routing| replace:: global and detailed routing (``make route``), not yet
-   run
+.. |synthesis| replace:: first synthesis at each depth (runs ``synth_depth1``
+   to ``synth_depth3``)
+.. |floorplan-check| replace:: floorplan check on the placed design
+   (``make check-floorplan``, in CI)
+.. |routing| replace:: global and detailed routing (``make route``), with no
+   overflow and no router or sign-off DRC marker (run ``route_depth3_grid``)
 .. |placed-timing| replace:: placed timing at SS with scan flops, clock gates,
-   OCV and uncertainty (``make place``), not yet run
-.. |hold-ff| replace:: hold at FF after the clock tree (``make cts``), not yet
-   run
-.. |hold-area| replace:: hold-buffer area script, not yet run
-.. |four-state| replace:: four-state reset simulation of the netlist, not yet
-   run
+   OCV and uncertainty (run ``placed_depth3_resize_after_legal``, +89 ps), and
+   the sign-off slack check on the routed layout
+.. |hold-ff| replace:: hold at FF after the clock tree, in the sign-off slack
+   check on the routed layout
+.. |hold-area| replace:: hold-buffer area script (``make hold-area``)
+.. |four-state| replace:: four-state reset simulation of the RTL and the
+   netlist (``make reset-check``)
