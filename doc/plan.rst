@@ -514,9 +514,34 @@ each row end and macro edge).
      - 271.5 x 181.0
 
 The macros are 42% of the core in the middle case, so the outline moves little
-with the cell count. The frozen outline comes from the cell and tap area of
-the first scan-inserted synthesis, recorded in runs/, and joins the
-specification's limits at RTL freeze.
+with the cell count.
+
+The RTL is frozen as of commit ``e1306d6``, the last change to ``rtl/``, which
+the routed runs and the whole sign-off runs used. The frozen netlist at fill depth 3 has 23,302 cells,
+and with its scan twins and taps it sets the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Core
+     - Die
+   * - Width (um)
+     - 241.38
+     - 247.86
+   * - Height (um)
+     - 160.92
+     - 165.24
+   * - Area (um2)
+     - 38,843
+     - 40,957
+
+After placement the cells and taps take 4,655 um2 besides 15,753 um2 of
+macros, 52.5% of the core (run ``placed_depth3_resize_after_legal``). Repair, port buffers, the clock
+tree and hold cells take the routed layout to 54% (``make vt-mix``). From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and is recorded in runs/.
 
 Placement of macros and units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
