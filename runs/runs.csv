@@ -14,3 +14,5 @@ placed_depth3_repair_lvt,e1306d6,3,detailed placement,23322,7498,200,4660,241.4 
 placed_depth3_resize_after_legal,e1306d6,3,detailed placement,23322,7498,200,4655,241.4 x 160.9,52.5,89.2,0,-1.4,0,0.0980,
 route_depth2_first,02879ec+,2,detailed route,22197,6820,184,5251,239.7 x 159.8,54.8,21.6,0,6.5,0,0,1546
 route_depth3_grid,e1306d6,3,detailed route,23322,7498,206,5279,241.4 x 160.9,54.1,33.3,0,3.4,0,0,0
+route_depth3_strap54,e1306d6,3,detailed route,23302,7498,206,5325,241.4 x 160.9,54.5,49.0,0,7.3,0,0,0
+signoff_pass,e1306d6,3,sign-off,23302,7498,206,5325,241.4 x 160.9,54.5,64.3,0,6.1,0,0,0
