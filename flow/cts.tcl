@@ -110,10 +110,10 @@ foreach clock {clk apb_clk} {
 detailed_placement
 
 # MACRO TREE
-# The register tree balances the macros with the flops, and no net of it has the arrival that
-# the lead asks for. The macros leave it, with the buffers that served them alone, and get a tree
-# of their own. A chain of buffers at its root then brings the macro clock pins the lead ahead of
-# the flop mean.
+# The register tree balances the macros with the flops, and no net of it has the early arrival
+# that the macros need. The macros leave it, with the buffers that served them alone, and get a
+# tree of their own. A chain of buffers at its root then brings the macro clock pins that far
+# ahead of the flop mean.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
