@@ -172,7 +172,7 @@ equiv-fault: $(BUILD)/10_detail.odb
 # netlist, whose stage then comes first.
 .PHONY: signoff-scripts scan-shift scan-shift-fault reset-check reset-check-rtl reset-check-netlist \
         reset-check-fault
-include tools/poppy.mk
+include tools/four_state.mk
 SIM_NETLIST ?= $(BUILD)/10_detail.v
 SIM_STAGE ?= $(basename $(SIM_NETLIST)).odb
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
