@@ -108,3 +108,8 @@ min = 8.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 6
+
+# OUTLINE, fixed at RTL freeze: 52% utilization of the frozen netlist, 1.5:1, die 247.86 x 165.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 40957
