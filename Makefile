@@ -116,8 +116,13 @@ $(BUILD)/reports/clock_arrivals.tsv: $(BUILD)/final.odb scripts/clock_arrivals.t
 	CLOCK_STAGE=final CLOCK_PARASITICS=extracted CLOCK_ARRIVALS=$@ $(ROUTER) scripts/clock_arrivals.tcl \
 	    > $(BUILD)/logs/clock_arrivals.log 2>&1 || { tail -20 $(BUILD)/logs/clock_arrivals.log; exit 1; }
 
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+
+# Insertion is the latest arrival over every flop and macro clock pin, held at SS and reported at
+# FF; skew takes the flops and macro clock pins together at both corners.
 clock-report: $(BUILD)/reports/clock_arrivals.tsv
-	python3 scripts/clock_report.py $< --max-skew 80 --max-insertion 350 --output $(BUILD)/reports/clock.rpt
+	python3 scripts/clock_report.py $< --max-skew 80 --max-insertion 350 --insertion-corners ss \
+	    $(addprefix --macro-lib ,$(MACRO_LIBS)) --output $(BUILD)/reports/clock.rpt
 
 hold-area: $(BUILD)/final.def
 	python3 scripts/hold_area.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) --max-percent 10
@@ -126,10 +131,13 @@ back-end-checks: clock-report hold-area
 
 # Each check must fail with a tightened limit and on an empty input.
 back-end-checks-fault: $(BUILD)/reports/clock_arrivals.tsv $(BUILD)/final.def
-	! python3 scripts/clock_report.py $(BUILD)/reports/clock_arrivals.tsv --max-skew 10
-	! python3 scripts/clock_report.py $(BUILD)/reports/clock_arrivals.tsv --max-insertion 100
+	! python3 scripts/clock_report.py $(BUILD)/reports/clock_arrivals.tsv $(addprefix --macro-lib ,$(MACRO_LIBS)) --max-skew 10
+	! python3 scripts/clock_report.py $(BUILD)/reports/clock_arrivals.tsv $(addprefix --macro-lib ,$(MACRO_LIBS)) --max-insertion 300
+	! python3 scripts/clock_report.py $(BUILD)/reports/clock_arrivals.tsv
+	grep -v "	macro	" $(BUILD)/reports/clock_arrivals.tsv | grep -v "	ss	" > $(BUILD)/no_ss_arrivals.tsv
+	! python3 scripts/clock_report.py $(BUILD)/no_ss_arrivals.tsv $(addprefix --macro-lib ,$(MACRO_LIBS))
 	head -1 $(BUILD)/reports/clock_arrivals.tsv > $(BUILD)/empty_arrivals.tsv
-	! python3 scripts/clock_report.py $(BUILD)/empty_arrivals.tsv
+	! python3 scripts/clock_report.py $(BUILD)/empty_arrivals.tsv $(addprefix --macro-lib ,$(MACRO_LIBS))
 	! python3 scripts/hold_area.py --def $(BUILD)/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) --max-percent 1
 	head -3 $(BUILD)/final.def > $(BUILD)/empty.def
 	! python3 scripts/hold_area.py --def $(BUILD)/empty.def $(addprefix --lef ,$(LAYOUT_LEFS))
