@@ -5,8 +5,9 @@ SYNTHESIS = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_REPORTS=$(2) SYNTH_STAGES=$
     SYNTH_CLOCK_GATING=$(CLOCK_GATING) SYNTH_CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) gatesyn tools/synth.tcl
 
 # ROUTER
-# Every stage is one script; eight threads at most, so runs repeat.
-ROUTER = laypnr -exit -no_splash -threads 8
+# Every stage is one script; eight threads at most, so runs repeat. The router's own options and
+# steps come from tools/router_hooks.tcl.
+ROUTER = ROUTER_HOOKS=tools/router_hooks.tcl laypnr -exit -no_splash -threads 8
 
 # EQUIVALENCE
 # Two jobs in the real path of the folder: the placed netlist against the synthesized one, then
