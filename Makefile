@@ -85,7 +85,7 @@ $(BUILD)/reports/placed.png: $(BUILD)/10_detail.odb flow/picture.tcl
 # Clock tree with timing and hold repair, routing, the GDS and its picture (reduced to eight
 # colours for the documents), and the checks of the clock targets and of the hold buffers' area.
 .PHONY: cts route gds final-picture clock-report hold-area back-end-checks back-end-checks-fault
-BACK_END := flow/common_back.tcl flow/settings_back.tcl
+BACK_END := flow/common_back.tcl flow/settings_back.tcl tools/router_hooks.tcl
 $(eval $(call stage,cts,11_cts,$(BUILD)/10_detail.odb $(BACK_END)))
 $(eval $(call stage,route,final,$(BUILD)/11_cts.odb $(BACK_END)))
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;

@@ -76,12 +76,24 @@ puts [format "cts: %d root clock gates at %.1f %.1f um, %.1f um from the die cen
           [llength $root_gates] $gate_x $gate_y $distance]
 detailed_placement
 
+# MACROS OFF THE REGISTER TREE
+# The macros are clocked ahead of the flops by a tree of their own, so they are taken off the clock
+# before the register tree is built, which then balances the flops alone.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm clk]
+        lappend macro_pins $iterm
+        $iterm disconnect
+    }
+}
+
 # REGISTER TREE
 # The load-enable gates are copied for each cluster of their flops, which saves a level of
-# buffers under them.
+# buffers under them. No skew is spent on data paths, since every clock pin counts toward the
+# insertion delay and setup has margin without it.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-    -clone_clock_gates
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$register_tree_options
 
 # A clock with few registers can be left without a tree, which sign-off counts as no tree at all.
 foreach clock {clk apb_clk} {
@@ -110,30 +122,8 @@ foreach clock {clk apb_clk} {
 detailed_placement
 
 # MACRO TREE
-# The register tree balances the macros with the flops, and no net of it has the early arrival
-# that the macros need. The macros leave it, with the buffers that served them alone, and get a
-# tree of their own. A chain of buffers at its root then brings the macro clock pins that far
-# ahead of the flop mean.
-set macro_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set iterm [$inst findITerm clk]
-        lappend macro_pins $iterm
-        $iterm disconnect
-    }
-}
-set removed 1
-while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL" || [$output getITermCount] > 1 || [$output getBTermCount] > 0} continue
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        set removed 1
-    }
-}
+# A chain of buffers at the root of the macro tree brings the macro clock pins ahead of the flop
+# mean by the planned lead.
 set macro_net [odb::dbNet_create $block macro_clock]
 $macro_net setSigType CLOCK
 foreach iterm $macro_pins { $iterm connect $macro_net }
@@ -148,7 +138,7 @@ set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $macro_root_
 lassign [center [$tree_root getBBox]] root_x root_y
 $macro_root setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
 $macro_root setPlacementStatus PLACED
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $macro_max_skew -clk_nets macro_clock
+clock_tree_synthesis -buf_list $clock_buffers -clk_nets macro_clock {*}$macro_tree_options
 detailed_placement
 estimate_parasitics -placement
 

@@ -34,6 +34,12 @@ foreach corner {ss ff} {
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
+# ROUTED CLOCK TREE
+# The tree is balanced on estimated wires, and its long branches come out faster once routed than
+# the short ones behind padding buffers. It is evened out again on the extracted wires.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+even_routed_clock_tree
+
 # HOLD ON THE ROUTED WIRES
 # A clock leaf can come out longer than its global route, and a flop close to hold then misses.
 # Each such end gets a delay cell in front of it, and the nets that changed are routed again.

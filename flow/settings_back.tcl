@@ -10,7 +10,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_R
 set root_gate_cell ICGx5_ASAP7_75t_R
 set gate_spot_tolerance 5.0     ;# um, spots this much further from the die centre than the nearest
 set clock_wire_layer M5          ;# 19 ohm/um against the platform's 51, for the leaf nets
-set clock_max_skew 40            ;# ps, balanced tree before the macro lead
+set clock_max_skew 25            ;# ps, flops alone, the macros on their own tree
+set routed_clock_max_skew 20     ;# ps, aim of the routed tree, the macro lead included
 set macro_clock_lead 40          ;# ps, macro clock pins ahead of the flop mean
 set macro_max_skew 10            ;# ps, among the macros
 set macro_root_buffer BUFx12f_ASAP7_75t_R
