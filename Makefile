@@ -84,7 +84,7 @@ $(BUILD)/reports/placed.png: $(BUILD)/10_detail.odb flow/picture.tcl
 # BACK END
 # Clock tree with timing and hold repair, routing, the GDS and its picture (reduced to eight
 # colours for the documents), and the checks of the clock targets and of the hold buffers' area.
-.PHONY: cts route gds final-picture clock-report hold-area back-end-checks back-end-checks-fault
+.PHONY: cts route gds final-picture clock-report scan-enable-report hold-area back-end-checks back-end-checks-fault
 BACK_END := flow/common_back.tcl flow/settings_back.tcl tools/router_hooks.tcl
 $(eval $(call stage,cts,11_cts,$(BUILD)/10_detail.odb $(BACK_END)))
 $(eval $(call stage,route,final,$(BUILD)/11_cts.odb $(BACK_END)))
@@ -123,6 +123,14 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
 clock-report: $(BUILD)/reports/clock_arrivals.tsv
 	python3 scripts/clock_report.py $< --max-skew 80 --max-insertion 350 --insertion-corners ss \
 	    $(addprefix --macro-lib ,$(MACRO_LIBS)) --output $(BUILD)/reports/clock.rpt
+
+# Slack of scan_en's own paths on the routed layout, under the flow constraints, since both
+# sign-off modes hold it constant.
+scan-enable-report: $(BUILD)/reports/scan_enable.tsv
+	@cat $<
+$(BUILD)/reports/scan_enable.tsv: $(BUILD)/final.odb scripts/scan_enable_slack.tcl constraints/uoc_flow.sdc $(FLOW_COMMON) $(BACK_END)
+	SCAN_ENABLE_REPORT=$@ $(ROUTER) scripts/scan_enable_slack.tcl \
+	    > $(BUILD)/logs/scan_enable.log 2>&1 || { tail -20 $(BUILD)/logs/scan_enable.log; exit 1; }
 
 hold-area: $(BUILD)/final.def
 	python3 scripts/hold_area.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) --max-percent 10

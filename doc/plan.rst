@@ -327,6 +327,56 @@ stitched by placement, with the ``apb_clk`` flops on a chain of their own.
 Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for
 hold, with 5% OCV, 35 ps setup and 8 ps hold uncertainty.
 
+Scan enable
+~~~~~~~~~~~
+
+Both sign-off modes hold ``scan_en`` constant (0 in ``func``, 1 in ``shift``),
+so its own transition to the scan multiplexers and to the test enables of the
+clock gates is timed only by the flow constraints. There ``scan_en`` is an
+input on ``clk`` with 470 ps maximum and 0 ps minimum delay, and on
+``apb_clk`` with 4,000 ps and 0 ps. A ``scan_en`` change launched on one clock
+and captured on the other is not timed, because it only changes while both
+clocks run at the shift period. No mode of its own is needed.
+
+Routed slack of ``scan_en`` under the flow constraints (``make
+scan-enable-report`` on the layout of run ``clock_tree_even``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Clock
+     - Check
+     - Corner
+     - Slack (ps)
+     - Worst end
+   * - ``clk``
+     - setup
+     - SS
+     - 76.8
+     - test enable of a cloned clock gate
+   * - ``clk``
+     - hold
+     - SS / FF
+     - 56.2 / 36.9
+     - scan multiplexer of a data register flop
+   * - ``apb_clk``
+     - setup
+     - SS
+     - 5,489.1
+     - scan multiplexer of an APB register flop
+   * - ``apb_clk``
+     - hold
+     - SS / FF
+     - 134.3 / 64.0
+     - scan multiplexer of an APB register flop
+
+The integrator must change ``scan_en`` no earlier than the ``clk`` and
+``apb_clk`` edges at the block's ports that it follows, and it must settle
+within 470 ps of the ``clk`` edge and within 4,000 ps of the ``apb_clk`` edge.
+At the shift period of 10 ns this leaves most of a cycle before the next shift
+or capture edge.
+
 Timing budget
 ~~~~~~~~~~~~~
 
@@ -781,3 +831,77 @@ build to GDS and the complete sign-off run outside CI, and every miss stands
 in the pending list with its figure until it is closed. The review of this
 plan, with the test or run that covers each finding, is kept in Design
 review of the plan.
+
+Unknown values and the equivalence proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proof that the synthesized netlist equals the RTL takes the RTL's unknown
+values (x) as don't-care. Synthesis may give such a value any level, so the
+proof holds only because no reachable state selects one. We found every x by
+reading each array select, case statement and constant in the RTL, and the
+reference that the proof builds from the RTL holds these and no others:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 30 28
+
+   * - Module
+     - Signal
+     - Source of the x
+     - Why it is never selected
+   * - ``uoc_fill_path``
+     - ``head_addr``, ``head_last``, ``head_ops``, ``head_imm``
+     - ``read_pointer`` is 2 bits wide and the buffer has ``FILL_DEPTH`` = 3
+       entries, so a pointer of 3 reads past the last entry
+     - Pointer invariant
+   * - ``uoc_output_stage``
+     - ``head_line``, loaded from ``store_line[store_read_pointer]``
+     - ``store_read_pointer`` is 2 bits wide and the store has ``StoreLines``
+       = 3 entries
+     - Pointer invariant
+   * - ``uoc_tag_lookup``
+     - ``victim[0]``
+     - The index ``{1'b1, victim[2], victim[1]} - 1`` is 3 bits wide and
+       could name an eighth bit of the 7-bit tree
+     - The index's top bit is a constant 1, so the index lies between 3
+       and 6
+   * - ``uoc_apb_registers``
+     - ``request``, ``lookup_disable``
+     - Each if/else chain becomes a select whose default arm is x
+     - That arm is taken only when no branch loads the register, and the
+       register then keeps its value
+
+The SRAM macros enter the proof as black boxes from their library views, so
+the x that their simulation models drive while ``ce_in`` is low is not part of
+it. Every case
+statement in the RTL has a default, and no RTL line assigns x.
+
+Pointer invariant
+^^^^^^^^^^^^^^^^^
+
+Each pointer of the fill buffer and of the output store stays below its
+array's entry count:
+
+- ``read_pointer`` and ``write_pointer`` of ``uoc_fill_path`` below
+  ``FILL_DEPTH``.
+- ``store_read_pointer`` and ``store_write_pointer`` of ``uoc_output_stage``
+  below ``StoreLines``.
+
+Reset clears all four, as do a flash invalidate (fill buffer) and a flush
+(output store), and each advances only through its module's ``advance()``,
+which wraps from the last entry to 0. The write pointers select no read data,
+but they share ``advance()`` with the read pointers and are held to the same
+bound.
+
+The testbench checks the invariant in every run. A checker bound into
+``uoc_fill_path`` and ``uoc_output_stage`` examines each pointer whenever it
+changes, from the first edge that samples ``rst_n`` low. A pointer that is
+unknown or has reached its entry count ends the run at once with a BENCH FAIL
+line and a nonzero exit status. ``make pointer-check-fault`` runs the
+testbench on two copies of the RTL, one whose fill buffer and one whose
+output store wraps its pointers one entry late, and passes only when each
+run stops on this check. CI runs it.
+
+The invariant is shown by simulation and not proved. The checker binds to
+the RTL modules, so the testbench runs on netlists, where these modules are
+flattened away, do not carry it.
