@@ -46,7 +46,8 @@
   "top": "uoc_tb",
   "files": [
    "tb/uoc_tb_pkg.sv",
-   "tb/uoc_tb.sv"
+   "tb/uoc_tb.sv",
+   "tb/uoc_pointer_checks.sv"
   ],
   "inc": [],
   "data": [

@@ -10,7 +10,7 @@ BENCH_PERIOD_NS ?= 1.176
 BENCH_RTL ?= rtl/uoc_pkg.sv $(filter-out rtl/uoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MACROS ?= tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_TB := tb/uoc_tb_pkg.sv tb/uoc_tb.sv
+BENCH_TB := tb/uoc_tb_pkg.sv tb/uoc_tb.sv tb/uoc_pointer_checks.sv
 BENCH_FILES = $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_TB)
 BENCH_RUNS ?= test=workload test=idle test=random,seed=1 test=random,seed=2 test=invalidate \
               test=fill_lookup test=resets test=apb test=scan test=miss_flush
