@@ -182,6 +182,41 @@ equiv-fault: $(BUILD)/10_detail.odb
 	    $(BUILD)/synth/stages,--fault)
 	$(call EQUIVALENCE_FAULT,$(BUILD)/equiv-fault)
 
+# POINTER CHECK
+# The testbench's pointer check must stop a run on a copy of the RTL whose fill buffer, or output
+# store, wraps its pointers one entry late. Each copy runs in the four-state simulator, which
+# takes seconds. POINTER_FAULT_BENCH=bench runs them in Verilator instead, which takes about
+# four minutes under make -j2.
+.PHONY: pointer-check-fault pointer-check-fault-fill pointer-check-fault-store
+POINTER_FAULT_DIR := build/ptr-fault
+POINTER_FAULT_BENCH ?= bench-sim
+
+pointer-check-fault: pointer-check-fault-fill pointer-check-fault-store
+
+pointer-check-fault-fill: FAULT_DIR := $(POINTER_FAULT_DIR)/fill
+pointer-check-fault-fill: FAULT_FILE := uoc_fill_path.sv
+pointer-check-fault-fill: FAULT_EDIT := s/PointerWidth'(FILL_DEPTH - 1)/PointerWidth'(FILL_DEPTH)/
+pointer-check-fault-fill: FAULT_RUN := test=fill_lookup
+pointer-check-fault-fill: FAULT_SAYS := fill buffer write pointer is 3
+
+pointer-check-fault-store: FAULT_DIR := $(POINTER_FAULT_DIR)/store
+pointer-check-fault-store: FAULT_FILE := uoc_output_stage.sv
+pointer-check-fault-store: FAULT_EDIT := s/2'(StoreLines - 1)/2'(StoreLines)/
+pointer-check-fault-store: FAULT_RUN := test=miss_flush
+pointer-check-fault-store: FAULT_SAYS := output store write pointer is 3
+
+pointer-check-fault-fill pointer-check-fault-store:
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)/rtl
+	cp $(RTL_FILES) $(FAULT_DIR)/rtl/
+	sed -i "$(FAULT_EDIT)" $(FAULT_DIR)/rtl/$(FAULT_FILE)
+	! cmp -s rtl/$(FAULT_FILE) $(FAULT_DIR)/rtl/$(FAULT_FILE)
+	$(MAKE) -f tb/bench.mk -f tools/bench_sim.mk $(POINTER_FAULT_BENCH) BENCH_DIR=$(FAULT_DIR) \
+	    BENCH_SIM_DIR=$(FAULT_DIR) BENCH_JOBS=2 BENCH_RUNS=$(FAULT_RUN) \
+	    BENCH_RTL="$(addprefix $(FAULT_DIR)/,$(RTL_FILES))" > $(FAULT_DIR)/bench.log 2>&1; \
+	    status=$$?; grep -v "^make" $(FAULT_DIR)/bench.log; test $$status -ne 0 \
+	    && grep -q "^BENCH FAIL [a-z_]*, pointer check: $(FAULT_SAYS)," $(FAULT_DIR)/run.$(FAULT_RUN).log
+
 # SIGN-OFF SCRIPTS
 # Scan shift through every chain of a netlist, and the four-state reset check on the RTL and on
 # that netlist, each with its own failure on a damaged copy. SIM_NETLIST may name the routed
