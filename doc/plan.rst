@@ -837,7 +837,7 @@ Unknown values and the equivalence proof
 
 The proof that the synthesized netlist equals the RTL takes the RTL's unknown
 values (x) as don't-care. Synthesis may give such a value any level, so the
-proof holds only because no reachable state selects one. We found every x by
+proof is sound only while no reachable state selects one. We found every x by
 reading each array select, case statement and constant in the RTL, and the
 reference that the proof builds from the RTL holds these and no others:
 
@@ -873,8 +873,7 @@ reference that the proof builds from the RTL holds these and no others:
 
 The SRAM macros enter the proof as black boxes from their library views, so
 the x that their simulation models drive while ``ce_in`` is low is not part of
-it. Every case
-statement in the RTL has a default, and no RTL line assigns x.
+it. Every case statement in the RTL has a default, and no RTL line assigns x.
 
 Pointer invariant
 ^^^^^^^^^^^^^^^^^
