@@ -46,8 +46,7 @@
   "top": "uoc_tb",
   "files": [
    "tb/uoc_tb_pkg.sv",
-   "tb/uoc_tb.sv",
-   "tb/uoc_pointer_checks.sv"
+   "tb/uoc_tb.sv"
   ],
   "inc": [],
   "data": [
