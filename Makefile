@@ -183,11 +183,18 @@ equiv-fault: $(BUILD)/10_detail.odb
 	$(call EQUIVALENCE_FAULT,$(BUILD)/equiv-fault)
 
 # POINTER CHECK
-# The testbench's pointer check must stop a run on a copy of the RTL whose fill buffer, or output
-# store, wraps its pointers one entry late. Each copy runs in the four-state simulator, which
-# takes seconds. POINTER_FAULT_BENCH=bench runs them in Verilator instead, which takes about
-# four minutes under make -j2.
-.PHONY: pointer-check-fault pointer-check-fault-fill pointer-check-fault-store
+# Every testbench run on the RTL with the pointer check, in the four-state simulator. The sign-off
+# command's own testbench run leaves the checker out, because its design check rejects a
+# testbench that binds into the design's modules.
+.PHONY: pointer-check pointer-check-fault pointer-check-fault-fill pointer-check-fault-store
+
+pointer-check:
+	$(MAKE) -f tb/bench.mk -f tools/bench_sim.mk bench-sim BENCH_SIM_DIR=build/ptr-check
+
+# The check must stop a run on a copy of the RTL whose fill buffer, or output store, wraps its
+# pointers one entry late. Each copy takes seconds in the four-state simulator.
+# POINTER_FAULT_BENCH=bench runs them in Verilator instead, which takes about four minutes
+# under make -j2.
 POINTER_FAULT_DIR := build/ptr-fault
 POINTER_FAULT_BENCH ?= bench-sim
 

@@ -26,7 +26,7 @@ step() {
 # FUNCTION
 step model python3 model/test_model.py
 step signoff-bench signoff run signoff/uoc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench
-step pointer-fault make pointer-check-fault
+step pointers make pointer-check pointer-check-fault
 
 # LAYOUT THROUGH PLACEMENT
 step flow make flow-ci
