@@ -892,14 +892,17 @@ which wraps from the last entry to 0. The write pointers select no read data,
 but they share ``advance()`` with the read pointers and are held to the same
 bound.
 
-The testbench checks the invariant in every run. A checker bound into
-``uoc_fill_path`` and ``uoc_output_stage`` examines each pointer whenever it
-changes, from the first edge that samples ``rst_n`` low. A pointer that is
-unknown or has reached its entry count ends the run at once with a BENCH FAIL
-line and a nonzero exit status. ``make pointer-check-fault`` runs the
-testbench on two copies of the RTL, one whose fill buffer and one whose
-output store wraps its pointers one entry late, and passes only when each
-run stops on this check. CI runs it.
+A checker bound into ``uoc_fill_path`` and ``uoc_output_stage`` examines each
+pointer whenever it changes, from the first edge that samples ``rst_n`` low. A
+pointer that is unknown or has reached its entry count ends the run at once
+with a BENCH FAIL line and a nonzero exit status. The checker is part of every
+run of the project's own testbench targets (``make -f tb/bench.mk bench`` and
+``make pointer-check``). The sign-off command's testbench run leaves it out,
+because its design check rejects a testbench that reaches inside the design.
+``make pointer-check-fault`` runs the testbench on two copies of the RTL, one
+whose fill buffer and one whose output store wraps its pointers one entry
+late, and passes only when each run stops on this check. CI runs both
+targets.
 
 The invariant is shown by simulation and not proved. The checker binds to
 the RTL modules, so the testbench runs on netlists, where these modules are
