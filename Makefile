@@ -349,5 +349,7 @@ ci:
 early: $(BUILD)/10_detail.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/10_detail.def
 
+include flow/views.mk
+
 clean:
 	rm -rf $(BUILD)

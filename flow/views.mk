@@ -1,0 +1,151 @@
+# HAND-OFF VIEWS
+# Every view of the routed block that chip integration reads, built from the routed database into
+# $(BUILD)/views. The LEF, the pin order and the clock report are copied to views/ by
+# make views-update, and the sign-off command holds those copies to the rebuilt ones.
+.PHONY: views views-update views-check views-fault
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss ff
+VIEW_MODES := func shift
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(DESIGN)_clock.rpt
+
+# Views are written with four threads, so that they repeat exactly beside other runs.
+VIEWS_ROUTER = $(subst -threads 8,-threads 4,$(ROUTER))
+
+define views_run
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	VIEWS_DIR=$(VIEWS) $(2) $(VIEWS_ROUTER) flow/views/$(1).tcl > $(BUILD)/logs/views_$(1)$(3).log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/views_$(1)$(3).log; exit 1; }
+endef
+
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt \
+    $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef \
+        $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc)) \
+    $(VIEWS)/$(DESIGN)_clock.rpt $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv)
+views: $(VIEW_FILES)
+
+views-update: views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+# The sign-off command compares the committed views with the ones built here.
+signoff: views
+
+# LAYOUT
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/views/lef.tcl scripts/lef_abstract.py
+	$(call views_run,lef)
+	python3 scripts/lef_abstract.py $(VIEWS)/abstract.lef --tech $(TECH_LEF) --output $@
+
+$(VIEWS)/$(DESIGN)_pins.txt: $(BUILD)/final.def scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py $< --output $@
+
+# NETLISTS
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v &: $(BUILD)/final.odb flow/views/netlist.tcl
+	$(call views_run,netlist)
+
+# PARASITICS AND TIMING MODELS
+# One session for each corner and view. The model's constraints are the functional ones without
+# the driving cells, and the standalone constraints take the port budgets from the reference
+# registers' arrivals at their corner.
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/final.odb flow/views/spef.tcl flow/settings.tcl
+	$(call views_run,spef,VIEWS_CORNER=$*,_$*)
+
+$(VIEWS)/model_func.sdc: constraints/uoc_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/model_func.sdc flow/views/model.tcl $(FLOW_COMMON) \
+    $(BACK_END)
+	$(call views_run,model,VIEWS_CORNER=$*,_$*)
+
+$(VIEWS)/clock_%.tsv: $(VIEWS)/$(DESIGN)_%.spef flow/views/arrivals.tcl $(FLOW_COMMON) $(BACK_END)
+	$(call views_run,arrivals,VIEWS_CORNER=$*,_$*)
+
+$(VIEWS)/$(DESIGN)_func_%.sdc: constraints/uoc_func.sdc $(VIEWS)/clock_%.tsv scripts/standalone_sdc.py
+	python3 scripts/standalone_sdc.py $< --arrivals $(VIEWS)/clock_$*.tsv --mode functional --output $@
+
+$(VIEWS)/$(DESIGN)_shift_%.sdc: constraints/uoc_shift.sdc $(VIEWS)/clock_%.tsv scripts/standalone_sdc.py
+	python3 scripts/standalone_sdc.py $< --arrivals $(VIEWS)/clock_$*.tsv --mode shift --output $@
+
+# CLOCK REPORT
+# The arrivals report is the one of make clock-report, with the specification's limits as its
+# defaults. It fails while a clock target is missed, and is taken whatever its verdict, as long as
+# it was written to the end.
+$(VIEWS)/clock_tree.tsv: $(BUILD)/final.odb flow/views/clock_tree.tcl
+	$(call views_run,clock_tree)
+
+$(VIEWS)/clock_arrivals.rpt: $(BUILD)/reports/clock_arrivals.tsv scripts/clock_report.py
+	@mkdir -p $(@D)
+	rm -f $@
+	-python3 scripts/clock_report.py $< $(addprefix --macro-lib ,$(MACRO_LIBS)) --output $@ > /dev/null
+
+$(VIEWS)/$(DESIGN)_clock.rpt: $(VIEWS)/clock_arrivals.rpt $(VIEWS)/clock_tree.tsv scripts/clock_tree.py \
+    constraints/uoc_func.sdc constraints/uoc_shift.sdc
+	python3 scripts/clock_tree.py --arrivals-report $< --tree $(VIEWS)/clock_tree.tsv \
+	    --sdc constraints/uoc_func.sdc --sdc constraints/uoc_shift.sdc --design $(DESIGN) --output $@
+
+# VIEWS CHECK
+# A test top places the block from its LEF and Liberty model alone, joins its supply pins and
+# times it with the standalone constraints. Its port slacks are held to flat timing of the routed
+# netlist with its parasitics, under the standalone constraints and under the project's own. The
+# GDS is read back against the LEF. Run once for the record, outside continuous integration.
+VIEWS_CHECK := $(BUILD)/views_check
+OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads 1
+STA_CHECK := sta -no_splash -exit -threads 1
+CHECK_SCRIPTS := flow/views_check/ports.tcl flow/settings.tcl flow/settings_back.tcl
+CHECK_RUN = VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK) CHECK_CORNER=$(1)
+
+$(VIEWS_CHECK)/top_%.tsv: $(VIEW_FILES) flow/views_check/top.tcl $(CHECK_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call CHECK_RUN,$*) $(OPENROAD_CHECK) flow/views_check/top.tcl > $(VIEWS_CHECK)/top_$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_CHECK)/top_$*.log; exit 1; }
+	@grep "^views check:" $(VIEWS_CHECK)/top_$*.log
+
+$(VIEWS_CHECK)/flat_standalone_%.tsv $(VIEWS_CHECK)/flat_project_%.tsv: $(VIEW_FILES) flow/views_check/flat.tcl $(CHECK_SCRIPTS)
+	@mkdir -p $(@D)
+	for constraints in standalone project; do \
+	    $(call CHECK_RUN,$*) CHECK_CONSTRAINTS=$$constraints $(STA_CHECK) flow/views_check/flat.tcl \
+	        > $(VIEWS_CHECK)/flat_$${constraints}_$*.log 2>&1 || { tail -20 $(VIEWS_CHECK)/flat_$${constraints}_$*.log; exit 1; }; \
+	done
+
+views-check: views $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/top_$(corner).tsv \
+    $(VIEWS_CHECK)/flat_standalone_$(corner).tsv $(VIEWS_CHECK)/flat_project_$(corner).tsv)
+	python3 flow/views_check/gds_check.py $(VIEWS)/$(DESIGN).gds --lef $(VIEWS)/$(DESIGN).lef \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 flow/views_check/compare.py $(foreach corner,$(VIEW_CORNERS),--model $(VIEWS_CHECK)/top_$(corner).tsv \
+	    --flat $(VIEWS_CHECK)/flat_standalone_$(corner).tsv --project $(VIEWS_CHECK)/flat_project_$(corner).tsv) \
+	    --output $(VIEWS_CHECK)/compare.rst
+
+# Each script must fail on a damaged input: an abstract with its supply off the top layer, constraints
+# with a budget it cannot resolve, an arrivals report cut short, a LEF with a pin moved, and the
+# FF model's slacks held to flat timing at SS.
+VIEWS_FAULT := $(BUILD)/views_fault
+FAULT_SAYS = > $(VIEWS_FAULT)/$(1).log 2>&1; test $$? -eq 1 && grep -F '$(2)' $(VIEWS_FAULT)/$(1).log
+
+views-fault: views-check
+	@mkdir -p $(VIEWS_FAULT)
+	awk '/PIN VDD/{power=1} power && /LAYER M9/{sub(/M9/, "M8"); power=0} {print}' $(VIEWS)/abstract.lef \
+	    > $(VIEWS_FAULT)/abstract.lef
+	python3 scripts/lef_abstract.py $(VIEWS_FAULT)/abstract.lef --tech $(TECH_LEF) --output $(VIEWS_FAULT)/uoc.lef \
+	    $(call FAULT_SAYS,lef,VDD is on M8)
+	{ cat constraints/uoc_func.sdc; echo 'set_max_delay {*}$$core 900 -to [get_ports rsp_hit]'; } > $(VIEWS_FAULT)/func.sdc
+	python3 scripts/standalone_sdc.py $(VIEWS_FAULT)/func.sdc --arrivals $(VIEWS)/clock_ss.tsv --mode functional \
+	    --output $(VIEWS_FAULT)/func_ss.sdc $(call FAULT_SAYS,sdc,cannot resolve)
+	head -5 $(VIEWS)/clock_arrivals.rpt > $(VIEWS_FAULT)/clock_arrivals.rpt
+	python3 scripts/clock_tree.py --arrivals-report $(VIEWS_FAULT)/clock_arrivals.rpt --tree $(VIEWS)/clock_tree.tsv \
+	    --sdc constraints/uoc_func.sdc --design $(DESIGN) --output $(VIEWS_FAULT)/clock.rpt \
+	    $(call FAULT_SAYS,clock,ends without its verdict)
+	awk '/PIN lkp_addr\[5\]/{moved=1} moved && $$1 == "RECT" {$$2 += 0.2; $$4 += 0.2; moved=0} {print}' \
+	    $(VIEWS)/$(DESIGN).lef > $(VIEWS_FAULT)/moved.lef
+	python3 flow/views_check/gds_check.py $(VIEWS)/$(DESIGN).gds --lef $(VIEWS_FAULT)/moved.lef \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(call FAULT_SAYS,gds,label lkp_addr[5] on M5)
+	sed 's/^model\tff\t/model\tss\t/' $(VIEWS_CHECK)/top_ff.tsv > $(VIEWS_FAULT)/top_ss.tsv
+	python3 flow/views_check/compare.py --model $(VIEWS_FAULT)/top_ss.tsv --flat $(VIEWS_CHECK)/flat_standalone_ss.tsv \
+	    --project $(VIEWS_CHECK)/flat_project_ss.tsv --output $(VIEWS_FAULT)/compare.rst \
+	    $(call FAULT_SAYS,compare,above flat)
