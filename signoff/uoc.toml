@@ -128,3 +128,17 @@ reason = "read data and response are held by the clk side while the acknowledge 
 [power]
 sources.VDD = [["M9", 7.840, 2.620], ["M9", 7.840, 42.620], ["M9", 7.840, 82.620], ["M9", 7.840, 122.620], ["M9", 7.840, 162.620], ["M9", 27.840, 2.620], ["M9", 27.840, 42.620], ["M9", 27.840, 82.620], ["M9", 27.840, 122.620], ["M9", 27.840, 162.620], ["M9", 47.840, 2.620], ["M9", 47.840, 42.620], ["M9", 47.840, 82.620], ["M9", 47.840, 122.620], ["M9", 47.840, 162.620], ["M9", 67.840, 2.620], ["M9", 67.840, 42.620], ["M9", 67.840, 82.620], ["M9", 67.840, 122.620], ["M9", 67.840, 162.620], ["M9", 87.840, 2.620], ["M9", 87.840, 42.620], ["M9", 87.840, 82.620], ["M9", 87.840, 122.620], ["M9", 87.840, 162.620], ["M9", 107.840, 2.620], ["M9", 107.840, 42.620], ["M9", 107.840, 82.620], ["M9", 107.840, 122.620], ["M9", 107.840, 162.620], ["M9", 127.840, 2.620], ["M9", 127.840, 42.620], ["M9", 127.840, 82.620], ["M9", 127.840, 122.620], ["M9", 127.840, 162.620], ["M9", 147.840, 2.620], ["M9", 147.840, 42.620], ["M9", 147.840, 82.620], ["M9", 147.840, 122.620], ["M9", 147.840, 162.620], ["M9", 167.840, 2.620], ["M9", 167.840, 42.620], ["M9", 167.840, 82.620], ["M9", 167.840, 122.620], ["M9", 167.840, 162.620], ["M9", 187.840, 2.620], ["M9", 187.840, 42.620], ["M9", 187.840, 82.620], ["M9", 187.840, 122.620], ["M9", 187.840, 162.620], ["M9", 207.840, 2.620], ["M9", 207.840, 42.620], ["M9", 207.840, 82.620], ["M9", 207.840, 122.620], ["M9", 207.840, 162.620], ["M9", 227.840, 2.620], ["M9", 227.840, 42.620], ["M9", 227.840, 82.620], ["M9", 227.840, 122.620], ["M9", 227.840, 162.620]]
 sources.VSS = [["M9", 5.240, 2.620], ["M9", 5.240, 42.620], ["M9", 5.240, 82.620], ["M9", 5.240, 122.620], ["M9", 5.240, 162.620], ["M9", 25.240, 2.620], ["M9", 25.240, 42.620], ["M9", 25.240, 82.620], ["M9", 25.240, 122.620], ["M9", 25.240, 162.620], ["M9", 45.240, 2.620], ["M9", 45.240, 42.620], ["M9", 45.240, 82.620], ["M9", 45.240, 122.620], ["M9", 45.240, 162.620], ["M9", 65.240, 2.620], ["M9", 65.240, 42.620], ["M9", 65.240, 82.620], ["M9", 65.240, 122.620], ["M9", 65.240, 162.620], ["M9", 85.240, 2.620], ["M9", 85.240, 42.620], ["M9", 85.240, 82.620], ["M9", 85.240, 122.620], ["M9", 85.240, 162.620], ["M9", 105.240, 2.620], ["M9", 105.240, 42.620], ["M9", 105.240, 82.620], ["M9", 105.240, 122.620], ["M9", 105.240, 162.620], ["M9", 125.240, 2.620], ["M9", 125.240, 42.620], ["M9", 125.240, 82.620], ["M9", 125.240, 122.620], ["M9", 125.240, 162.620], ["M9", 145.240, 2.620], ["M9", 145.240, 42.620], ["M9", 145.240, 82.620], ["M9", 145.240, 122.620], ["M9", 145.240, 162.620], ["M9", 165.240, 2.620], ["M9", 165.240, 42.620], ["M9", 165.240, 82.620], ["M9", 165.240, 122.620], ["M9", 165.240, 162.620], ["M9", 185.240, 2.620], ["M9", 185.240, 42.620], ["M9", 185.240, 82.620], ["M9", 185.240, 122.620], ["M9", 185.240, 162.620], ["M9", 205.240, 2.620], ["M9", 205.240, 42.620], ["M9", 205.240, 82.620], ["M9", 205.240, 122.620], ["M9", 205.240, 162.620], ["M9", 225.240, 2.620], ["M9", 225.240, 42.620], ["M9", 225.240, 82.620], ["M9", 225.240, 122.620], ["M9", 225.240, 162.620]]
+
+# HAND-OFF VIEWS
+# The text views committed in views/ against the ones that make views builds from the routed layout.
+[[rebuilt]]
+committed = "views/uoc.lef"
+built = "build/uoc/views/uoc.lef"
+
+[[rebuilt]]
+committed = "views/uoc_pins.txt"
+built = "build/uoc/views/uoc_pins.txt"
+
+[[rebuilt]]
+committed = "views/uoc_clock.rpt"
+built = "build/uoc/views/uoc_clock.rpt"
