@@ -1,0 +1,135 @@
+Hand-off views placed and timed
+===============================
+
+We built the hand-off views from a copy of the routed layout of run
+``route_depth3_strap54``, the layout that sign-off passed in run
+``signoff_pass``, and checked once that they place and time. The commands were
+``make views views-check views-fault`` with ``BUILD=build/viewsdev``, with the
+routed database, DEF, netlist, GDS and clock arrivals held as they were
+(``make -o``), so that no stage ran again. ``make views`` took 51 s.
+
+What was run
+------------
+
+- The test top of ``make views-check`` reads the technology and cell LEFs,
+  the block's LEF, the kit's Liberty and the block's model at one corner, and
+  writes a netlist with one instance of ``uoc`` whose ports carry the LEF's
+  pin names. It places the block 10.8 um inside a die with rows around it,
+  joins VDD and VSS by global connection, and times the top with the
+  standalone functional constraints of that corner.
+- The same ports were timed flat on the routed netlist with the SPEF view in
+  ``sta``, once with the standalone constraints and once with the project's
+  own through the sign-off helper.
+- The GDS was read back with KLayout and held to the LEF: top cell, die area,
+  and a label and pin shape for every LEF pin.
+
+The test top's log::
+
+   views check: u_uoc placed at 10.800 10.800 to 258.660 176.040 um, outline 247.860 by 165.240 um
+   views check: u_uoc/VDD on the net VDD, shapes M9 12
+   views check: u_uoc/VSS on the net VSS, shapes M9 12
+   gds check: top cell uoc, 1639 LEF pins, PASS
+
+Comparison
+----------
+
+Worst slack in ps of the paths from each input and to each output, flat on
+the routed netlist with the standalone constraints against the model at the
+test top. Setup is signed off at SS and hold at SS and FF.
+
+=====  =============  =========  ======================  =====================  =====================
+Edge   Port           Direction  Setup SS, flat / model  Hold SS, flat / model  Hold FF, flat / model
+=====  =============  =========  ======================  =====================  =====================
+north  lkp_valid      input      166.3 / 165.8           108.3 / 100.1          56.9 / 53.5
+north  lkp_addr[0]    input      357.1 / 357.2           55.6 / 55.5            24.6 / 24.3
+north  lkp_addr[47]   input      381.6 / 380.7           37.3 / 38.5            15.2 / 16.4
+north  rst_n          input      80.7 / 80.6             50.4 / 50.4            29.6 / 29.4
+north  lkp_ready      output     277.7 / 277.0           234.8 / 234.8          102.8 / 103.0
+north  rsp_valid      output     249.6 / 248.7           240.3 / 240.4          110.1 / 110.3
+north  rsp_hit        output     285.6 / 284.8           215.0 / 215.1          95.5 / 95.7
+west   fill_valid     input      158.1 / 158.0           58.6 / 58.5            24.4 / 24.1
+west   fill_ops[0]    input      400.0 / 400.1           76.7 / 76.6            21.5 / 21.2
+west   fill_imm[63]   input      397.2 / 397.2           80.1 / 80.0            24.7 / 24.4
+west   fill_ready     output     414.8 / 414.5           229.0 / 229.0          98.4 / 98.5
+east   ren_ready      input      63.2 / 63.3             59.5 / 59.5            26.9 / 26.6
+east   ren_valid      output     286.1 / 285.5           165.1 / 164.8          76.7 / 76.7
+east   ren_ops[0]     output     275.0 / 274.6           182.6 / 182.7          84.5 / 84.7
+east   ren_ops[719]   output     235.6 / 234.7           210.6 / 210.8          99.3 / 99.3
+south  apb_psel       input      5510.7 / 5510.0         133.4 / 127.4          62.1 / 59.3
+south  apb_pwdata[0]  input      5777.8 / 5777.8         68.8 / 68.3            27.1 / 26.8
+south  scan_in[0]     input      386.2 / 386.3           86.9 / 86.8            26.0 / 25.7
+south  apb_prdata[0]  output     5704.7 / 5704.1         201.8 / 201.8          93.9 / 94.0
+south  apb_pready     output     5711.4 / 5710.8         198.7 / 198.8          90.0 / 90.1
+south  scan_out[0]    output     491.3 / 490.6           150.3 / 150.2          70.1 / 70.2
+=====  =============  =========  ======================  =====================  =====================
+
+The model lies at most 1.2 ps above flat timing and at most 8.2 ps below it.
+The standalone constraints and the project's own gave the same slacks within
+0.7 ps, since the helper picked another register near the mean in ``sta``
+than in the router. The check passes with the model at most 2 ps above flat
+and 10 ps below, and the constraints within 2 ps of each other.
+
+What disagreed and what was fixed
+---------------------------------
+
+- Every output came out about 28 ps better at the test top than flat at SS,
+  and about 27 ps better in hold. The test top had set the model's derate to
+  1.0, on the view that the model held the block's derates. It holds them in
+  its setup and hold checks only, and writes its clock-to-output delays
+  without them. The test top now keeps the 5% derate of the constraints on
+  the model, and the model's script and the views' notes say so.
+- Every output of the first standalone constraints was 63.8 ps off the
+  project's at SS (``lkp_ready`` setup 213.9 ps against 277.0 ps), which is
+  the spread between the reference register's early and late arrival. The
+  script had taken the early arrival for an output's ``-max`` delay. OpenSTA
+  takes the late one for every ``-max`` delay and the early one for every
+  ``-min``, and the script now does the same.
+- The first reference arrivals were read in the model's session, whose
+  constraints have no driving cell. The mean ``clk`` arrival at SS was then
+  296.4 ps against 324.8 ps with the port's BUFx2 driver. The arrivals now come
+  from a session of their own with the full functional constraints.
+- The router's abstract blocks every used layer over the whole outline,
+  pins and the M9 supply straps included, and its default abstract leaves
+  gaps between the shapes through which the core could route. The abstract
+  script now cuts each metal's obstruction back one track pitch around the
+  pins on it and keeps the rest closed.
+- The pin order first failed on ``scan_in`` and ``scan_out``, whose chain 15
+  sits with the APB pins between chains 7 and 8. That placement is intended,
+  so the table now lists each bus by the runs of its bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``lkp_ready`` setup at SS, model at the test top (flat 277.7 ps)
+     - 306.2 ps
+     - 277.0 ps
+   * - ``lkp_ready`` hold at SS, model at the test top (flat 234.8 ps)
+     - 262.3 ps
+     - 234.8 ps
+   * - ``lkp_ready`` setup at SS, flat with the standalone constraints (project's 277.0 ps)
+     - 213.9 ps
+     - 277.7 ps
+
+What was not checked
+--------------------
+
+- No wire of the test top was routed to the block, so the pin windows in the
+  obstructions are not proven by a router, and the supply pins were joined
+  only logically, with no grid or drop analysis at the top.
+- Shift mode was not compared. Its standalone constraints read in ``sta``
+  without error, but with the kit's own Liberty 13,058 endpoints behind clock
+  gates held open by ``scan_en`` are left unconstrained there.
+- The SPEF views come from the router's extraction, which gives 7.0% more net
+  capacitance in total than the sign-off command's extraction of the same
+  layout. Flat timing with the views' SPEF gave +53.5 ps of setup slack at SS
+  and +6.4 ps of hold slack at FF, where sign-off reported +64.3 ps and
+  +6.1 ps (``signoff_pass``). No path was compared one by one.
+- ``lkp_addr[47]`` holds 1.2 ps more hold slack in the model than flat, at SS
+  and FF. No model at TT was written.
+- The macros' timing in every view rests on their abstract, typical-only
+  Liberty with a 10% derate, so those figures are estimates.
+- The views checked here are those of the development layout. The committed
+  copies in ``views/`` must be rebuilt from the final layout.
