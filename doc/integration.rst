@@ -142,48 +142,50 @@ die-level signal crosses it.
 Views handed over
 -----------------
 
-None of these views exists yet. The make targets below are planned, and the
-files land under ``build/uoc/``.
+``make views`` builds every view from the routed database into
+``build/uoc/views/``. The LEF, the pin order and the clock report are also
+committed, and Hand-off views describes each file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 22 18
+   :widths: 16 56 28
 
    * - View
      - Contents
-     - Make target
-     - Status
+     - Files
    * - GDS
      - Routed layout merged with the standard cells' layouts. The kit has no
        layout for the abstract macros, so they stay empty cells of the same
        name
-     - ``make gds``
-     - planned
+     - ``uoc.gds``
    * - LEF
-     - Abstract with outline, pins in the order above, and obstructions
-     - ``make lef``
-     - planned
+     - Outline, pins as placed, VDD and VSS on the M9 straps, and
+       obstructions on M1 to M9 with windows at the pins
+     - ``uoc.lef``
+   * - Pin order
+     - Every pin by edge, in order along the edge, with layer and centre
+     - ``uoc_pins.txt``
    * - Liberty
-     - Timing model of the ports at SS and at FF
-     - ``make lib``
-     - planned
+     - Timing model of the ports in functional mode
+     - ``uoc_ss.lib``, ``uoc_ff.lib``
    * - Netlist
-     - Routed Verilog netlist, with scan chains
-     - ``make netlist``
-     - planned
+     - Routed Verilog netlist, with scan chains, without and with fill, decap
+       and tap cells
+     - ``uoc.v``, ``uoc_physical.v``
    * - SPEF
      - Extracted parasitics of the routed design
-     - ``make spef``
-     - planned
+     - ``uoc_ss.spef``, ``uoc_ff.spef``
    * - SDC
-     - The block's constraints by mode, for use at the core
-     - ``make sdc``
-     - planned
+     - The block's constraints by mode and corner, with the port budgets as
+       numbers
+     - ``uoc_func_ss.sdc`` and the other three
    * - Clock report
-     - Insertion at every macro clock pin, flop spread and skew
-     - ``make clock_report``
-     - planned
+     - Insertion at every macro clock pin beside the flop spread, skew, the
+       tree's structure and the assumed port driver
+     - ``uoc_clock.rpt``
 
-``make views`` builds all of them from the routed database. The figures in
-them come from the macros' abstract, typical-only views with a 10% derate,
+The model's setup and hold checks already hold the block's derates, while its
+clock-to-output delays take the core's 5% derate like any cell.
+Shift mode has no model and is timed flat from the netlist and SPEF. The
+figures come from the macros' abstract, typical-only views with a 10% derate,
 so the macro timing in the Liberty model is an estimate.
