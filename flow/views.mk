@@ -4,6 +4,7 @@
 # make views-update, and the sign-off command holds those copies to the rebuilt ones.
 .PHONY: views views-update views-check views-fault
 VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -13,8 +14,8 @@ COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(DESIGN)_clock.rpt
 VIEWS_ROUTER = $(subst -threads 8,-threads 4,$(ROUTER))
 
 define views_run
-	@mkdir -p $(VIEWS) $(BUILD)/logs
-	VIEWS_DIR=$(VIEWS) $(2) $(VIEWS_ROUTER) flow/views/$(1).tcl > $(BUILD)/logs/views_$(1)$(3).log 2>&1 \
+	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(BUILD)/logs
+	VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) $(2) $(VIEWS_ROUTER) flow/views/$(1).tcl > $(BUILD)/logs/views_$(1)$(3).log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/views_$(1)$(3).log; exit 1; }
 endef
 
@@ -22,8 +23,11 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_p
     $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef \
         $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc)) \
-    $(VIEWS)/$(DESIGN)_clock.rpt $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/clock_$(corner).tsv)
+    $(VIEWS)/$(DESIGN)_clock.rpt
 views: $(VIEW_FILES)
+
+# The reference arrivals are kept with the other work files.
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/clock_$(corner).tsv)
 
 views-update: views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
@@ -38,7 +42,7 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb flow/views/lef.tcl scripts/lef_abstract.py
 	$(call views_run,lef)
-	python3 scripts/lef_abstract.py $(VIEWS)/abstract.lef --tech $(TECH_LEF) --output $@
+	python3 scripts/lef_abstract.py $(VIEWS_WORK)/abstract.lef --tech $(TECH_LEF) --output $@
 
 $(VIEWS)/$(DESIGN)_pins.txt: $(BUILD)/final.def scripts/pin_order.py
 	@mkdir -p $(@D)
@@ -55,39 +59,39 @@ $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v &: $(BUILD)/final.odb flow/vi
 $(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/final.odb flow/views/spef.tcl flow/settings.tcl
 	$(call views_run,spef,VIEWS_CORNER=$*,_$*)
 
-$(VIEWS)/model_func.sdc: constraints/uoc_func.sdc
+$(VIEWS_WORK)/model_func.sdc: constraints/uoc_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/model_func.sdc flow/views/model.tcl $(FLOW_COMMON) \
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS_WORK)/model_func.sdc flow/views/model.tcl $(FLOW_COMMON) \
     $(BACK_END)
 	$(call views_run,model,VIEWS_CORNER=$*,_$*)
 
-$(VIEWS)/clock_%.tsv: $(VIEWS)/$(DESIGN)_%.spef flow/views/arrivals.tcl $(FLOW_COMMON) $(BACK_END)
+$(VIEWS_WORK)/clock_%.tsv: $(VIEWS)/$(DESIGN)_%.spef flow/views/arrivals.tcl $(FLOW_COMMON) $(BACK_END)
 	$(call views_run,arrivals,VIEWS_CORNER=$*,_$*)
 
-$(VIEWS)/$(DESIGN)_func_%.sdc: constraints/uoc_func.sdc $(VIEWS)/clock_%.tsv scripts/standalone_sdc.py
-	python3 scripts/standalone_sdc.py $< --arrivals $(VIEWS)/clock_$*.tsv --mode functional --output $@
+$(VIEWS)/$(DESIGN)_func_%.sdc: constraints/uoc_func.sdc $(VIEWS_WORK)/clock_%.tsv scripts/standalone_sdc.py
+	python3 scripts/standalone_sdc.py $< --arrivals $(VIEWS_WORK)/clock_$*.tsv --mode functional --output $@
 
-$(VIEWS)/$(DESIGN)_shift_%.sdc: constraints/uoc_shift.sdc $(VIEWS)/clock_%.tsv scripts/standalone_sdc.py
-	python3 scripts/standalone_sdc.py $< --arrivals $(VIEWS)/clock_$*.tsv --mode shift --output $@
+$(VIEWS)/$(DESIGN)_shift_%.sdc: constraints/uoc_shift.sdc $(VIEWS_WORK)/clock_%.tsv scripts/standalone_sdc.py
+	python3 scripts/standalone_sdc.py $< --arrivals $(VIEWS_WORK)/clock_$*.tsv --mode shift --output $@
 
 # CLOCK REPORT
 # The arrivals report is the one of make clock-report, with the specification's limits as its
 # defaults. It fails while a clock target is missed, and is taken whatever its verdict, as long as
 # it was written to the end.
-$(VIEWS)/clock_tree.tsv: $(BUILD)/final.odb flow/views/clock_tree.tcl
+$(VIEWS_WORK)/clock_tree.tsv: $(BUILD)/final.odb flow/views/clock_tree.tcl
 	$(call views_run,clock_tree)
 
-$(VIEWS)/clock_arrivals.rpt: $(BUILD)/reports/clock_arrivals.tsv scripts/clock_report.py
+$(VIEWS_WORK)/clock_arrivals.rpt: $(BUILD)/reports/clock_arrivals.tsv scripts/clock_report.py
 	@mkdir -p $(@D)
 	rm -f $@
 	-python3 scripts/clock_report.py $< $(addprefix --macro-lib ,$(MACRO_LIBS)) --output $@ > /dev/null
 
-$(VIEWS)/$(DESIGN)_clock.rpt: $(VIEWS)/clock_arrivals.rpt $(VIEWS)/clock_tree.tsv scripts/clock_tree.py \
+$(VIEWS)/$(DESIGN)_clock.rpt: $(VIEWS_WORK)/clock_arrivals.rpt $(VIEWS_WORK)/clock_tree.tsv scripts/clock_tree.py \
     constraints/uoc_func.sdc constraints/uoc_shift.sdc
-	python3 scripts/clock_tree.py --arrivals-report $< --tree $(VIEWS)/clock_tree.tsv \
+	python3 scripts/clock_tree.py --arrivals-report $< --tree $(VIEWS_WORK)/clock_tree.tsv \
 	    --sdc constraints/uoc_func.sdc --sdc constraints/uoc_shift.sdc --design $(DESIGN) --output $@
 
 # VIEWS CHECK
@@ -130,15 +134,15 @@ FAULT_SAYS = > $(VIEWS_FAULT)/$(1).log 2>&1; test $$? -eq 1 && grep -F '$(2)' $(
 
 views-fault: views-check
 	@mkdir -p $(VIEWS_FAULT)
-	awk '/PIN VDD/{power=1} power && /LAYER M9/{sub(/M9/, "M8"); power=0} {print}' $(VIEWS)/abstract.lef \
+	awk '/PIN VDD/{power=1} power && /LAYER M9/{sub(/M9/, "M8"); power=0} {print}' $(VIEWS_WORK)/abstract.lef \
 	    > $(VIEWS_FAULT)/abstract.lef
 	python3 scripts/lef_abstract.py $(VIEWS_FAULT)/abstract.lef --tech $(TECH_LEF) --output $(VIEWS_FAULT)/uoc.lef \
 	    $(call FAULT_SAYS,lef,VDD is on M8)
 	{ cat constraints/uoc_func.sdc; echo 'set_max_delay {*}$$core 900 -to [get_ports rsp_hit]'; } > $(VIEWS_FAULT)/func.sdc
-	python3 scripts/standalone_sdc.py $(VIEWS_FAULT)/func.sdc --arrivals $(VIEWS)/clock_ss.tsv --mode functional \
+	python3 scripts/standalone_sdc.py $(VIEWS_FAULT)/func.sdc --arrivals $(VIEWS_WORK)/clock_ss.tsv --mode functional \
 	    --output $(VIEWS_FAULT)/func_ss.sdc $(call FAULT_SAYS,sdc,cannot resolve)
-	head -5 $(VIEWS)/clock_arrivals.rpt > $(VIEWS_FAULT)/clock_arrivals.rpt
-	python3 scripts/clock_tree.py --arrivals-report $(VIEWS_FAULT)/clock_arrivals.rpt --tree $(VIEWS)/clock_tree.tsv \
+	head -5 $(VIEWS_WORK)/clock_arrivals.rpt > $(VIEWS_FAULT)/clock_arrivals.rpt
+	python3 scripts/clock_tree.py --arrivals-report $(VIEWS_FAULT)/clock_arrivals.rpt --tree $(VIEWS_WORK)/clock_tree.tsv \
 	    --sdc constraints/uoc_func.sdc --design $(DESIGN) --output $(VIEWS_FAULT)/clock.rpt \
 	    $(call FAULT_SAYS,clock,ends without its verdict)
 	awk '/PIN lkp_addr\[5\]/{moved=1} moved && $$1 == "RECT" {$$2 += 0.2; $$4 += 0.2; moved=0} {print}' \

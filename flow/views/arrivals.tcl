@@ -15,7 +15,7 @@ read_spef $views/${design}_$corner.spef
 # so those constraints take the same arrivals.
 set ::clock_tree_built 1
 read_sdc $func_sdc
-set output [open $views/clock_$corner.tsv w]
+set output [open $::env(VIEWS_WORK)/clock_$corner.tsv w]
 puts $output "clock\tcorner\tpin\tearly_ps\tlate_ps\tmean_ps"
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set reference [dict get [at_mean_arrival $clock] -reference_pin]

@@ -21,7 +21,7 @@ proc kind {inst iterm} {
     return other
 }
 
-set output [open $::env(VIEWS_DIR)/clock_tree.tsv w]
+set output [open $::env(VIEWS_WORK)/clock_tree.tsv w]
 puts $output "clock\tlevel\tkind\tgates_above\tinstance\tcell\tfanout"
 foreach clock {clk apb_clk} {
     set port [$block findBTerm $clock]

@@ -16,6 +16,6 @@ read_spef $views/${design}_$corner.spef
 # written without them and take the derate of the chip's own constraints. Clock uncertainty stays
 # with the chip's constraints as well.
 set ::clock_tree_built 1
-read_sdc $views/model_func.sdc
+read_sdc $::env(VIEWS_WORK)/model_func.sdc
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
