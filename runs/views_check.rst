@@ -120,8 +120,9 @@ What was not checked
   obstructions are not proven by a router, and the supply pins were joined
   only logically, with no grid or drop analysis at the top.
 - Shift mode was not compared. Its standalone constraints read in ``sta``
-  without error, but with the kit's own Liberty 13,058 endpoints behind clock
-  gates held open by ``scan_en`` are left unconstrained there.
+  on the routed netlist without error, but with the kit's own Liberty
+  ``check_setup`` counts 13,058 unconstrained endpoints there, the scan
+  inputs of registers behind clock gates among them.
 - The SPEF views come from the router's extraction, which gives 7.0% more net
   capacitance in total than the sign-off command's extraction of the same
   layout. Flat timing with the views' SPEF gave +53.5 ps of setup slack at SS
