@@ -36,7 +36,26 @@ detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # ROUTED CLOCK TREE
 # The tree is balanced on estimated wires, and its long branches come out faster once routed than
-# the short ones behind padding buffers. It is evened out again on the extracted wires.
+# the short ones behind padding buffers. It is evened out again on the extracted wires. The macro
+# tree is kept as built, since hold at the macro inputs relies on its lead, and an even-out that
+# counts the macro pins as sinks would take that lead away.
+set macro_tree {}
+set outputs [list [[$block findInst macro_clock_root] findITerm Y]]
+while {[llength $outputs]} {
+    set outputs [lassign $outputs output]
+    lappend macro_tree [$output getInst]
+    foreach sink [[$output getNet] getITerms] {
+        if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+        foreach next [[$sink getInst] getITerms] { if {[$next isOutputSignal]} { lappend outputs $next } }
+    }
+}
+foreach inst $macro_tree {
+    set_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set_dont_touch [get_nets [[$iterm getNet] getName]] }
+    }
+}
+puts "route: [llength $macro_tree] cells of the macro tree kept as built"
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 even_routed_clock_tree
 
