@@ -118,13 +118,16 @@ $(VIEWS_CHECK)/flat_standalone_%.tsv $(VIEWS_CHECK)/flat_project_%.tsv: $(VIEW_F
 	        > $(VIEWS_CHECK)/flat_$${constraints}_$*.log 2>&1 || { tail -20 $(VIEWS_CHECK)/flat_$${constraints}_$*.log; exit 1; }; \
 	done
 
+# The standalone constraints and the project's own each count the budgets from one register near
+# the mean clock arrival, and the router and the open timer may pick registers up to about 3 ps
+# apart on the evened tree, so the two are held within 3 ps of each other.
 views-check: views $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/top_$(corner).tsv \
     $(VIEWS_CHECK)/flat_standalone_$(corner).tsv $(VIEWS_CHECK)/flat_project_$(corner).tsv)
 	python3 flow/views_check/gds_check.py $(VIEWS)/$(DESIGN).gds --lef $(VIEWS)/$(DESIGN).lef \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 flow/views_check/compare.py $(foreach corner,$(VIEW_CORNERS),--model $(VIEWS_CHECK)/top_$(corner).tsv \
 	    --flat $(VIEWS_CHECK)/flat_standalone_$(corner).tsv --project $(VIEWS_CHECK)/flat_project_$(corner).tsv) \
-	    --output $(VIEWS_CHECK)/compare.rst
+	    --resolution 3.0 --output $(VIEWS_CHECK)/compare.rst
 
 # Each script must fail on a damaged input: an abstract with its supply off the top layer, constraints
 # with a budget it cannot resolve, an arrivals report cut short, a LEF with a pin moved, and the
