@@ -3,16 +3,16 @@ uoc,bench_lookup_latency_cycles,5
 uoc,bench_ops_per_cycle,8
 uoc,bench_stream_end_ns,3361.9
 uoc,bench_stream_start_ns,524.2
-uoc,cell_area_um2,5324.86
+uoc,cell_area_um2,5247.95
 uoc,core_area_um2,38842.9
 uoc,die_area_um2,40956.4
 uoc,excepted_endpoints,1176
 uoc,exceptions,18
-uoc,hold_slack_ns,0.006088
+uoc,hold_slack_ns,0.004028
 uoc,max_delays_ns,1.176
 uoc,period_ns,1.176
-uoc,power_mw,101.105
-uoc,setup_slack_ns,0.064254
+uoc,power_mw,100.98
+uoc,setup_slack_ns,0.065321
 uoc,synth_cells,23302
-uoc,timed_endpoints,36530
-uoc,wire_length_um,437053
+uoc,timed_endpoints,36524
+uoc,wire_length_um,431155
