@@ -333,9 +333,11 @@ flow-ci: timing check-floorplan check-floorplan-fault
 # Both always run, and a failure of either fails the target: the misses are the next work.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
+# SIGNOFF_ARGS passes options to the sign-off command, such as --release or --record.
+SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) back-end-checks signoff-scripts POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def \
 	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(BUILD)/final.v || status=1; \
 	exit $$status
