@@ -4,14 +4,205 @@ Integrating the micro-op cache
 The ``uoc`` block is placed once in every core, with the branch predictor's
 queue and fetch to the north, the decoders abutting the west edge, rename to
 the east, and the core's APB bus and scan at the south. It is one flat hard
-block with 20 SRAM macros inside. Its ports, ordering rules and registers are
-specified in Interface of the micro-op cache, and its floorplan and budgets in
-Micro-op cache plan. These notes collect what the core around it must provide.
+block with 20 SRAM macros inside, signed off on its own. Its ports, ordering
+rules and registers are specified in Interface of the micro-op cache, and its
+floorplan and budgets in Micro-op cache plan. These notes give what the core
+around it must provide, for the layout signed off in run
+``signoff_clock_final`` (flow of commit ``efc29c8``). Figures that rest on
+the macros' abstract, typical-only views are estimates, and are marked so.
 
-The outline is not frozen yet. The plan's estimate is a die of about 245 by
-163 um at 25,000 cells, and about 278 by 185 um at the largest estimate
-(48,000 cells at 0.2 um2), always 1.5:1 and wider than tall. The frozen size
-comes from the first synthesis.
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Outline
+     - 247.86 by 165.24 um (40,956 um2), a rectangle, 1.5:1
+   * - Origin
+     - Lower left corner of the outline, at 0, 0 (LEF ``ORIGIN 0 0``)
+   * - Orientation
+     - R0 (N) only. The pins face fixed neighbours on each edge, and the
+       mesh pitch is set for the die's grid in this orientation
+   * - Rows inside
+     - Standard-cell rows stop 3.24 um inside the east and west edges and
+       2.16 um inside the north and south edges, with their own taps
+   * - Layers used
+     - Signals on M1 to M7, supply mesh on M7 to M9
+   * - Obstructions
+     - M1 to M9 over the whole outline, with a window one track pitch
+       around each signal pin, so no wire of the core crosses the block
+   * - Halo
+     - None needed by the block. Cells of the core may abut the outline
+
+The core must not place cells or route inside the outline. The east and west
+pins are dense (about 0.38 and 0.50 um apart along each of M4 and M6), so
+the neighbours' wires should meet them straight on those layers. No top was
+routed to the pins to prove the windows (Hand-off views placed and timed).
+
+Pins
+----
+
+Every pin stands on the outline, on a horizontal layer on the east and west
+edges and a vertical one on the north and south edges. Buses are in bit
+order, lowest bit at the west end of the north and south edges and at the
+north end of the west and east edges. The committed pin order gives every pin
+by edge, in order, with its layer and centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 12 16 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span along the edge (um)
+   * - North
+     - ``clk``, ``rst_n``, ``lkp_*``, ``rsp_*``
+     - 55
+     - M5, M7
+     - 24.8 to 141.3
+   * - West
+     - ``fill_*``
+     - 629
+     - M4, M6
+     - 3.3 to 161.9
+   * - East
+     - ``ren_*``
+     - 837
+     - M4, M6
+     - 3.3 to 161.9
+   * - South
+     - ``apb_*``, ``scan_*``
+     - 116
+     - M5, M7
+     - 7.5 to 240.4
+
+``scan_in`` and ``scan_out`` run bits 0 to 7, then 15, then 8 to 14 along the
+south edge, because chain 15 (the ``apb_clk`` chain) stands with the APB pins.
+
+Power
+-----
+
+VDD and VSS are the block's M9 straps, 12 of each, 1.6 um wide and 161 um
+long, running north to south. Each rail has a strap every 20 um (VDD centres
+at x = 7.84 + 20k um, VSS at x = 5.24 + 20k um, k = 0 to 11). The die's next
+grid layer must connect to every strap.
+
+The drop analysis assumed current fed at 60 points per rail: on every M9 strap
+at y = 2.62, 42.62, 82.62, 122.62 and 162.62 um, that is every 40 um along it.
+With those points the block's own static drop at full activity was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Rail
+     - Drop
+     - Limit
+     - Worst point
+   * - VDD
+     - 2.29% (16.0 mV)
+     - 3%
+     - Clock root buffer at the north edge
+   * - VSS
+     - 2.00% (14.0 mV)
+     - 3%
+     - Clock root buffer at the north edge
+
+This is the block's share only. The drop of the die's own grid above the
+feed points adds to it and must be budgeted at the die. The macro power in
+the analysis is the specification's estimate (2 mW per 256x64 macro, 3 mW
+per 64x256 macro), so the drop figures are estimates.
+
+Clocks
+------
+
+``clk`` runs at 850 MHz (1,176 ps) and ``apb_clk`` at 100 MHz, asynchronous to
+it. Every input, the clock ports included, was timed with a ``BUFx2`` driver
+at the port, and the core must drive ``clk`` at least that strongly. Insertion
+is measured from the ``clk`` pin to every flop and macro clock pin, midway
+between early and late, on the routed and extracted layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - ``clk``
+     - SS
+     - FF
+     - Limit
+     - Note
+   * - Flops, min / mean / max (ps)
+     - 315.2 / 324.5 / 337.9
+     - 169.1 / 179.0 / 188.0
+     -
+     - 7,416 flops
+   * - Macro clock pins, min / max (ps)
+     - 285.7 / 292.2
+     - 157.1 / 168.1
+     -
+     - 20 pins
+   * - Insertion, latest pin (ps)
+     - 337.9
+     - 188.0
+     - 350 at SS
+     -
+   * - Skew, flops and macro pins (ps)
+     - 52.2
+     - 31.0
+     - 80
+     -
+
+The macro clock pins are 32 to 39 ps ahead of the flop mean at SS on purpose,
+because hold at the macro inputs relies on that lead. The macros' Liberty views
+model no clock insertion inside the macro, so arrivals are taken at their
+``clk`` pins. ``apb_clk`` reaches its 82 flops at 130.0 to 131.2 ps at SS.
+The core's tree balances the block to the mean ``clk`` arrival, and the clock
+report lists every macro pin and the tree's structure.
+
+Port budgets
+------------
+
+Budgets are the time that a neighbour takes outside the block, counted from
+the block's mean clock arrival. Minimum delays are 0, and every port is
+specified with a ``BUFx2`` driver and a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - Edge
+     - Ports
+     - ``func``
+     - ``shift``
+   * - North
+     - ``rst_n``, ``lkp_*`` in, ``lkp_ready``, ``rsp_*`` out
+     - in 530 ps, out 590 ps
+     - as ``func``, at 10 ns
+   * - West
+     - ``fill_*``
+     - 470 ps both ways
+     - as ``func``, at 10 ns
+   * - East
+     - ``ren_*``
+     - 640 ps both ways
+     - as ``func``, at 10 ns
+   * - South
+     - ``apb_*``
+     - 4 ns (40% of 10 ns), on ``apb_clk``
+     - 4 ns
+   * - South
+     - ``scan_in``, ``scan_out``
+     - not used
+     - 4 ns, chain 15 on ``apb_clk``, the others on ``clk``
+
+The standalone constraints of the views give these budgets as numbers, from
+the clock edge at the port, for each mode and corner.
 
 What the neighbours must do
 ---------------------------
@@ -22,8 +213,7 @@ Fetch and the predictor's queue (north):
   miss response (``rsp_valid`` high, ``rsp_hit`` low). Every lookup that is
   younger than the miss and not yet answered is dropped by the block,
   including a lookup transferred in the miss response's cycle. Dropped
-  lookups get no response and no line, so fetch sends them again from the
-  restart.
+  lookups get no response and no line, so fetch sends them again.
 - ``lkp_flush`` is for redirects only. The edge at which it is high discards
   every lookup and line in flight. A response or rename transfer presented in
   that cycle still completes, and a lookup transferred at that edge is kept as
@@ -37,21 +227,19 @@ Fetch and the predictor's queue (north):
 
 Decoders (west):
 
-- ``fill_ready`` throttles the decoders. It is low while the fill buffer could
-  overflow and during reset. The line must stay stable while ``fill_valid`` is
-  high and ``fill_ready`` is low.
+- ``fill_ready`` is low while the fill buffer could overflow and during reset.
+  The line must stay stable while ``fill_valid`` is high and ``fill_ready`` is
+  low.
 - A fill takes two TAG slots, and a waiting lookup gets the slot after each
-  fill. The block therefore takes at most one line every two cycles, and one
-  every three under a steady lookup stream. ``fill_ready`` is low whenever the
-  decoders get ahead of that.
+  fill. The block takes at most one line every two cycles, and one every three
+  under a steady lookup stream.
 - A filled line becomes visible to lookups once it has been written, a few
   cycles after its transfer. The block never searches its fill buffer.
 
 Rename (east):
 
 - ``ren_*`` holds every bit while ``ren_valid`` is high and ``ren_ready`` is
-  low. ``ren_ready`` may be low for any number of cycles. It reaches only the
-  queue pointers inside the block.
+  low. ``ren_ready`` may be low for any number of cycles.
 - Lines arrive in the order of their hit responses. Slots above ``ren_last``
   carry all-zero tagged ops.
 
@@ -60,10 +248,13 @@ APB (south):
 - The slave is APB3, one access at a time. An access takes about four
   ``apb_clk`` cycles, because the request and the acknowledge each cross
   between the clock domains, so the master must accept wait states.
-- An access to an unmapped offset, or one that meets a core reset, ends with
-  ``apb_pslverr`` high and has no effect.
+- The registers (ID, CTRL, INVALIDATE and the counters) are specified in
+  Interface of the micro-op cache, Registers, and the crossing in its APB
+  crossing section. An access to an unmapped offset, or one that meets a core
+  reset, ends with ``apb_pslverr`` high and has no effect.
 
-Resets:
+Resets
+------
 
 - ``rst_n`` is synchronous to ``clk`` and active low. Its release must be
   synchronized to ``clk`` by the core and arrive within the north input
@@ -73,71 +264,52 @@ Resets:
   the crossing and leaves the cache and its registers untouched.
 - Either reset may be applied alone. A lookup or fill offered in the first
   cycle after ``rst_n`` rises is accepted at the first edge at which its ready
-  is high.
+  is high. Interface of the micro-op cache, Reset, gives the outcome of each.
 
-Scan:
-
-- ``scan_en`` must be low in functional mode. In shift mode both clocks run at
-  10 ns. There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-  and the ``apb_clk`` flops are on a chain of their own.
-
-Pins and budgets
-----------------
-
-Budgets are the time the neighbour takes outside the block, counted from the
-mean clock arrival. Minimum delays are 0. Every port is specified with a
-BUFx2 driver and a 5 fF load.
+Scan
+----
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 44 22 12 12
+   :widths: 20 20 20 40
 
-   * - Edge
+   * - Chains
+     - Clock
+     - Flops a chain
      - Ports
-     - Neighbour's budget
-     - Pins
-     - Layers
-   * - North
-     - ``clk``, ``rst_n``, ``lkp_*``, ``rsp_*``
-     - inputs 530 ps, outputs 590 ps
-     - 55
-     - M5, M7
-   * - West
-     - ``fill_*``
-     - 470 ps both ways
-     - 629
-     - M4, M6
-   * - East
-     - ``ren_*``
-     - 640 ps both ways
-     - 837
-     - M4, M6
-   * - South
-     - ``apb_*``, ``scan_*``
-     - 4 ns (40% of 10 ns)
-     - 116
-     - M5, M7
+   * - 0 to 14
+     - ``clk``
+     - 494 or 495
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - 15
+     - ``apb_clk``
+     - 82
+     - ``scan_in[15]``, ``scan_out[15]``
 
-``clk`` and ``rst_n`` are at the middle of the north edge. Within each edge the
-buses are in bit order, lowest bit at the north end of the west and east
-edges and at the west end of the north and south edges. The LEF view gives the
-exact pin positions once it is built.
+The chains hold all 7,498 flops. The scan flops have only an inverted output,
+so a chain may shift out the complement of what went in, and ``make
+scan-shift`` reports each chain's length and polarity from the netlist. Both clocks
+run at 10 ns in shift mode. ``scan_en`` must be low in functional mode, and it
+drives every scan multiplexer and the test enable of every clock gate.
 
-Clocks and power
-----------------
+Both sign-off modes hold ``scan_en`` constant, so its own transition is timed
+only by the flow constraints: an input on ``clk`` with 470 ps and on
+``apb_clk`` with 4 ns, minimum 0. On the routed layout its setup slack is
++76.8 ps at SS against ``clk`` and its hold slack +36.9 ps at FF against
+``clk`` and +64.0 ps against ``apb_clk``. The core must therefore change
+``scan_en`` no earlier than the clock edges at the block's ports that it
+follows, and have it settled within 470 ps of the ``clk`` edge and within 4 ns
+of the ``apb_clk`` edge. Micro-op cache plan, Scan enable, has the table.
 
-``clk`` runs at 850 MHz (1,176 ps) and ``apb_clk`` at 100 MHz, asynchronous to
-it. The block's own tree has a planned insertion delay of at most 350 ps from
-the ``clk`` pin, with the macros' clock pins about 40 ps ahead of the flops.
-The core's tree balances the block to that insertion. The clock report handed
-over gives the insertion at every macro clock pin beside the flop spread.
+Macros
+------
 
-VDD and VSS are carried on an M8 and M9 mesh. The die's next grid layer must
-feed each M9 strap at points every 40 um along it. The block holds its static
-IR drop within 3% per rail (18.9 mV at 0.63 V), and that is its own share. The
-drop in the die's grid above it adds to it and must be budgeted at the die.
-The block uses M1 to M7 for signals and M8 and M9 for its mesh, so no
-die-level signal crosses it.
+The block holds 18 ``fakeram_256x64`` and 2 ``fakeram7_64x256`` instances. The
+kit has no layout for them, so the GDS holds each master as an empty cell of
+that exact name, with the macro's pins as its LEF gives them. The memory
+layouts must be merged at the chip level into cells named ``fakeram_256x64``
+and ``fakeram7_64x256``, and their clock insertion, if a real memory has any,
+added to the macro pins' arrivals above.
 
 Views handed over
 -----------------
@@ -154,9 +326,8 @@ committed, and Hand-off views describes each file.
      - Contents
      - Files
    * - GDS
-     - Routed layout merged with the standard cells' layouts. The kit has no
-       layout for the abstract macros, so they stay empty cells of the same
-       name
+     - Routed layout merged with the standard cells' layouts. The macros stay
+       empty cells of the same name
      - ``uoc.gds``
    * - LEF
      - Outline, pins as placed, VDD and VSS on the M9 straps, and
@@ -166,11 +337,11 @@ committed, and Hand-off views describes each file.
      - Every pin by edge, in order along the edge, with layer and centre
      - ``uoc_pins.txt``
    * - Liberty
-     - Timing model of the ports in functional mode
+     - Timing model of the ports in functional mode at SS and FF
      - ``uoc_ss.lib``, ``uoc_ff.lib``
    * - Netlist
-     - Routed Verilog netlist, with scan chains, without and with fill, decap
-       and tap cells
+     - Routed Verilog netlist with the scan chains, without and with fill,
+       decap and tap cells
      - ``uoc.v``, ``uoc_physical.v``
    * - SPEF
      - Extracted parasitics of the routed design
@@ -185,7 +356,21 @@ committed, and Hand-off views describes each file.
      - ``uoc_clock.rpt``
 
 The model's setup and hold checks already hold the block's derates, while its
-clock-to-output delays take the core's 5% derate like any cell.
-Shift mode has no model and is timed flat from the netlist and SPEF. The
-figures come from the macros' abstract, typical-only views with a 10% derate,
-so the macro timing in the Liberty model is an estimate.
+clock-to-output delays take the core's 5% derate like any cell. On the final
+layout the model lies within 2.0 ps above and 8.4 ps below flat timing at the
+ports that were compared. Shift mode has no model and is timed flat from the
+netlist and SPEF.
+
+Not checked, or estimates
+-------------------------
+
+- The macros' timing, power and drop rest on their abstract, typical-only
+  views (10% derate at every corner) and on the specification's power
+  estimates. Every figure that passes through a macro is an estimate.
+- The GDS has no memory layout, so DRC and LVS inside the macros were not run.
+- The Liberty model has no TT corner and no shift mode, and is up to 2.0 ps
+  optimistic in hold at ``lkp_addr[47]``.
+- No top routed wires to the block's pins, and no drop analysis of the die's
+  grid was run.
+- The SPEF views come from the router's extraction, which gives about 7% more
+  net capacitance than the sign-off command's.
