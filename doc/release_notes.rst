@@ -1,0 +1,55 @@
+Release 1.0
+===========
+
+Release 1.0 of the ``uoc`` block is the commit tagged ``v1.0``. The block is
+the micro-op cache of one x86 server core: 512 lines of up to eight decoded
+ops in 64 sets of 8 ways, filled from the decoders, looked up by fetch
+address, with zero-idiom and move-elimination tagging and a one-cycle
+dependence scan on the way to rename. It is one flat hard block on ASAP7 at
+850 MHz around 20 SRAM macros, 247.86 by 165.24 um.
+
+What is handed over
+-------------------
+
+``make views`` builds the views from the routed database, and the integration
+notes (Integrating the micro-op cache) say how to place the block.
+
+- GDS of the routed block with the standard cells merged. The macros are
+  empty cells named ``fakeram_256x64`` and ``fakeram7_64x256``.
+- LEF abstract with the outline, every pin as placed, VDD and VSS on the M9
+  straps and obstructions on M1 to M9. The LEF, the pin order and the clock
+  report are committed in ``views/``, and sign-off holds them to the rebuilt
+  ones.
+- Pin order by edge, Liberty models at SS and FF in functional mode, the
+  routed netlist with and without physical-only cells, SPEF at SS and FF, and
+  standalone constraints by mode and corner.
+- The clock report: insertion at every macro clock pin beside the flop spread
+  at SS and FF, skew, the tree's structure and the assumed port driver.
+
+Targets
+-------
+
+Every target of the specification is met on the release layout (run
+``signoff_clock_final``), with SIGNOFF PASS from the sign-off command and the
+project's own scripts passing. The README's table gives each figure:
+8 ops a cycle, 5 cycles from lookup to rename, +65.3 ps setup and +4.0 ps
+hold, 52.2 ps skew, 337.9 ps insertion at the latest clock pin, 5.11% hold
+cells, 6.1% idle power, no SLVT cells and 2.29% IR drop.
+
+Known limits
+------------
+
+- The macros' views are abstract and typical-only. Macro paths, macro power
+  and IR drop are estimates, and the GDS has no memory layout, so DRC and LVS
+  did not look inside the macros.
+- The Liberty model has no TT corner and no shift mode, and is up to 2.0 ps
+  optimistic in hold at ``lkp_addr[47]``. The SPEF views come from the
+  router's extraction, which gives about 7% more net capacitance than
+  sign-off's.
+- ``scan_en`` is timed only by the flow constraints, since both sign-off
+  modes hold it constant. Its integration rule is in the plan, Scan enable.
+- One mutant survives (``rsp_hit`` held at 0 while ``rsp_valid`` is low,
+  where the interface leaves it free).
+- The equivalence proof takes the RTL's unknown values as don't-care. They
+  are unreachable while the pointer invariant holds, which the testbench
+  checks but no proof covers.
