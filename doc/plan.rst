@@ -692,9 +692,10 @@ per flop cluster to keep the depth down. Flops and clock buffers use RVT cells.
    * - Skew over flops and macro clock pins
      - 80 ps
      - Macro pins about 40 ps before the flop mean
-   * - Insertion delay
+   * - Insertion delay, latest flop or macro clock pin at SS
      - 350 ps
-     - Estimated 320 to 360 ps
+     - Closed at 340 ps, since the tree moves 10 to 20 ps with small
+       placement changes
    * - Hold buffers
      - 10% of cell area
      - About 4%, an estimate
@@ -705,10 +706,16 @@ ps on flop-to-macro setup, where the margins are large. The spread from the
 earliest macro pin to the latest flop must stay within 80 ps, so flops may sit
 at most 40 ps after their mean.
 
-The insertion estimate of 320 to 360 ps straddles the limit. It adds the wire
-from the north edge to the centre to a tree of about 7,000 flops and 20 macro
-pins below the gates. The cloned load-enable gates are the first remedy, and
-the first clock-tree run decides.
+Insertion delay is the latest arrival at any flop or macro clock pin at SS,
+which is how the block's insertion is handed to the integrator. The first
+estimate of 320 to 360 ps straddled the limit. It adds the wire from the north
+edge to the centre to a tree of about 7,000 flops and 20 macro pins below the
+gates. The cloned load-enable gates keep the depth down. The macros are taken
+off the clock before the register tree is built, and get a tree of their own
+with the lead. The register tree spends no skew on data paths, and it is
+evened out again on the routed wires, where its long branches come out faster
+than its padded short ones. The routed layout reaches 337.9 ps at the latest
+flop (run ``signoff_clock_final``).
 
 The early macro clock does not cover the macros' 55 ps input hold at FF,
 where the offset shrinks to about 5 to 20 ps and a short flop-to-macro path
