@@ -28,10 +28,12 @@ Outline and placement
      - R0 (N) only. The pins face fixed neighbours on each edge, and the
        mesh pitch is set for the die's grid in this orientation
    * - Rows inside
-     - Standard-cell rows stop 3.24 um inside the east and west edges and
-       2.16 um inside the north and south edges, with their own taps
+     - Standard-cell rows stop 3.24 um inside the east and west edges,
+       2.43 um inside the south edge and 2.16 um inside the north edge, with
+       their own taps
    * - Layers used
-     - Signals on M1 to M7, supply mesh on M7 to M9
+     - Signals on M1 to M7. Supply rails on M1 and M2, straps on M5 to M7,
+       and the mesh on M8 and M9
    * - Obstructions
      - M1 to M9 over the whole outline, with a window one track pitch
        around each signal pin, so no wire of the core crosses the block
