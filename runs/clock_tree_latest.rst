@@ -93,7 +93,7 @@ up to its 40 ps limit. The domains at SS, routed:
    * - Root gate
      - Flops
      - ``signoff_pass`` min / mean / max
-     - Builder only (A)
+     - ``route_clock_builder``
      - ``route_clock_even``
    * - output queue
      - 3,347
@@ -129,7 +129,8 @@ up to its 40 ps limit. The domains at SS, routed:
 Changes
 -------
 
-Every change that the tables justify went into one run (A), judged routed:
+Every change that the tables justify went into one run
+(``route_clock_builder``), judged routed:
 
 - The macro clock pins leave the clock before the register tree is built, and
   get their own tree after it, as before. The register tree then balances the
@@ -138,7 +139,7 @@ Every change that the tables justify went into one run (A), judged routed:
   balance aim for the flops alone drops from 40 to 25 ps. Every clock pin now
   counts toward the insertion delay, and setup had 64 ps at sign-off.
 
-Run A met the aim at the tree (17.4 ps of skew at the placement estimate, down
+That run met the aim at the tree (17.4 ps of skew at the placement estimate, down
 from 28.6) and took the mean from 333.1 to 329.2 ps, but routed it still
 ended at 348.8 ps. At the tree stage the domains had been balanced within
 4 ps (means 353 to 357 ps on the estimate). Routed, the queue domain came out
