@@ -301,9 +301,9 @@ hold, and otherwise it is an ordinary producer:
   ``p`` has a 32-bit operand size. An ARCH source or a 64-bit, 16-bit or 8-bit
   producer leaves a 32-bit move unmarked.
 
-Bit 88 is the recognizer's zero-idiom mark as stored. The sources of a zero
-idiom and of an eliminated move are tagged like any other sources. All of this
-happens in one cycle (the SCAN stage).
+Bit 88 is the recognizer's zero-idiom mark as it enters SCAN. The sources of a
+zero idiom and of an eliminated move are tagged like any other sources. All of
+this happens in one cycle (the SCAN stage).
 
 Examples, all in one line (``r0`` is rax, ``r3`` is rbx):
 
@@ -333,6 +333,44 @@ Examples, all in one line (``r0`` is rax, ``r3`` is rbx):
    * - 5
      - ``adc r10, r11`` (reads r10, r11 and the flags, r48)
      - Sources ARCH 10, ARCH 11 and PRODUCER 4
+
+Defeature bits
+~~~~~~~~~~~~~~
+
+From release 1.1, bits 1 and 2 of CTRL turn off move elimination and
+zero-idiom tagging. They act on the way out. The recognizers still mark every
+fill and the stored line keeps its marks, so clearing a bit restores tagging
+of the same lines without an invalidate. Lookups, fills, hits, the
+pseudo-LRU and the counters are not affected.
+
+* While MOVE_ELIM_DISABLE (bit 1) applies to a line, the line is scanned as if
+  no op carried the move mark. No op has bit 89 set, and a source written by a
+  recognized move gets PRODUCER of that move, as for any other producer.
+* While ZERO_IDIOM_DISABLE (bit 2) applies to a line, the line is scanned as
+  if no op carried the zero-idiom mark. No op has bit 88 set, no source is
+  ZERO, and a source written by a recognized zero idiom gets PRODUCER of it.
+  A zero idiom is then an ordinary producer of its operand size, so a 32-bit
+  move of a 64-bit zero idiom's result is no longer eliminated, while one of a
+  32-bit zero idiom's result still is.
+* With both bits set, every op has bits 89 and 88 clear, and every source tag
+  is NONE, ARCH or PRODUCER.
+
+A line takes the two bits once, as it enters SCAN. That is the edge that ends
+the cycle in which its hit response is presented (``rsp_valid`` and
+``rsp_hit`` high). A write of CTRL performed at that edge or later does not
+change the line, and one performed at an earlier edge does. A line in SCAN or
+in the output queue keeps its tags. Every op of a line therefore follows one
+setting, and since lines reach rename in response order, the delivered lines
+change from the old to the new setting at one point per write.
+
+The ``clk`` edge that performs a write is not visible at the ports. It comes
+after the ``apb_clk`` edge that ends the setup phase and before the
+``apb_clk`` edge at which ``apb_pready`` rises (APB crossing, below). So a line
+whose hit response is presented in a cycle that ends at or before the end of
+the setup phase follows the old value, a line whose hit response is presented
+in a cycle that ends after ``apb_pready`` rises follows the new value, and a
+line whose hit response falls in between may follow either, with the single
+switch above.
 
 Pipeline and latency
 --------------------
@@ -482,6 +520,11 @@ Meetings of requests
        of CTRL or INVALIDATE see the old value. The order relative to
        traffic near the access is otherwise free, because the edge depends on
        the crossing.
+   * - Write of CTRL bits 2:1 and lines in flight
+     - A line takes the bits at the edge that ends its hit response's cycle,
+       so a line whose hit response is presented at or before the edge that
+       performs the write keeps the old tagging, even if it is still in SCAN
+       or the queue. Later lines follow the new value (Defeature bits).
 
 Reset
 -----
@@ -524,8 +567,10 @@ Registers
      - CTRL
      - RW
      - 0
-     - Bit 0 LOOKUP_DISABLE: every lookup misses while set. Bits 31:1 read as
-       zero
+     - Bit 0 LOOKUP_DISABLE: every lookup misses while set. Bit 1
+       MOVE_ELIM_DISABLE and bit 2 ZERO_IDIOM_DISABLE (release 1.1 on): no
+       move is eliminated, or no zero idiom is tagged, in a line that enters
+       SCAN while set (Defeature bits). Bits 31:3 read as zero
    * - ``0x008``
      - INVALIDATE
      - WO

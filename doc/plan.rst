@@ -764,6 +764,59 @@ south rows are the ones to check first. The standard-cell current comes from
 the sustained run's activity. The 3% is this level's share. At the die the
 drop of the die's own grid adds to it.
 
+Release 1.1: defeature bits
+---------------------------
+
+Release 1.1 adds CTRL bits 1 (MOVE_ELIM_DISABLE) and 2 (ZERO_IDIOM_DISABLE),
+as Interface of the micro-op cache, Defeature bits, states them. It is the
+first change to the signed-off block, and it is made as a functional ECO on
+the routed database of release 1.0. The frozen RTL, testbench and model stay
+as they are, and the change to each is a patch that make applies to a copy.
+
+The bits clear the stored marks as a line enters SCAN, not inside the scan.
+A mask at the scan's inputs would change the fan-in of every tag bit of the
+output queue, 832 flops (26 bits of each of 8 ops in each of four lines)
+behind the block's tightest logic, while a mask at the data register touches
+only its 16 mark flops:
+
+- ``uoc_apb_registers`` gets two flops beside LOOKUP_DISABLE, on the same
+  gated register clock, written by a CTRL write and cleared by ``rst_n``. The
+  CTRL read data gets them as bits 1 and 2.
+- ``uoc_data_read`` loads ``line_zero_marks`` and ``line_move_marks`` through
+  an AND with the inverted bit, so each of the 16 mark flops gets one gate.
+
+The new paths run from the two flops in the APB registers (near x = 125 um,
+y = 56 um) to the 16 mark flops of the data register (x = 160 to 205 um,
+y = 62 to 84 um), about 60 to 110 um, in a whole cycle. At SS a buffered
+wire of that length and one gate take about 150 ps, far inside 1,176 ps. The
+mark flops' own paths from the tag data stage gain one gate, about 15 ps at SS.
+
+The ECO is a script on the release 1.0 final database, one saved database a
+step:
+
+1. Synthesis of the patched RTL with the release 1.0 settings. A register of
+   the new netlist is changed when it is new or when its fan-in cone, traced
+   to registers, ports and macro pins, differs in structure from the release
+   1.0 netlist's. Gates of a changed cone whose structure equals a release 1.0
+   gate are taken from the layout, so only the remainder is copied in. Gates
+   whose loads have all gone are swept.
+2. Placement of the new cells in free sites, with every start cell locked.
+   Only the filler cells under a new cell are taken out, and the gaps around
+   it are filled again.
+3. The two new flops are scan flops (``SDFHx1``), stitched into the chain of
+   LOOKUP_DISABLE right after it, which lengthens that chain by two. Their
+   clock pins join the register tree's leaf net that clocks LOOKUP_DISABLE,
+   which already carries the gated register clock.
+4. Incremental global and detailed routing of the nets whose pins changed,
+   repair of only the paths that the change broke, fill, and the DEF, GDS and
+   netlists.
+
+The release layout has no spare cells, so the ECO is a placement ECO, not a
+metal-only one. The sign-off configuration of release 1.1 keeps the pins,
+pin order, outline, placement and clock tree of release 1.0, with the swept
+gates, the filler cells taken out and the added clock sinks listed as its
+exceptions.
+
 Verification and sign-off
 -------------------------
 
