@@ -7,6 +7,7 @@ VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
+VIEWS_SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(DESIGN)_clock.rpt
 
@@ -32,8 +33,9 @@ views: $(VIEW_FILES)
 views-update: views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
-# The sign-off command compares the committed views with the ones built here.
-signoff: views
+# The sign-off command compares the committed views with the ones built here. It needs only those,
+# since the parasitics and the models are built from its own extraction after it has run.
+signoff: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 
 # LAYOUT
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
@@ -52,13 +54,30 @@ $(VIEWS)/$(DESIGN)_pins.txt: $(BUILD)/final.def scripts/pin_order.py
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v &: $(BUILD)/final.odb flow/views/netlist.tcl
 	$(call views_run,netlist)
 
-# PARASITICS AND TIMING MODELS
+# PARASITICS
+# The SPEF views are the sign-off run's extraction, taken only from a run that read this build's
+# routed DEF. The router's own extraction stays a work file, for comparison.
+define signoff_spef
+$(VIEWS)/$(DESIGN)_$(1).spef: $(BUILD)/final.def scripts/spef_source.py \
+    $(wildcard $(VIEWS_SIGNOFF_OUT)/report.json $(VIEWS_SIGNOFF_OUT)/parasitics/$(2).spef)
+	@mkdir -p $$(@D)
+	python3 scripts/spef_source.py --def $(BUILD)/final.def --signoff $(VIEWS_SIGNOFF_OUT) --corner $(2) --output $$@
+endef
+$(eval $(call signoff_spef,ss,SS))
+$(eval $(call signoff_spef,ff,FF))
+
+$(VIEWS_WORK)/router_%.spef: $(BUILD)/final.odb flow/views/spef.tcl flow/settings.tcl
+	$(call views_run,spef,VIEWS_CORNER=$*,_$*)
+
+$(VIEWS_WORK)/spef_compare.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef \
+    $(VIEWS_WORK)/router_$(corner).spef) scripts/spef_compare.py
+	python3 scripts/spef_compare.py $(foreach corner,$(VIEW_CORNERS),\
+	    --pair $(corner) $(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS_WORK)/router_$(corner).spef) --output $@
+
+# TIMING MODELS
 # One session for each corner and view. The model's constraints are the functional ones without
 # the driving cells, and the standalone constraints take the port budgets from the reference
 # registers' arrivals at their corner.
-$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/final.odb flow/views/spef.tcl flow/settings.tcl
-	$(call views_run,spef,VIEWS_CORNER=$*,_$*)
-
 $(VIEWS_WORK)/model_func.sdc: constraints/uoc_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
@@ -98,7 +117,8 @@ $(VIEWS)/$(DESIGN)_clock.rpt: $(VIEWS_WORK)/clock_arrivals.rpt $(VIEWS_WORK)/clo
 # A test top places the block from its LEF and Liberty model alone, joins its supply pins and
 # times it with the standalone constraints. Its port slacks are held to flat timing of the routed
 # netlist with its parasitics, under the standalone constraints and under the project's own. The
-# GDS is read back against the LEF. Run once for the record, outside continuous integration.
+# GDS is read back against the LEF, and the handed-over parasitics are compared with the router's.
+# Run once for the record, outside continuous integration.
 VIEWS_CHECK := $(BUILD)/views_check
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads 1
 STA_CHECK := sta -no_splash -exit -threads 1
@@ -121,7 +141,7 @@ $(VIEWS_CHECK)/flat_standalone_%.tsv $(VIEWS_CHECK)/flat_project_%.tsv: $(VIEW_F
 # The standalone constraints and the project's own each count the budgets from one register near
 # the mean clock arrival, and the router and the open timer may pick registers up to about 3 ps
 # apart on the evened tree, so the two are held within 3 ps of each other.
-views-check: views $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/top_$(corner).tsv \
+views-check: views $(VIEWS_WORK)/spef_compare.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/top_$(corner).tsv \
     $(VIEWS_CHECK)/flat_standalone_$(corner).tsv $(VIEWS_CHECK)/flat_project_$(corner).tsv)
 	python3 flow/views_check/gds_check.py $(VIEWS)/$(DESIGN).gds --lef $(VIEWS)/$(DESIGN).lef \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -130,8 +150,9 @@ views-check: views $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/top_$(corner)
 	    --resolution 3.0 --output $(VIEWS_CHECK)/compare.rst
 
 # Each script must fail on a damaged input: an abstract with its supply off the top layer, constraints
-# with a budget it cannot resolve, an arrivals report cut short, a LEF with a pin moved, and the
-# FF model's slacks held to flat timing at SS.
+# with a budget it cannot resolve, an arrivals report cut short, a LEF with a pin moved, the FF
+# model's slacks held to flat timing at SS, a sign-off report of another layout, and a sign-off
+# folder without its extraction.
 VIEWS_FAULT := $(BUILD)/views_fault
 FAULT_SAYS = > $(VIEWS_FAULT)/$(1).log 2>&1; test $$? -eq 1 && grep -F '$(2)' $(VIEWS_FAULT)/$(1).log
 
@@ -156,3 +177,11 @@ views-fault: views-check
 	python3 flow/views_check/compare.py --model $(VIEWS_FAULT)/top_ss.tsv --flat $(VIEWS_CHECK)/flat_standalone_ss.tsv \
 	    --project $(VIEWS_CHECK)/flat_project_ss.tsv --output $(VIEWS_FAULT)/compare.rst \
 	    $(call FAULT_SAYS,compare,above flat)
+	rm -rf $(VIEWS_FAULT)/signoff && mkdir -p $(VIEWS_FAULT)/signoff
+	ln -s $(abspath $(VIEWS_SIGNOFF_OUT)/layout) $(VIEWS_FAULT)/signoff/layout
+	sed 's/"\([^"]*final\.def\)": "[0-9a-f]\{8\}/"\1": "00000000/' $(VIEWS_SIGNOFF_OUT)/report.json > $(VIEWS_FAULT)/signoff/report.json
+	python3 scripts/spef_source.py --def $(BUILD)/final.def --signoff $(VIEWS_FAULT)/signoff --corner SS \
+	    --output $(VIEWS_FAULT)/uoc_ss.spef $(call FAULT_SAYS,spef_missing,SS.spef is missing)
+	ln -s $(abspath $(VIEWS_SIGNOFF_OUT)/parasitics) $(VIEWS_FAULT)/signoff/parasitics
+	python3 scripts/spef_source.py --def $(BUILD)/final.def --signoff $(VIEWS_FAULT)/signoff --corner SS \
+	    --output $(VIEWS_FAULT)/uoc_ss.spef $(call FAULT_SAYS,spef_layout,read another version)
