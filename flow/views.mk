@@ -22,8 +22,8 @@ endef
 
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt \
     $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef \
-        $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc)) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_shift_$(corner).lib \
+        $(VIEWS)/$(DESIGN)_$(corner).spef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc)) \
     $(VIEWS)/$(DESIGN)_clock.rpt
 views: $(VIEW_FILES)
 
@@ -75,17 +75,32 @@ $(VIEWS_WORK)/spef_compare.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESI
 	    --pair $(corner) $(VIEWS)/$(DESIGN)_$(corner).spef $(VIEWS_WORK)/router_$(corner).spef) --output $@
 
 # TIMING MODELS
-# One session for each corner and view. The model's constraints are the functional ones without
+# One session for each corner, mode and view. The model's constraints are the project's without
 # the driving cells, and the standalone constraints take the port budgets from the reference
 # registers' arrivals at their corner.
-$(VIEWS_WORK)/model_func.sdc: constraints/uoc_func.sdc
+$(VIEWS_WORK)/model_%.sdc: constraints/uoc_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
+# OpenSTA passes no clock through the kit's clock gate while its test enable is held high, which
+# leaves every gated register untimed in shift mode. The shift sessions read a copy of the
+# sequential library without the condition on the gate's clock arc.
+GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
+SHIFT_LIBS := $(foreach corner,SS FF,$(VIEWS_WORK)/liberty/asap7sc7p5t_SEQ_RVT_$(corner)_nldm_220123.lib)
+$(VIEWS_WORK)/liberty/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	grep -q '$(GATE_CONDITION)' $<
+	sed '/^ *$(GATE_CONDITION)$$/d' $< > $@
+	! grep -q '$(GATE_CONDITION)' $@
+
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS_WORK)/model_func.sdc flow/views/model.tcl $(FLOW_COMMON) \
     $(BACK_END)
-	$(call views_run,model,VIEWS_CORNER=$*,_$*)
+	$(call views_run,model,VIEWS_CORNER=$* VIEWS_MODE=func,_func_$*)
+
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS_WORK)/model_shift.sdc $(SHIFT_LIBS) flow/views/model.tcl \
+    $(FLOW_COMMON) $(BACK_END)
+	$(call views_run,model,VIEWS_CORNER=$* VIEWS_MODE=shift,_shift_$*)
 
 $(VIEWS_WORK)/clock_%.tsv: $(VIEWS)/$(DESIGN)_%.spef flow/views/arrivals.tcl $(FLOW_COMMON) $(BACK_END)
 	$(call views_run,arrivals,VIEWS_CORNER=$*,_$*)
@@ -115,15 +130,17 @@ $(VIEWS)/$(DESIGN)_clock.rpt: $(VIEWS_WORK)/clock_arrivals.rpt $(VIEWS_WORK)/clo
 
 # VIEWS CHECK
 # A test top places the block from its LEF and Liberty model alone, joins its supply pins and
-# times it with the standalone constraints. Its port slacks are held to flat timing of the routed
-# netlist with its parasitics, under the standalone constraints and under the project's own. The
-# GDS is read back against the LEF, and the handed-over parasitics are compared with the router's.
-# Run once for the record, outside continuous integration.
+# times it with the standalone constraints, in each mode. Its port slacks are held to flat timing
+# of the routed netlist with its parasitics, under the standalone constraints and under the
+# project's own. The GDS is read back against the LEF, and the handed-over parasitics are compared
+# with the router's. Run once for the record, outside continuous integration.
 VIEWS_CHECK := $(BUILD)/views_check
 OPENROAD_CHECK := openroad -no_init -no_splash -exit -threads 1
 STA_CHECK := sta -no_splash -exit -threads 1
 CHECK_SCRIPTS := flow/views_check/ports.tcl flow/settings.tcl flow/settings_back.tcl
-CHECK_RUN = VIEWS_DIR=$(VIEWS) CHECK_DIR=$(VIEWS_CHECK) CHECK_CORNER=$(1)
+CHECK_RUN = VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) CHECK_DIR=$(VIEWS_CHECK) \
+    CHECK_MODE=$(word 1,$(subst _, ,$(1))) CHECK_CORNER=$(word 2,$(subst _, ,$(1)))
+CHECK_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 
 $(VIEWS_CHECK)/top_%.tsv: $(VIEW_FILES) flow/views_check/top.tcl $(CHECK_SCRIPTS)
 	@mkdir -p $(@D)
@@ -131,7 +148,8 @@ $(VIEWS_CHECK)/top_%.tsv: $(VIEW_FILES) flow/views_check/top.tcl $(CHECK_SCRIPTS
 	    || { tail -20 $(VIEWS_CHECK)/top_$*.log; exit 1; }
 	@grep "^views check:" $(VIEWS_CHECK)/top_$*.log
 
-$(VIEWS_CHECK)/flat_standalone_%.tsv $(VIEWS_CHECK)/flat_project_%.tsv: $(VIEW_FILES) flow/views_check/flat.tcl $(CHECK_SCRIPTS)
+$(VIEWS_CHECK)/flat_standalone_%.tsv $(VIEWS_CHECK)/flat_project_%.tsv: $(VIEW_FILES) $(SHIFT_LIBS) flow/views_check/flat.tcl \
+    $(CHECK_SCRIPTS)
 	@mkdir -p $(@D)
 	for constraints in standalone project; do \
 	    $(call CHECK_RUN,$*) CHECK_CONSTRAINTS=$$constraints $(STA_CHECK) flow/views_check/flat.tcl \
@@ -141,13 +159,15 @@ $(VIEWS_CHECK)/flat_standalone_%.tsv $(VIEWS_CHECK)/flat_project_%.tsv: $(VIEW_F
 # The standalone constraints and the project's own each count the budgets from one register near
 # the mean clock arrival, and the router and the open timer may pick registers up to about 3 ps
 # apart on the evened tree, so the two are held within 3 ps of each other.
-views-check: views $(VIEWS_WORK)/spef_compare.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/top_$(corner).tsv \
-    $(VIEWS_CHECK)/flat_standalone_$(corner).tsv $(VIEWS_CHECK)/flat_project_$(corner).tsv)
+views-check: views $(VIEWS_WORK)/spef_compare.txt $(foreach case,$(CHECK_CASES),$(VIEWS_CHECK)/top_$(case).tsv \
+    $(VIEWS_CHECK)/flat_standalone_$(case).tsv $(VIEWS_CHECK)/flat_project_$(case).tsv)
 	python3 flow/views_check/gds_check.py $(VIEWS)/$(DESIGN).gds --lef $(VIEWS)/$(DESIGN).lef \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
-	python3 flow/views_check/compare.py $(foreach corner,$(VIEW_CORNERS),--model $(VIEWS_CHECK)/top_$(corner).tsv \
-	    --flat $(VIEWS_CHECK)/flat_standalone_$(corner).tsv --project $(VIEWS_CHECK)/flat_project_$(corner).tsv) \
-	    --resolution 3.0 --output $(VIEWS_CHECK)/compare.rst
+	for mode in $(VIEW_MODES); do \
+	    python3 flow/views_check/compare.py $(foreach corner,$(VIEW_CORNERS),--model $(VIEWS_CHECK)/top_$${mode}_$(corner).tsv \
+	        --flat $(VIEWS_CHECK)/flat_standalone_$${mode}_$(corner).tsv --project $(VIEWS_CHECK)/flat_project_$${mode}_$(corner).tsv) \
+	        --resolution 3.0 --output $(VIEWS_CHECK)/compare_$${mode}.rst || exit 1; \
+	done
 
 # Each script must fail on a damaged input: an abstract with its supply off the top layer, constraints
 # with a budget it cannot resolve, an arrivals report cut short, a LEF with a pin moved, the FF
@@ -173,9 +193,9 @@ views-fault: views-check
 	    $(VIEWS)/$(DESIGN).lef > $(VIEWS_FAULT)/moved.lef
 	python3 flow/views_check/gds_check.py $(VIEWS)/$(DESIGN).gds --lef $(VIEWS_FAULT)/moved.lef \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(call FAULT_SAYS,gds,label lkp_addr[5] on M5)
-	sed 's/^model\tff\t/model\tss\t/' $(VIEWS_CHECK)/top_ff.tsv > $(VIEWS_FAULT)/top_ss.tsv
-	python3 flow/views_check/compare.py --model $(VIEWS_FAULT)/top_ss.tsv --flat $(VIEWS_CHECK)/flat_standalone_ss.tsv \
-	    --project $(VIEWS_CHECK)/flat_project_ss.tsv --output $(VIEWS_FAULT)/compare.rst \
+	sed 's/^model\tff\t/model\tss\t/' $(VIEWS_CHECK)/top_func_ff.tsv > $(VIEWS_FAULT)/top_ss.tsv
+	python3 flow/views_check/compare.py --model $(VIEWS_FAULT)/top_ss.tsv --flat $(VIEWS_CHECK)/flat_standalone_func_ss.tsv \
+	    --project $(VIEWS_CHECK)/flat_project_func_ss.tsv --output $(VIEWS_FAULT)/compare.rst \
 	    $(call FAULT_SAYS,compare,above flat)
 	rm -rf $(VIEWS_FAULT)/signoff && mkdir -p $(VIEWS_FAULT)/signoff
 	ln -s $(abspath $(VIEWS_SIGNOFF_OUT)/layout) $(VIEWS_FAULT)/signoff/layout

@@ -1,5 +1,6 @@
 # PORTS COMPARED
-# A few inputs and outputs on every edge, the first and last bits of the wide buses among them.
+# A few inputs and outputs on every edge, the first and last bits of the wide buses among them,
+# and a chain of each clock.
 set check_ports {
     north input {lkp_valid lkp_addr[0] lkp_addr[47] rst_n}
     north output {lkp_ready rsp_valid rsp_hit}
@@ -7,8 +8,8 @@ set check_ports {
     west output {fill_ready}
     east input {ren_ready}
     east output {ren_valid ren_ops[0] ren_ops[719]}
-    south input {apb_psel apb_pwdata[0] scan_in[0]}
-    south output {apb_prdata[0] apb_pready scan_out[0]}
+    south input {apb_psel apb_pwdata[0] scan_in[0] scan_in[15]}
+    south output {apb_prdata[0] apb_pready scan_out[0] scan_out[15]}
 }
 
 # Worst setup and hold slack of the paths from each input and to each output, in ps.

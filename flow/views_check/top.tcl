@@ -4,6 +4,7 @@ source flow/views_check/ports.tcl
 set views $::env(VIEWS_DIR)
 set work $::env(CHECK_DIR)
 set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
 
 # VIEWS ALONE
 # The test top sees the block only through its LEF and its Liberty model, beside the kit's cells.
@@ -12,7 +13,7 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
 read_lef $views/uoc.lef
 foreach lib [dict get [dict create ss $slow_libs ff $fast_libs] $corner] { read_liberty $lib }
-read_liberty $views/uoc_$corner.lib
+read_liberty [dict get [dict create func $views/uoc_$corner.lib shift $views/uoc_shift_$corner.lib] $mode]
 
 # TEST TOP
 # One instance of the block, every pin of its LEF taken to a port of the same name.
@@ -87,6 +88,6 @@ foreach supply {VDD VSS} {
 }
 
 # TIMING
-read_sdc $views/uoc_func_$corner.sdc
-report_checks -unconstrained -format end > $work/top_unconstrained_$corner.rpt
-write_port_slacks $work/top_$corner.tsv model $corner
+read_sdc $views/uoc_${mode}_$corner.sdc
+report_checks -unconstrained -format end > $work/top_unconstrained_${mode}_$corner.rpt
+write_port_slacks $work/top_${mode}_$corner.tsv model $corner
