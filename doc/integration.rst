@@ -317,8 +317,9 @@ Views handed over
 -----------------
 
 ``make views`` builds every view from the routed database into
-``build/uoc/views/``. The LEF, the pin order and the clock report are also
-committed, and Hand-off views describes each file.
+``build/uoc/views/``, and takes the parasitics from the sign-off run on the
+same layout. The LEF, the pin order and the clock report are also committed,
+and Hand-off views describes each file.
 
 .. list-table::
    :header-rows: 1
@@ -339,14 +340,17 @@ committed, and Hand-off views describes each file.
      - Every pin by edge, in order along the edge, with layer and centre
      - ``uoc_pins.txt``
    * - Liberty
-     - Timing model of the ports in functional mode at SS and FF
-     - ``uoc_ss.lib``, ``uoc_ff.lib``
+     - Timing models of the ports in functional mode and in shift mode, at SS
+       and FF
+     - ``uoc_ss.lib``, ``uoc_ff.lib``, ``uoc_shift_ss.lib``,
+       ``uoc_shift_ff.lib``
    * - Netlist
      - Routed Verilog netlist with the scan chains, without and with fill,
        decap and tap cells
      - ``uoc.v``, ``uoc_physical.v``
    * - SPEF
-     - Extracted parasitics of the routed design
+     - The sign-off extraction of the routed design, the parasitics that
+       sign-off timed, at SS and FF
      - ``uoc_ss.spef``, ``uoc_ff.spef``
    * - SDC
      - The block's constraints by mode and corner, with the port budgets as
@@ -357,11 +361,15 @@ committed, and Hand-off views describes each file.
        tree's structure and the assumed port driver
      - ``uoc_clock.rpt``
 
-The model's setup and hold checks already hold the block's derates, while its
-clock-to-output delays take the core's 5% derate like any cell. On the final
-layout the model lies within 2.0 ps above and 8.4 ps below flat timing at the
-ports that were compared. Shift mode has no model and is timed flat from the
-netlist and SPEF.
+The models' setup and hold checks already hold the block's derates, while
+their clock-to-output delays take the core's 5% derate like any cell. The
+models and the standalone constraints are built on the sign-off extraction.
+Each mode has its own pair of models, which define the same cell ``uoc``, so
+the core's shift scene loads ``uoc_shift_ss.lib`` and ``uoc_shift_ff.lib`` in
+place of the functional ones. At the ports that were compared, the models lie
+within 2.3 ps above and 8.3 ps below flat timing in both modes (Hand-off
+parasitics compared). The 2.3 ps is hold at ``lkp_addr[47]`` at FF, where the
+model is optimistic.
 
 Not checked, or estimates
 -------------------------
@@ -370,9 +378,11 @@ Not checked, or estimates
   views (10% derate at every corner) and on the specification's power
   estimates. Every figure that passes through a macro is an estimate.
 - The GDS has no memory layout, so DRC and LVS inside the macros were not run.
-- The Liberty model has no TT corner and no shift mode, and is up to 2.0 ps
-  optimistic in hold at ``lkp_addr[47]``.
+- The Liberty models have no TT corner, and are up to 2.3 ps optimistic in
+  hold at ``lkp_addr[47]``.
+- The standalone constraints count the ``clk`` budgets from the register that
+  the router picks near the mean arrival. At SS a timing session that resolves
+  the project's constraints itself can pick another, and OpenSTA's choice
+  gave slacks 4.3 ps apart at every ``clk`` port.
 - No top routed wires to the block's pins, and no drop analysis of the die's
   grid was run.
-- The SPEF views come from the router's extraction, which gives about 7% more
-  net capacitance than the sign-off command's.
