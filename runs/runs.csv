@@ -17,7 +17,7 @@ route_depth3_grid,e1306d6,3,detailed route,23322,7498,206,5279,241.4 x 160.9,54.
 route_depth3_strap54,e1306d6,3,detailed route,23302,7498,206,5325,241.4 x 160.9,54.5,49.0,0,7.3,0,0,0
 signoff_pass,e1306d6,3,sign-off,23302,7498,206,5325,241.4 x 160.9,54.5,64.3,0,6.1,0,0,0
 route_clock_builder,e1306d6,3,detailed route,23302,7498,206,,241.4 x 160.9,,61.4,0,5.7,0,0,0
-route_clock_even,e1306d6,3,detailed route,23302,7498,206,5245,241.4 x 160.9,53.7,67.6,0,3.6,0,0,0
-signoff_clock_even,e1306d6,3,sign-off,23302,7498,206,5245,241.4 x 160.9,53.7,65.6,0,2.9,0,0,0
-route_clock_macro_kept,e1306d6,3,detailed route,23302,7498,206,5248,241.4 x 160.9,53.7,67.9,0,4.6,0,0,0
-signoff_clock_final,e1306d6,3,sign-off,23302,7498,206,5248,241.4 x 160.9,53.7,65.3,0,4.0,0,0,0
+route_clock_even,e1306d6,3,detailed route,23302,7498,206,5245,241.4 x 160.9,54.3,67.6,0,3.6,0,0,0
+signoff_clock_even,e1306d6,3,sign-off,23302,7498,206,5245,241.4 x 160.9,54.3,65.6,0,2.9,0,0,0
+route_clock_macro_kept,e1306d6,3,detailed route,23302,7498,206,5248,241.4 x 160.9,54.3,67.9,0,4.6,0,0,0
+signoff_clock_final,e1306d6,3,sign-off,23302,7498,206,5248,241.4 x 160.9,54.3,65.3,0,4.0,0,0,0
