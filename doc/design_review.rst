@@ -5,7 +5,8 @@ Before design work the plan was reviewed against the specification alone. The
 review worked concrete cases through the pipeline, the resets, the floorplan
 and the timing, clock and power budgets, and kept only faults that a case could
 show. Findings 1 to 13 came from that review. Findings 14 and 15 came from a
-second review of the revised plan, and both changed the interface.
+second review of the revised plan, and both changed the interface. Findings
+16 to 22 came from the review of release 1.1, below.
 
 Every fix stands in Micro-op cache plan or in Interface of the micro-op cache.
 Tests are testbench runs selected by the plusarg ``test`` and are described in
@@ -165,6 +166,89 @@ made yet are marked so, and their results will be recorded in runs/.
        ever waits for a fill.
      - ``test=fill_lookup`` (slot reservation, latency with fills waiting),
        ``test=workload`` (``lookup_latency_cycles``)
+
+Release 1.1
+-----------
+
+The change of release 1.1, CTRL bits 1 and 2 as specified in Interface of the
+micro-op cache, Defeature bits, with its timing and the ECO plan in Micro-op
+cache plan, Release 1.1, was reviewed against the requirements and the plan
+alone, before the patch was written. The review worked the scan rules with
+each bit, writes against lines in every stage, resets around a write, and the
+ECO's costs. It found no fault in the scan rules themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 34 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 16
+     - The text let every line between the end of the setup phase and
+       ``apb_pready`` take either value, about 25 lines of a hit stream,
+       where the crossing leaves one in doubt. A design that switched 20
+       lines late would pass a test written from it.
+     - medium
+     - The write is now stated at the third ``clk`` edge after the setup
+       phase ends, or the fourth when the first synchronizer stage misses the
+       first. Only the line whose hit-response cycle ends at the fourth may
+       go either way. Accesses that follow closely, or an APB reset, are
+       stated apart.
+     - ``test=defeature`` (lines around each write)
+   * - 17
+     - A write refused with ``apb_pslverr`` under a core reset, or undone by
+       a core reset after it was performed, was said to give the new value
+       to every later line.
+     - medium
+     - The rule applies to a performed write. A refused write changes no
+       line, and a core reset clears both bits.
+     - ``test=defeature`` (core reset in mid-traffic), ``test=apb``
+   * - 18
+     - The ECO's reference netlist was not named. Against the routed netlist
+       every scan flop and repaired path would count as changed, and against
+       the synthesized one the repaired gates have no mapping.
+     - medium
+     - The patched RTL's netlist is held against the release 1.0
+       synthesized netlist, register by register. Register outputs are taken
+       from the routed database by instance and pin, and only gates are
+       matched, by structure or by simulated function over the same inputs.
+     - ECO record (cones and cells added), sign-off equivalence of the ECO
+       netlist
+   * - 19
+     - The two new flops are written like LOOKUP_DISABLE, whose if/else
+       chain gives the proof's reference an x arm, and the list of x
+       sources did not name them.
+     - medium
+     - Both flops join that row of the list, with the same reason.
+     - Sign-off equivalence of the ECO netlist (``equiv``, ``rtl``)
+   * - 20
+     - The registers table said "in a line that enters SCAN while set",
+       which reads as the new value for a line entering SCAN at the write
+       edge.
+     - low
+     - One wording everywhere: a line whose hit-response cycle ends at or
+       before the edge that performs the write keeps the old value.
+     - Text only
+   * - 21
+     - The ECO adds two sinks to a leaf of the frozen tree with 12.1 ps of
+       insertion margin, and names neither the crossing of the new flops nor
+       what repair may resize.
+     - low
+     - The record gives insertion and skew after the ECO. The new flops are
+       written from the held APB data, which the qualified crossing entry
+       already names. Repair only adds delay cells in front of new paths
+       and resizes no start cell.
+     - Clock report on the ECO layout, sign-off crossings and frozen
+   * - 22
+     - The plan's test table had no test for the bits, and the plan still
+       said that no run had been made.
+     - low
+     - ``test=defeature`` is in the table, and the status sentence is
+       current.
+     - ``test=defeature``
 
 .. RUNS
 

@@ -357,20 +357,37 @@ pseudo-LRU and the counters are not affected.
 
 A line takes the two bits once, as it enters SCAN. That is the edge that ends
 the cycle in which its hit response is presented (``rsp_valid`` and
-``rsp_hit`` high). A write of CTRL performed at that edge or later does not
-change the line, and one performed at an earlier edge does. A line in SCAN or
-in the output queue keeps its tags. Every op of a line therefore follows one
+``rsp_hit`` high). A line whose hit-response cycle ends at or before the edge
+that performs a write of CTRL keeps the old value, and a line whose
+hit-response cycle ends after it takes the new one. A line in SCAN or in the
+output queue keeps its tags. Every op of a line therefore follows one
 setting, and since lines reach rename in response order, the delivered lines
 change from the old to the new setting at one point per write.
 
-The ``clk`` edge that performs a write is not visible at the ports. It comes
-after the ``apb_clk`` edge that ends the setup phase and before the
-``apb_clk`` edge at which ``apb_pready`` rises (APB crossing, below). So a line
-whose hit response is presented in a cycle that ends at or before the end of
-the setup phase follows the old value, a line whose hit response is presented
-in a cycle that ends after ``apb_pready`` rises follows the new value, and a
-line whose hit response falls in between may follow either, with the single
-switch above.
+The edge that performs a write follows from the crossing (APB crossing,
+below). The request rises at the ``apb_clk`` edge that ends the setup phase,
+and the first ``clk`` edge after it is the first edge at which the
+synchronizer can sample it. The write is performed at the third ``clk`` edge
+after the end of the setup phase, or at the fourth when the first synchronizer
+stage does not resolve to the new level at the first. This count holds for
+an access whose setup phase ends three or more ``apb_clk`` cycles after the
+previous access completed and after ``apb_rst_n`` rose. An earlier access
+waits for the previous acknowledge to fall, its request rises at a later edge
+that the ports do not show, and its lines from the end of the setup phase to
+``apb_pready`` may follow either value. So for a write that is performed:
+
+* a line whose hit-response cycle ends at or before the third ``clk`` edge
+  after the end of the setup phase keeps the old value;
+* a line whose hit-response cycle ends at the fourth may follow either value;
+* a line whose hit-response cycle ends at the fifth edge or later takes the
+  new value.
+
+A write that ends with ``apb_pslverr`` = 1 under a core reset (APB crossing)
+is not performed and changes no line. A core reset after a performed write
+clears both bits, so lines whose hit responses follow the reset are tagged
+normally. A write cut off by an APB reset may or may not have been performed.
+If it was, it was performed at the third or fourth ``clk`` edge after its
+setup phase ended, and a read of CTRL shows which.
 
 Pipeline and latency
 --------------------
@@ -521,10 +538,9 @@ Meetings of requests
        traffic near the access is otherwise free, because the edge depends on
        the crossing.
    * - Write of CTRL bits 2:1 and lines in flight
-     - A line takes the bits at the edge that ends its hit response's cycle,
-       so a line whose hit response is presented at or before the edge that
-       performs the write keeps the old tagging, even if it is still in SCAN
-       or the queue. Later lines follow the new value (Defeature bits).
+     - A line whose hit-response cycle ends at or before the edge that
+       performs the write keeps the old value, even while it is still in
+       SCAN or the queue. Later lines take the new value (Defeature bits).
 
 Reset
 -----
@@ -569,8 +585,9 @@ Registers
      - 0
      - Bit 0 LOOKUP_DISABLE: every lookup misses while set. Bit 1
        MOVE_ELIM_DISABLE and bit 2 ZERO_IDIOM_DISABLE (release 1.1 on): no
-       move is eliminated, or no zero idiom is tagged, in a line that enters
-       SCAN while set (Defeature bits). Bits 31:3 read as zero
+       move is eliminated, or no zero idiom is tagged, in a line whose
+       hit-response cycle ends after the edge that performs the write
+       (Defeature bits). Bits 31:3 read as zero
    * - ``0x008``
      - INVALIDATE
      - WO

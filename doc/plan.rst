@@ -794,22 +794,39 @@ mark flops' own paths from the tag data stage gain one gate, about 15 ps at SS.
 The ECO is a script on the release 1.0 final database, one saved database a
 step:
 
-1. Synthesis of the patched RTL with the release 1.0 settings. A register of
-   the new netlist is changed when it is new or when its fan-in cone, traced
-   to registers, ports and macro pins, differs in structure from the release
-   1.0 netlist's. Gates of a changed cone whose structure equals a release 1.0
-   gate are taken from the layout, so only the remainder is copied in. Gates
-   whose loads have all gone are swept.
+1. Synthesis of the patched RTL with the release 1.0 settings. Each
+   register, clock gate, macro input and output port of the new netlist is
+   held against the release 1.0 synthesized netlist, by instance name and
+   pin. It is changed when it is new, or when its fan-in cone, traced to
+   registers, ports, macro pins and ties, differs in structure and either
+   reads other leaves or simulates differently on random patterns.
+   Restructured logic that reads the same leaves and simulates alike counts
+   as unchanged, since synthesis is free to remap logic that the patch did
+   not touch. Register outputs are taken from the routed database by instance
+   and pin. A gate of a changed cone whose structure equals a release 1.0
+   gate, or whose simulated function does over the same leaves, is taken from
+   the layout where its net still stands, and the rest is copied in. Gates
+   whose loads have all gone are swept. The sign-off equivalence check then
+   proves the result against the patched netlist.
 2. Placement of the new cells in free sites, with every start cell locked.
    Only the filler cells under a new cell are taken out, and the gaps around
    it are filled again.
-3. The two new flops are scan flops (``SDFHx1``), stitched into the chain of
-   LOOKUP_DISABLE right after it, which lengthens that chain by two. Their
-   clock pins join the register tree's leaf net that clocks LOOKUP_DISABLE,
-   which already carries the gated register clock.
+3. The two new flops are scan flops (``SDFHx1``). Each takes the clock leaf
+   net and the scan enable of the nearest register that synthesis clocks from
+   the same gated register clock as LOOKUP_DISABLE, and follows that
+   register in its scan chain, so one chain grows by two flops.
 4. Incremental global and detailed routing of the nets whose pins changed,
    repair of only the paths that the change broke, fill, and the DEF, GDS and
-   netlists.
+   netlists. Repair adds a delay cell in front of an end that misses hold and
+   resizes no start cell. A new cell reads an existing signal from the net of
+   its buffer tree nearest to it, so that the trunk of a port or reset keeps
+   its load and wires.
+
+The new flops are written from the APB side's held address and data, under
+the synchronized request, like LOOKUP_DISABLE, so the qualified crossing of
+the held access already covers them. Their two sinks add about 1 fF to a leaf
+net of the register tree, which the clock report on the ECO layout measures
+against the insertion and skew limits.
 
 The release layout has no spare cells, so the ECO is a placement ECO, not a
 metal-only one. The sign-off configuration of release 1.1 keeps the pins,
@@ -859,6 +876,11 @@ plusarg ``test``.
    * - ``miss_flush``
      - Older hits kept under back-pressure after a miss, flush at every
        position
+   * - ``defeature``
+     - Release 1.1. Writes of CTRL bits 1 and 2, alone and together, during
+       a hit stream and during fills, with every line around each write
+       checked against the reference, read-back, core reset in mid-traffic,
+       and tagging restored without an invalidate
 
 The sign-off command is configured for the one level, ``uoc``, with the
 specification's limits. It checks the testbench on RTL and netlists, coverage
@@ -881,8 +903,9 @@ Short project scripts cover the rest:
 The block is one flat level, so no flat-timing script across a hierarchy is
 needed.
 
-No test or flow run has been made yet, so every figure in this plan is an
-estimate. runs/ records each run and the figures that replace them.
+Figures in this plan that come before a run are estimates. runs/ records
+each run and the figures that replace them, and the README gives the current
+ones.
 
 CI runs the lock, design and testbench checks, the flow through global
 placement, the early sign-off checks on the placed database, the floorplan
@@ -926,7 +949,8 @@ reference that the proof builds from the RTL holds these and no others:
      - The index's top bit is a constant 1, so the index lies between 3
        and 6
    * - ``uoc_apb_registers``
-     - ``request``, ``lookup_disable``
+     - ``request``, ``lookup_disable``, and from release 1.1
+       ``move_elim_disable`` and ``zero_idiom_disable``
      - Each if/else chain becomes a select whose default arm is x
      - That arm is taken only when no branch loads the register, and the
        register then keeps its value
