@@ -352,6 +352,7 @@ early: $(BUILD)/10_detail.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/10_detail.def
 
 include flow/views.mk
+include flow/eco.mk
 
 clean:
 	rm -rf $(BUILD)

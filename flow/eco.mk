@@ -1,0 +1,85 @@
+# DEFEATURE ECO
+# Release 1.1 on the routed database of release 1.0. The frozen RTL, testbench and model are
+# copied to $(ECO_BUILD)/source and patched there, the patched RTL is synthesized with the
+# release 1.0 settings, and the ECO stages edit, place and route the change on the final
+# database of $(BUILD).
+.PHONY: eco-source eco-synth eco eco-edit eco-place eco-route eco-gds eco-picture eco-bench eco-signoff
+ECO := defeature
+ECO_BUILD := build/$(ECO)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_COPIED := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.mk model/*.py tests/cases/*))
+
+# PATCHED SOURCES
+# The copy is made again only when a frozen file or a patch changes content.
+eco-source: $(ECO_SOURCE)/applied
+$(ECO_BUILD)/stamps/source.sum: FORCE $(ECO_COPIED) $(ECO_PATCHES)
+	$(call content_stamp,source)
+$(ECO_SOURCE)/applied: $(ECO_BUILD)/stamps/source.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig' | { ! grep .; }
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The release 1.0 settings and script, in a build folder of its own. The rules below are left
+# out of that inner make, which builds $(ECO_BUILD) as its own BUILD.
+ifneq ($(BUILD),$(ECO_BUILD))
+eco-synth: $(ECO_BUILD)/synth/uoc.v
+$(ECO_BUILD)/synth/uoc.v: $(ECO_SOURCE)/applied FORCE
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
+
+# TESTBENCH ON THE PATCHED RTL
+# The patched bench.mk runs from the patched copy, whose tests/cases it reads.
+eco-bench: $(ECO_SOURCE)/applied
+	$(MAKE) -C $(ECO_SOURCE) -f tb/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO_BUILD)/bench
+
+# ECO STAGES
+# The patch is worked out from the two synthesized netlists and the routed netlist, then edited
+# into the routed database, placed, stitched, routed and filled, with a database after each step.
+ECO_START := $(BUILD)/final.odb
+ECO_EDITS := $(ECO_BUILD)/eco/edits.tcl
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_ROUTER = BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS) \
+    ECO_CHAINS=$(BUILD)/reports/scan_chains.txt $(ROUTER)
+ECO_COMMON := flow/common.tcl flow/common_back.tcl flow/settings.tcl flow/settings_back.tcl tools/router_hooks.tcl \
+    $(FLOW_COMMON)
+CELL_LIBS := $(filter-out %/fakeram_256x64.lib %/fakeram7_64x256.lib,$(SLOW_LIBS))
+
+$(ECO_STAMPS)/cones.sum: FORCE scripts/eco_cones.py $(BUILD)/synth/uoc.v $(ECO_BUILD)/synth/uoc.v $(BUILD)/final.v
+	$(call content_stamp,cones)
+$(ECO_EDITS): $(ECO_STAMPS)/cones.sum
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --old $(BUILD)/synth/uoc.v --new $(ECO_BUILD)/synth/uoc.v --layout $(BUILD)/final.v \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --lib ,$(CELL_LIBS)) --prefix $(ECO) \
+	    --output $@ --report $(ECO_BUILD)/eco/cones.rpt
+
+define eco_stage
+eco-$(1): $(ECO_BUILD)/$(2).odb
+$(ECO_STAMPS)/eco_$(1).sum: FORCE flow/eco/$(1).tcl $(ECO_COMMON) $(3)
+	$$(call content_stamp,eco_$(1))
+$(ECO_BUILD)/$(2).odb: $(ECO_STAMPS)/eco_$(1).sum
+	@mkdir -p $(ECO_BUILD)/logs
+	$$(ECO_ROUTER) flow/eco/$(1).tcl > $(ECO_BUILD)/logs/eco_$(1).log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco_$(1).log; exit 1; }
+	@grep -h "^eco:" $(ECO_BUILD)/logs/eco_$(1).log
+endef
+
+$(eval $(call eco_stage,edit,eco_1_edit,$(ECO_EDITS) $(ECO_START)))
+$(eval $(call eco_stage,place,eco_2_place,$(ECO_BUILD)/eco_1_edit.odb $(BUILD)/reports/scan_chains.txt))
+$(eval $(call eco_stage,route,final,$(ECO_BUILD)/eco_2_place.odb))
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
+
+eco: $(ECO_BUILD)/final.gds
+eco-gds: $(ECO_BUILD)/final.gds
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
+	python3 flow/gds.py --def $< --top $(DESIGN) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --output $@ \
+	    > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	@grep "^gds:" $(ECO_BUILD)/logs/gds.log
+
+endif
