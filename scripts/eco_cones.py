@@ -376,17 +376,15 @@ def main():
     if removed_registers:
         sys.exit(f"eco: registers removed by the patch, which the ECO does not sweep: {removed_registers[:5]}")
 
-    # NETS OF THE LAYOUT BY STRUCTURE
-    standing = set(layout.driver) | layout.inputs
-    reusable = {}
+    # NETS OF THE LAYOUT BY FUNCTION
+    # Repair has resized, buffered and re-inverted the routed netlist, so a net's name no longer
+    # tells its function. A layout net stands in for a net of the new netlist only when it reads
+    # the same leaves and simulates alike on patterns rich enough to tell functions apart.
+    layout_values = simulate(layout, functions, args.patterns, outputs)
     by_values = {}
-    for net in sorted(old.driver):
-        if old.kind(old.driver[net][0]) in ("logic", "tie") and net in standing:
-            reusable.setdefault(old_key(net), net)
-            if rich(old_values[net]):
-                by_values.setdefault(old_values[net], net)
-    for net in sorted(old.inputs):
-        reusable.setdefault(old_key(net), net)
+    for net in sorted(layout.driver):
+        if layout.kind(layout.driver[net][0]) == "logic" and rich(layout_values[net]):
+            by_values.setdefault(layout_values[net], []).append(net)
 
     # COPY OF THE CONES
     cells = []
@@ -420,14 +418,11 @@ def main():
                 sys.exit(f"eco: output {instance}/{pin} is not connected in the layout")
             copied[net] = odb_name(target)
             return copied[net]
-        key = new_key(net)
-        if key in reusable:
-            copied[net] = odb_name(reusable[key])
-            return copied[net]
-        candidate = by_values.get(new_values[net])
-        if candidate is not None and support(old, candidate) == support(new, net):
-            copied[net] = odb_name(candidate)
-            return copied[net]
+        leaves = support(new, net)
+        for candidate in by_values.get(new_values[net], []):
+            if support(layout, candidate) == leaves:
+                copied[net] = odb_name(candidate)
+                return copied[net]
         output = new_name("net")
         nets.append(output)
         copied[net] = output

@@ -150,3 +150,14 @@ foreach corner {ss ff} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
+
+# PATHS OF THE CHANGE
+# The worst setup and hold path through the new cells at each corner, and the worst of the
+# whole block beside them.
+set new_pins [get_pins -of_objects [get_cells [lmap name $eco_added { string map {\\ {}} $name }]] -filter "direction == output"]
+set report $build/reports/eco_paths.rpt
+file delete -force $report
+foreach corner {ss ff} {
+    report_checks -path_delay max -scenes $corner -through $new_pins -digits 1 >> $report
+    report_checks -path_delay min -scenes $corner -through $new_pins -digits 1 >> $report
+}
