@@ -139,6 +139,7 @@ built = "build/uoc/views/uoc.lef"
 committed = "views/uoc_pins.txt"
 built = "build/uoc/views/uoc_pins.txt"
 
+# The clock report of release 1.0 is kept apart, since views/ holds the current release's.
 [[rebuilt]]
-committed = "views/uoc_clock.rpt"
+committed = "views/release_1.0/uoc_clock.rpt"
 built = "build/uoc/views/uoc_clock.rpt"
