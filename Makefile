@@ -1,5 +1,7 @@
 DESIGN := uoc
 BUILD ?= build/$(DESIGN)
+ECO := defeature
+ECO_BUILD := build/$(ECO)
 FILL_DEPTH ?= 3
 CLOCK_GATING ?= 1
 CLOCK_GATE_BITS ?= 32
@@ -44,7 +46,14 @@ $(BUILD)/synth/uoc.v: $(STAMPS)/synth.sum
 	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
 
 # LAYOUT STAGES
-# Each stage reads the database of the one before and writes its own .odb and .def.
+# Each stage reads the database of the one before and writes its own .odb and .def. The ECO's
+# build folder has no stages of its own, since its databases come from the ECO stages.
+ifeq ($(BUILD),$(ECO_BUILD))
+define stage
+$(1):
+	@echo "the ECO build $(ECO_BUILD) has no stage $(1)"; exit 1
+endef
+else
 define stage
 $(1): $(BUILD)/$(2).odb
 $(STAMPS)/$(1).sum: FORCE flow/$(1).tcl $(FLOW_COMMON) $(3)
@@ -53,6 +62,7 @@ $(BUILD)/$(2).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(BUILD)/logs
 	$(ROUTER) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 endef
+endif
 
 $(eval $(call stage,floorplan,2_floorplan,$(BUILD)/synth/uoc.v))
 $(eval $(call stage,macros,3_macros,$(BUILD)/2_floorplan.odb))
@@ -234,10 +244,10 @@ include tools/four_state.mk
 SIM_NETLIST ?= $(BUILD)/10_detail.v
 SIM_STAGE ?= $(basename $(SIM_NETLIST)).odb
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
-SIM_WORK := build/scanchk/$(notdir $(basename $(SIM_NETLIST)))
+SIM_WORK := $(BUILD)/scanchk/$(notdir $(basename $(SIM_NETLIST)))
 SIM_CELL_LIBS := $(filter-out %/fakeram_256x64.lib %/fakeram7_64x256.lib,$(SLOW_LIBS))
 SIM_MACROS := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv
-RESET_DIR := build/resetchk
+RESET_DIR := $(BUILD)/resetchk
 
 signoff-scripts: scan-shift scan-shift-fault reset-check reset-check-fault
 
@@ -292,7 +302,7 @@ reset-check-fault: $(RESET_DIR)/cells.v
 # counted on the routed layout.
 .PHONY: power-ratio power-ratio-fault vt-mix vt-mix-fault
 include tools/power.mk
-POWER_WORK := build/power
+POWER_WORK := $(BUILD)/power
 POWER_NETLIST ?= $(BUILD)/10_detail.v
 POWER_DEF ?= $(basename $(POWER_NETLIST)).def
 POWER_SPEF ?=
@@ -333,13 +343,18 @@ flow-ci: timing check-floorplan check-floorplan-fault
 # Both always run, and a failure of either fails the target: the misses are the next work.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
-# SIGNOFF_ARGS passes options to the sign-off command, such as --release or --record.
+# Release 1.0 first, then the ECO of release 1.1 on its database, each with the sign-off command
+# and the project's scripts. SIGNOFF_ARGS passes options to the sign-off command, such as
+# --release or --record; RELEASE_1_0_ARGS and ECO_SIGNOFF_ARGS set them for one run alone.
 SIGNOFF_ARGS ?=
-signoff: gds
+RELEASE_1_0_ARGS ?= $(SIGNOFF_ARGS)
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+signoff: gds committed-views eco
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(RELEASE_1_0_ARGS) || status=1; \
 	$(MAKE) back-end-checks signoff-scripts POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def \
 	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

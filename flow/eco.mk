@@ -3,9 +3,7 @@
 # copied to $(ECO_BUILD)/source and patched there, the patched RTL is synthesized with the
 # release 1.0 settings, and the ECO stages edit, place and route the change on the final
 # database of $(BUILD).
-.PHONY: eco-source eco-synth eco eco-edit eco-place eco-route eco-gds eco-picture eco-bench eco-signoff
-ECO := defeature
-ECO_BUILD := build/$(ECO)
+.PHONY: eco-source eco-synth eco eco-edit eco-place eco-route eco-gds eco-bench eco-signoff eco-committed-views eco-scripts
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
@@ -83,3 +81,23 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
 	@grep "^gds:" $(ECO_BUILD)/logs/gds.log
 
 endif
+
+# ECO SIGN-OFF
+# The ECO's own configuration, after its committed views are rebuilt, then the project's scripts
+# on the ECO layout. The power ratio runs the frozen bench's workload and idle tests, which the
+# patch leaves unchanged.
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(ECO)
+ECO_SIGNOFF_ARGS ?=
+eco-signoff: eco-committed-views
+	@status=0; \
+	signoff run signoff/$(DESIGN)_$(ECO).toml $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-scripts || status=1; \
+	exit $$status
+
+eco-committed-views:
+	@$(MAKE) --no-print-directory committed-views BUILD=$(ECO_BUILD)
+
+eco-scripts:
+	$(MAKE) --no-print-directory back-end-checks scan-shift reset-check power-ratio vt-mix BUILD=$(ECO_BUILD) \
+	    RTL_FILES="$(ECO_RTL)" POWER_NETLIST=$(ECO_BUILD)/final.v POWER_DEF=$(ECO_BUILD)/final.def \
+	    POWER_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(ECO_BUILD)/final.v

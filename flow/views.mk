@@ -2,12 +2,12 @@
 # Every view of the routed block that chip integration reads, built from the routed database into
 # $(BUILD)/views. The LEF, the pin order and the clock report are copied to views/ by
 # make views-update, and the sign-off command holds those copies to the rebuilt ones.
-.PHONY: views views-update views-check views-fault
+.PHONY: committed-views views views-update views-check views-fault block-views block-views-update block-views-check block-views-fault
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
-VIEWS_SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+VIEWS_SIGNOFF_OUT ?= build/signoff/$(DESIGN)$(if $(filter $(BUILD),$(ECO_BUILD)),_$(ECO))
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(DESIGN)_clock.rpt
 
@@ -25,17 +25,27 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_p
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_shift_$(corner).lib \
         $(VIEWS)/$(DESIGN)_$(corner).spef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc)) \
     $(VIEWS)/$(DESIGN)_clock.rpt
-views: $(VIEW_FILES)
+block-views: $(VIEW_FILES)
+
+# The views of a release come from its layout: make views builds them from VIEWS_FROM, the ECO
+# layout of release 1.1 unless given, and make views VIEWS_FROM=build/uoc from release 1.0.
+VIEWS_FROM ?= $(ECO_BUILD)
+ifeq ($(BUILD),$(VIEWS_FROM))
+views views-update views-check views-fault: %: block-%
+else
+views views-update views-check views-fault:
+	@$(MAKE) --no-print-directory $@ BUILD=$(VIEWS_FROM)
+endif
 
 # The reference arrivals are kept with the other work files.
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/clock_$(corner).tsv)
 
-views-update: views
+block-views-update: block-views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # The sign-off command compares the committed views with the ones built here. It needs only those,
 # since the parasitics and the models are built from its own extraction after it has run.
-signoff: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
+committed-views: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 
 # LAYOUT
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
@@ -159,7 +169,7 @@ $(VIEWS_CHECK)/flat_standalone_%.tsv $(VIEWS_CHECK)/flat_project_%.tsv: $(VIEW_F
 # The standalone constraints and the project's own each count the budgets from one register near
 # the mean clock arrival, and the router and the open timer may pick registers up to about 3 ps
 # apart on the evened tree, so the two are held within 3 ps of each other.
-views-check: views $(VIEWS_WORK)/spef_compare.txt $(foreach case,$(CHECK_CASES),$(VIEWS_CHECK)/top_$(case).tsv \
+block-views-check: block-views $(VIEWS_WORK)/spef_compare.txt $(foreach case,$(CHECK_CASES),$(VIEWS_CHECK)/top_$(case).tsv \
     $(VIEWS_CHECK)/flat_standalone_$(case).tsv $(VIEWS_CHECK)/flat_project_$(case).tsv)
 	python3 flow/views_check/gds_check.py $(VIEWS)/$(DESIGN).gds --lef $(VIEWS)/$(DESIGN).lef \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -176,7 +186,7 @@ views-check: views $(VIEWS_WORK)/spef_compare.txt $(foreach case,$(CHECK_CASES),
 VIEWS_FAULT := $(BUILD)/views_fault
 FAULT_SAYS = > $(VIEWS_FAULT)/$(1).log 2>&1; test $$? -eq 1 && grep -F '$(2)' $(VIEWS_FAULT)/$(1).log
 
-views-fault: views-check
+block-views-fault: block-views-check
 	@mkdir -p $(VIEWS_FAULT)
 	awk '/PIN VDD/{power=1} power && /LAYER M9/{sub(/M9/, "M8"); power=0} {print}' $(VIEWS_WORK)/abstract.lef \
 	    > $(VIEWS_FAULT)/abstract.lef

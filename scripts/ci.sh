@@ -28,6 +28,12 @@ step model python3 model/test_model.py
 step signoff-bench signoff run signoff/uoc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench
 step pointers make pointer-check pointer-check-fault
 
+# FUNCTION OF RELEASE 1.1
+# The patched copy of the RTL, testbench and model, with the same checks.
+step eco-source make eco-source
+step eco-model python3 build/defeature/source/model/test_model.py
+step eco-bench signoff run signoff/uoc_defeature.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-eco-bench
+
 # LAYOUT THROUGH PLACEMENT
 step flow make flow-ci
 step equivalence make equiv
