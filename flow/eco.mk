@@ -3,7 +3,7 @@
 # copied to $(ECO_BUILD)/source and patched there, the patched RTL is synthesized with the
 # release 1.0 settings, and the ECO stages edit, place and route the change on the final
 # database of $(BUILD).
-.PHONY: eco-source eco-synth eco eco-edit eco-place eco-route eco-gds eco-bench eco-signoff eco-committed-views eco-scripts
+.PHONY: eco-source eco-synth eco eco-edit eco-place eco-route eco-gds eco-bench eco-signoff eco-committed-views eco-scripts eco-mutants eco-mutants-fault
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
@@ -31,6 +31,19 @@ ifneq ($(BUILD),$(ECO_BUILD))
 eco-synth: $(ECO_BUILD)/synth/uoc.v
 $(ECO_BUILD)/synth/uoc.v: $(ECO_SOURCE)/applied FORCE
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
+
+# MUTANTS OF THE NEW LOGIC
+# The sign-off command draws its mutants over the whole RTL, and its draw holds none of the few
+# new lines, so each of these hand-made mutants must fail the defeature test in the four-state
+# simulator.
+eco-mutants: $(ECO_SOURCE)/applied
+	python3 scripts/eco_mutants.py --source $(ECO_SOURCE) --work $(ECO_BUILD)/mutants \
+	    --run "$(MAKE) --no-print-directory -f tb/bench.mk -f $(CURDIR)/tools/bench_sim.mk bench-sim \
+	        BENCH_SIM_DIR=sim BENCH_RUNS=test=defeature,seed=1"
+
+# The check must fail when the bench misses a mutant, here a bench that always passes.
+eco-mutants-fault: $(ECO_SOURCE)/applied
+	! python3 scripts/eco_mutants.py --source $(ECO_SOURCE) --work $(ECO_BUILD)/mutants_fault --run true slot7_move_mark
 
 # TESTBENCH ON THE PATCHED RTL
 # The patched bench.mk runs from the patched copy, whose tests/cases it reads.
