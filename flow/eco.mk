@@ -105,6 +105,7 @@ eco-signoff: eco-committed-views
 	@status=0; \
 	signoff run signoff/$(DESIGN)_$(ECO).toml $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-scripts || status=1; \
+	$(MAKE) --no-print-directory eco-mutants eco-mutants-fault || status=1; \
 	exit $$status
 
 eco-committed-views:

@@ -32,6 +32,7 @@ step pointers make pointer-check pointer-check-fault
 # The patched copy of the RTL, testbench and model, with the same checks.
 step eco-source make eco-source
 step eco-model python3 build/defeature/source/model/test_model.py
+step eco-mutants make eco-mutants eco-mutants-fault
 step eco-bench signoff run signoff/uoc_defeature.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-eco-bench
 
 # LAYOUT THROUGH PLACEMENT
