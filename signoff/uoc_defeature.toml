@@ -161,3 +161,30 @@ except = [
     "u_apb_registers.move_elim_disable$_SDFFE_PP0P_", "u_apb_registers.zero_idiom_disable$_SDFFE_PP0P_",
 ]
 reason = "gates swept by the ECO because the patch left them without loads, and the two new CTRL flops, which join the register clock tree"
+
+# ECO TARGETS
+# Bounds from the patch's synthesized cone (scripts/eco_cones.py) and the edit step, before
+# placement and routing. The cone copies 57 gates and adds 2 flops, and each of the 16 changed
+# mark flops may need one delay cell for hold: at most 75 cells added. The gates that fed only the
+# 16 old mark inputs and the two old read-data bits are swept: 27, bounded at 30. The nets whose
+# pins change are the cone's 59 new nets, the existing nets that its gates read and those that
+# lose a pin, 136 in all, and the router also moves some neighbours' wiring: at most 200.
+[[goal]]
+figure = "cells_added"
+max = 75
+
+[[goal]]
+figure = "cells_removed"
+max = 30
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
