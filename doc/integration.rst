@@ -7,9 +7,25 @@ the east, and the core's APB bus and scan at the south. It is one flat hard
 block with 20 SRAM macros inside, signed off on its own. Its ports, ordering
 rules and registers are specified in Interface of the micro-op cache, and its
 floorplan and budgets in Micro-op cache plan. These notes give what the core
-around it must provide, for the layout signed off in run
-``signoff_clock_final`` (flow of commit ``efc29c8``). Figures that rest on
-the macros' abstract, typical-only views are estimates, and are marked so.
+around it must provide, for the layout of release 1.1, the defeature ECO on
+the release 1.0 layout, signed off in run ``signoff_defeature``. Figures that
+rest on the macros' abstract, typical-only views are estimates, and are
+marked so.
+
+Release 1.1 changes, for the integrator:
+
+- CTRL bits 1 (MOVE_ELIM_DISABLE) and 2 (ZERO_IDIOM_DISABLE), for software
+  (Interface of the micro-op cache, Defeature bits). Both reset to 0, so the
+  block behaves as release 1.0 until they are written.
+- Outline, pins, pin order and the LEF are unchanged, and the LEF and pin
+  order rebuilt from the ECO layout equal release 1.0's byte for byte.
+- Two flops join the register clock tree and scan chain 5, which now holds
+  496 flops. The core's scan patterns must be made from the release 1.1
+  netlist.
+- The latest ``clk`` pin moves from 337.9 to 338.6 ps at SS, and skew from
+  52.2 to 52.9 ps. The flop mean stays at 324.6 ps.
+- The SPEF views are now the sign-off extraction, and Liberty models of
+  shift mode come beside the functional ones (Views handed over).
 
 Outline and placement
 ---------------------
@@ -140,22 +156,22 @@ between early and late, on the routed and extracted layout:
      - Limit
      - Note
    * - Flops, min / mean / max (ps)
-     - 315.2 / 324.5 / 337.9
+     - 315.2 / 324.6 / 338.6
      - 169.1 / 179.0 / 188.0
      -
-     - 7,416 flops
+     - 7,418 flops
    * - Macro clock pins, min / max (ps)
-     - 285.7 / 292.2
+     - 285.7 / 292.3
      - 157.1 / 168.1
      -
      - 20 pins
    * - Insertion, latest pin (ps)
-     - 337.9
+     - 338.6
      - 188.0
      - 350 at SS
      -
    * - Skew, flops and macro pins (ps)
-     - 52.2
+     - 52.9
      - 31.0
      - 80
      -
@@ -281,14 +297,14 @@ Scan
      - Ports
    * - 0 to 14
      - ``clk``
-     - 494 or 495
+     - 494 or 495, and 496 in chain 5
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``apb_clk``
      - 82
      - ``scan_in[15]``, ``scan_out[15]``
 
-The chains hold all 7,498 flops. The scan flops have only an inverted output,
+The chains hold all 7,500 flops. The scan flops have only an inverted output,
 so a chain may shift out the complement of what went in, and ``make
 scan-shift`` reports each chain's length and polarity from the netlist. Both clocks
 run at 10 ns in shift mode. ``scan_en`` must be low in functional mode, and it
@@ -296,9 +312,9 @@ drives every scan multiplexer and the test enable of every clock gate.
 
 Both sign-off modes hold ``scan_en`` constant, so its own transition is timed
 only by the flow constraints: an input on ``clk`` with 470 ps and on
-``apb_clk`` with 4 ns, minimum 0. On the routed layout its setup slack is
-+76.8 ps at SS against ``clk`` and its hold slack +36.9 ps at FF against
-``clk`` and +64.0 ps against ``apb_clk``. The core must therefore change
+``apb_clk`` with 4 ns, minimum 0. On the routed layout of release 1.1 its
+setup slack is +83.1 ps at SS against ``clk`` and its hold slack +38.4 ps at
+FF against ``clk`` and +64.1 ps against ``apb_clk``. The core must therefore change
 ``scan_en`` no earlier than the clock edges at the block's ports that it
 follows, and have it settled within 470 ps of the ``clk`` edge and within 4 ns
 of the ``apb_clk`` edge. Micro-op cache plan, Scan enable, has the table.

@@ -339,7 +339,7 @@ and captured on the other is not timed, because it only changes while both
 clocks run at the shift period. No mode of its own is needed.
 
 Routed slack of ``scan_en`` under the flow constraints (``make
-scan-enable-report`` on the layout of run ``clock_tree_even``):
+scan-enable-report`` on the ECO layout of release 1.1, run ``eco_defeature``):
 
 .. list-table::
    :header-rows: 1
@@ -353,22 +353,22 @@ scan-enable-report`` on the layout of run ``clock_tree_even``):
    * - ``clk``
      - setup
      - SS
-     - 76.8
+     - 83.1
      - test enable of a cloned clock gate
    * - ``clk``
      - hold
      - SS / FF
-     - 56.2 / 36.9
+     - 61.1 / 38.4
      - scan multiplexer of a data register flop
    * - ``apb_clk``
      - setup
      - SS
-     - 5,489.1
+     - 5,489.0
      - scan multiplexer of an APB register flop
    * - ``apb_clk``
      - hold
      - SS / FF
-     - 134.3 / 64.0
+     - 134.3 / 64.1
      - scan multiplexer of an APB register flop
 
 The integrator must change ``scan_en`` no earlier than the ``clk`` and
