@@ -16,3 +16,20 @@ uoc,setup_slack_ns,0.065321
 uoc,synth_cells,23302
 uoc,timed_endpoints,36524
 uoc,wire_length_um,431155
+uoc_defeature,bench_lookup_latency_cycles,5
+uoc_defeature,bench_ops_per_cycle,8
+uoc_defeature,bench_stream_end_ns,3361.9
+uoc_defeature,bench_stream_start_ns,524.2
+uoc_defeature,cell_area_um2,5251.85
+uoc_defeature,core_area_um2,38842.9
+uoc_defeature,die_area_um2,40956.4
+uoc_defeature,excepted_endpoints,1184
+uoc_defeature,exceptions,18
+uoc_defeature,hold_slack_ns,0.004118
+uoc_defeature,max_delays_ns,1.176
+uoc_defeature,period_ns,1.176
+uoc_defeature,power_mw,100.984
+uoc_defeature,setup_slack_ns,0.065192
+uoc_defeature,synth_cells,23213
+uoc_defeature,timed_endpoints,36532
+uoc_defeature,wire_length_um,431819
