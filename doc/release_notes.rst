@@ -1,3 +1,55 @@
+Release 1.1
+===========
+
+Release 1.1 of the ``uoc`` block is the commit tagged ``v1.1``. It adds two
+defeature bits to CTRL, made as a functional ECO on the signed-off layout of
+release 1.0, and hands over views built from the ECO layout.
+
+What changed
+------------
+
+- CTRL bit 1 (MOVE_ELIM_DISABLE) and bit 2 (ZERO_IDIOM_DISABLE) turn off move
+  elimination and zero-idiom tagging of the lines delivered to rename. They
+  act on the way out, as a line enters SCAN, so clearing a bit restores the
+  tagging of the stored lines without an invalidate. Both reset to 0
+  (Interface of the micro-op cache, Defeature bits).
+- The RTL, testbench and model of release 1.0 are unchanged in the
+  repository. Release 1.1's changes to them are patches in ``eco/defeature/``
+  that make applies to a copy, and ``make eco`` edits, places and routes the
+  change on the release 1.0 database (run record Defeature ECO of release
+  1.1). It adds 59 cells, removes 27 and reroutes 174 nets, and moves no
+  start cell.
+- The SPEF views are now the sign-off run's own extraction, and Liberty
+  models of shift mode stand beside the functional ones at SS and FF.
+
+What the integrator must do differently
+---------------------------------------
+
+Nothing at the outline or pins: the LEF and pin order are byte-identical to
+release 1.0's. Scan chain 5 is two flops longer (496), so the core's scan
+patterns must come from the release 1.1 netlist, and the latest ``clk`` pin
+is 0.7 ps later (338.6 ps at SS). Integrating the micro-op cache lists every
+figure.
+
+Targets
+-------
+
+The ECO layout meets every target, with SIGNOFF PASS from its own sign-off
+configuration (run ``signoff_defeature``), which also holds the release 1.0
+database frozen but for the ECO's own edits, and the project's scripts
+passing on it. The README's table gives each figure.
+
+Known limits
+------------
+
+- The sign-off command's mutants include none of the few new RTL lines, so
+  eight mutants of the project's own cover them, each killed by
+  ``test=defeature``.
+- The views check holds the models within 2.0 ps of flat timing in hold and
+  the two resolutions of the port budgets within 3 ps. Both are open: see the
+  README.
+- The macros' views are abstract and typical-only, as in release 1.0.
+
 Release 1.0
 ===========
 

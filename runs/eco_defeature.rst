@@ -154,6 +154,14 @@ gate-level simulation 24 of 24 on the patched netlist and the ECO netlist.
 Coverage stayed at 100% of lines and branches, mutants at 29 of 30 and 20 of
 20, and IR drop at 2.29% (VDD) and 2.00% (VSS), an estimate as before.
 
+The project's scripts on the ECO layout (``make eco-scripts``) all passed:
+scan shift through all 16 chains at their new lengths (7,500 flops), the
+four-state reset check on the patched RTL and on the ECO netlist, idle over
+full-load power 6.1% (limit 15%) with the sign-off extraction at TT, SLVT 0%,
+latest clock pin 338.6 ps and skew 52.9 ps at SS (limits 350 and 80 ps), and
+hold cells 5.11% of cell area (limit 10%). ``make eco-mutants`` killed all
+eight mutants of the new logic.
+
 What failed or went unchecked
 -----------------------------
 

@@ -21,3 +21,6 @@ route_clock_even,e1306d6,3,detailed route,23302,7498,206,5245,241.4 x 160.9,54.3
 signoff_clock_even,e1306d6,3,sign-off,23302,7498,206,5245,241.4 x 160.9,54.3,65.6,0,2.9,0,0,0
 route_clock_macro_kept,e1306d6,3,detailed route,23302,7498,206,5248,241.4 x 160.9,54.3,67.9,0,4.6,0,0,0
 signoff_clock_final,e1306d6,3,sign-off,23302,7498,206,5248,241.4 x 160.9,54.3,65.3,0,4.0,0,0,0
+eco_defeature_trial,e1306d6+8be6594,3,detailed route,23213,7500,206,5252,241.4 x 160.9,54.32,69.7,0,4.6,0,0,0
+eco_defeature,e1306d6+8be6594,3,detailed route,23213,7500,206,5252,241.4 x 160.9,54.32,69.7,0,4.7,0,0,0
+signoff_defeature,e1306d6+8be6594,3,sign-off,23213,7500,206,5252,241.4 x 160.9,54.32,65.2,0,4.1,0,0,0
