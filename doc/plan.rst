@@ -828,6 +828,13 @@ the held access already covers them. Their two sinks add about 1 fF to a leaf
 net of the register tree, which the clock report on the ECO layout measures
 against the insertion and skew limits.
 
+The ECO run (``eco_defeature``) copied 57 gates and the two flops, swept 27
+gates, rerouted 174 nets and needed no hold repair. The worst setup path
+through the new cells has +457.5 ps at SS, the latest clock pin moved from
+337.9 to 338.6 ps, and block setup and hold stayed at +65.2 and +4.1 ps in
+sign-off (run ``signoff_defeature``). The record is Defeature ECO of release
+1.1.
+
 The release layout has no spare cells, so the ECO is a placement ECO, not a
 metal-only one. The sign-off configuration of release 1.1 keeps the pins,
 pin order, outline, placement and clock tree of release 1.0, with the swept
