@@ -169,5 +169,14 @@ What failed or went unchecked
 - The sign-off command's mutant draw holds none of the new RTL lines, so the
   new logic is covered by eight mutants of the project's own
   (``make eco-mutants``), each killed by ``test=defeature``.
+- Every release 1.0 test runs unchanged on the patched RTL but one:
+  ``test=apb`` writes all ones to CTRL and read 0x1 back, and under release
+  1.1 it must read 0x7 (and 0x6 after writing 0xFFFFFFFE). Only those
+  expectations changed, in the testbench patch.
+- The sign-off command's mutant draw at other seeds (2, 3 and 4, tried while
+  the test was written) left three survivors in release 1.0 logic at seed 4:
+  ``tag_enable`` held at 1, and ``~rst_n`` in the enables of the queue's and
+  the fill path's clock gates. The release bars are met at the default seed,
+  and no test was added for them.
 - Paths through the macros, macro power and IR drop rest on the abstract,
   typical-only macro views and are estimates, as in release 1.0.
