@@ -112,8 +112,10 @@ $(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS_WORK)/model_sh
     $(FLOW_COMMON) $(BACK_END)
 	$(call views_run,model,VIEWS_CORNER=$* VIEWS_MODE=shift,_shift_$*)
 
-$(VIEWS_WORK)/clock_%.tsv: $(VIEWS)/$(DESIGN)_%.spef flow/views/arrivals.tcl $(FLOW_COMMON) $(BACK_END)
-	$(call views_run,arrivals,VIEWS_CORNER=$*,_$*)
+# The reference registers are the sign-off run's, from its effective constraints.
+$(VIEWS_WORK)/clock_%.tsv: $(VIEWS)/$(DESIGN)_%.spef flow/views/arrivals.tcl $(FLOW_COMMON) $(BACK_END) \
+    $(wildcard $(VIEWS_SIGNOFF_OUT)/report.json)
+	$(call views_run,arrivals,VIEWS_CORNER=$* VIEWS_SIGNOFF_OUT=$(VIEWS_SIGNOFF_OUT),_$*)
 
 $(VIEWS)/$(DESIGN)_func_%.sdc: constraints/uoc_func.sdc $(VIEWS_WORK)/clock_%.tsv scripts/standalone_sdc.py
 	python3 scripts/standalone_sdc.py $< --arrivals $(VIEWS_WORK)/clock_$*.tsv --mode functional --output $@
@@ -166,9 +168,8 @@ $(VIEWS_CHECK)/flat_standalone_%.tsv $(VIEWS_CHECK)/flat_project_%.tsv: $(VIEW_F
 	        > $(VIEWS_CHECK)/flat_$${constraints}_$*.log 2>&1 || { tail -20 $(VIEWS_CHECK)/flat_$${constraints}_$*.log; exit 1; }; \
 	done
 
-# The standalone constraints and the project's own each count the budgets from one register near
-# the mean clock arrival, and the router and the open timer may pick registers up to about 3 ps
-# apart on the evened tree, so the two are held within 3 ps of each other.
+# The standalone constraints and the project's own count the budgets from the same reference
+# register, the sign-off run's, and are held within 3 ps of each other.
 block-views-check: block-views $(VIEWS_WORK)/spef_compare.txt $(foreach case,$(CHECK_CASES),$(VIEWS_CHECK)/top_$(case).tsv \
     $(VIEWS_CHECK)/flat_standalone_$(case).tsv $(VIEWS_CHECK)/flat_project_$(case).tsv)
 	python3 flow/views_check/gds_check.py $(VIEWS)/$(DESIGN).gds --lef $(VIEWS)/$(DESIGN).lef \
@@ -181,8 +182,8 @@ block-views-check: block-views $(VIEWS_WORK)/spef_compare.txt $(foreach case,$(C
 
 # Each script must fail on a damaged input: an abstract with its supply off the top layer, constraints
 # with a budget it cannot resolve, an arrivals report cut short, a LEF with a pin moved, the FF
-# model's slacks held to flat timing at SS, a sign-off report of another layout, and a sign-off
-# folder without its extraction.
+# model's slacks held to flat timing at SS, a sign-off report of another layout, a sign-off
+# folder without its extraction, and sign-off constraints that count from a register the layout lacks.
 VIEWS_FAULT := $(BUILD)/views_fault
 FAULT_SAYS = > $(VIEWS_FAULT)/$(1).log 2>&1; test $$? -eq 1 && grep -F '$(2)' $(VIEWS_FAULT)/$(1).log
 
@@ -215,3 +216,10 @@ block-views-fault: block-views-check
 	ln -s $(abspath $(VIEWS_SIGNOFF_OUT)/parasitics) $(VIEWS_FAULT)/signoff/parasitics
 	python3 scripts/spef_source.py --def $(BUILD)/final.def --signoff $(VIEWS_FAULT)/signoff --corner SS \
 	    --output $(VIEWS_FAULT)/uoc_ss.spef $(call FAULT_SAYS,spef_layout,read another version)
+	for mode in $(VIEW_MODES); do \
+	    mkdir -p $(VIEWS_FAULT)/signoff/timing/$$mode/SS; \
+	    sed 's/-reference_pin \[get_pins {u_[^}]*}\]/-reference_pin [get_pins {u_none.none_q\/CLK}]/' \
+	        $(VIEWS_SIGNOFF_OUT)/timing/$$mode/SS/effective.sdc > $(VIEWS_FAULT)/signoff/timing/$$mode/SS/effective.sdc; \
+	done
+	VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_FAULT) VIEWS_CORNER=ss VIEWS_SIGNOFF_OUT=$(VIEWS_FAULT)/signoff $(VIEWS_ROUTER) \
+	    flow/views/arrivals.tcl $(call FAULT_SAYS,arrivals,no register pin u_none.none_q/CLK)

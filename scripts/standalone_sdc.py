@@ -55,7 +55,8 @@ for number, line in enumerate(lines, 1):
         if not arrival_note_written:
             body.append("# CLOCK ARRIVALS")
             body.append(f"# Budgets count from the mean clock arrival at the block's registers. They are given here")
-            body.append(f"# from the clock edge at the port, with the arrivals of the routed layout at {corner.upper()}:")
+            body.append(f"# from the clock edge at the port, with the arrivals at {corner.upper()} of the register near the mean")
+            body.append(f"# that sign-off counted from:")
             for name, row in sorted(arrivals.items()):
                 body.append(f"# {name} at {row['pin']}, early {float(row['early_ps']):.1f} ps, "
                             f"late {float(row['late_ps']):.1f} ps.")
