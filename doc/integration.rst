@@ -220,7 +220,16 @@ specified with a ``BUFx2`` driver and a 5 fF load.
      - 4 ns, chain 15 on ``apb_clk``, the others on ``clk``
 
 The standalone constraints of the views give these budgets as numbers, from
-the clock edge at the port, for each mode and corner.
+the clock edge at the port, for each mode and corner. Sign-off takes the mean
+arrival at one register near the mean, and the standalone constraints count
+from the register that the sign-off run of the layout used, so they hold
+exactly the budgets that were signed off. For release 1.1
+(``signoff_defeature``) the ``clk`` budgets count from
+``u_output_stage.store_line[1221]`` at SS (early 295.5 ps, late 359.7 ps) and
+``u_output_stage.store_line[157]`` at FF (164.2 ps, 199.0 ps). A session that
+resolves the budgets from the mean by itself may pick another register near
+the mean, whose early and late arrivals can differ from these by a few
+picoseconds.
 
 What the neighbours must do
 ---------------------------
@@ -384,8 +393,9 @@ Each mode has its own pair of models, which define the same cell ``uoc``, so
 the core's shift scene loads ``uoc_shift_ss.lib`` and ``uoc_shift_ff.lib`` in
 place of the functional ones. At the ports that were compared, the models lie
 within 2.3 ps above and 8.3 ps below flat timing in both modes (Hand-off
-parasitics compared). The 2.3 ps is hold at ``lkp_addr[47]`` at FF, where the
-model is optimistic.
+views placed and timed, Release 1.1). The 2.3 ps is hold at ``lkp_addr[47]``
+at FF, where the model is optimistic because the pin's long net is seen by
+the core as a lumped load.
 
 Not checked, or estimates
 -------------------------
@@ -395,10 +405,8 @@ Not checked, or estimates
   estimates. Every figure that passes through a macro is an estimate.
 - The GDS has no memory layout, so DRC and LVS inside the macros were not run.
 - The Liberty models have no TT corner, and are up to 2.3 ps optimistic in
-  hold at ``lkp_addr[47]``.
-- The standalone constraints count the ``clk`` budgets from the register that
-  the router picks near the mean arrival. At SS a timing session that resolves
-  the project's constraints itself can pick another, and OpenSTA's choice
-  gave slacks 4.3 ps apart at every ``clk`` port.
+  hold at ``lkp_addr[47]`` at FF. The core should keep 2.3 ps of hold slack
+  at that pin beyond what the model reports, or time it with the block's
+  netlist and SPEF.
 - No top routed wires to the block's pins, and no drop analysis of the die's
   grid was run.
