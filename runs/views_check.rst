@@ -180,3 +180,179 @@ What was not checked
   Liberty with a 10% derate, so those figures are estimates.
 - The model is up to 2.0 ps optimistic in hold at ``lkp_addr[47]`` on the
   final layout.
+
+Release 1.1
+-----------
+
+We built the views of the release 1.1 layout (run ``eco_defeature``) with
+``make views views-check``, taking the parasitics from its sign-off run
+``signoff_defeature``, which passed. No layout stage ran (``make -o`` on the
+final database, DEF, GDS and netlist). The LEF, the pin order and the clock
+report came out equal to the committed views, and the GDS readback matched
+all 1,639 LEF pins. The check still fails, on one port:
+
+::
+
+   model above flat by at most 2.3 ps, below by at most 8.3 ps; standalone and project constraints within 0.2 ps
+   FAIL lkp_addr[47] hold at FF: model 42.7 ps above flat 40.4 ps
+   views check: FAIL
+
+Reference registers
+~~~~~~~~~~~~~~~~~~~
+
+On release 1.0 the standalone constraints and the project's own were 4.2 to
+4.3 ps apart at every ``clk`` port at SS. Each side counted the budgets from
+the register that its own timer found nearest the mean arrival, and those
+registers differ in their early and late arrivals although their midpoints
+agree within 0.2 ps. We now take the register that the sign-off run counted
+from, as its effective constraints name it in both modes, and name it to the
+views check's session of the project's constraints as well. For
+``signoff_defeature`` these are:
+
+===========  ======  ==============================================  ==========  =========  =========
+Clock        Corner  Register                                        Early (ps)  Late (ps)  Mean (ps)
+===========  ======  ==============================================  ==========  =========  =========
+``clk``      SS      ``u_output_stage.store_line[1221]``             295.5       359.7      327.5
+``clk``      FF      ``u_output_stage.store_line[157]``              164.2       199.0      181.5
+``apb_clk``  SS      ``u_apb_registers.access_data[19]``             119.3       141.1      130.2
+``apb_clk``  FF      ``u_apb_registers.access_data[24]``             69.5        81.3       75.4
+===========  ======  ==============================================  ==========  =========  =========
+
+The two sets of constraints now agree within 0.2 ps at every port, in both
+modes, which is the standalone constraints' rounding of each delay to 0.1 ps.
+The check's 3 ps bound was kept.
+
+Hold at ``lkp_addr[47]``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model is 2.3 ps optimistic in hold at ``lkp_addr[47]`` at FF, in both
+modes (40.4 ps flat, 42.7 ps at the test top). The port's net carries 10.4 fF
+of wire from the north pin to its first hold buffer, where every other input
+has at most 5.8 fF. The model gives the pin the whole 10.9 fF, lumped, and
+its arc was written from an ideal ramp at the pin into the RC net. The falling
+path to ``u_tag_lookup.skid_entry[95]`` at FF, from each session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Flat (driver on the RC net)
+     - Test top and model
+   * - ``BUFx2`` at the port
+     - 16.9 ps, slew 33.7 ps
+     - 13.6 ps into the lumped pin, slew 29.4 ps
+   * - Wire to ``hold10789/A``
+     - 0.0 ps, slew 38.3 ps
+     - 4.6 ps from the ramp, slew 44.9 ps
+   * - ``hold10789``
+     - 29.8 ps
+     - 31.4 ps
+   * - Port to the flop's D pin
+     - 83.1 ps
+     - 86.2 ps
+   * - ``clk`` port to the flop's clock pin
+     - 194.2 ps
+     - 194.8 ps
+
+The data reach the flop 3.1 ps later through the model, the clock 0.6 ps
+later, and the table's interpolation takes off another 0.2 ps, which leaves
+2.3 ps of optimism. Neither the SPEF nor the driver is at fault: the loss
+lies in splitting the port's net into a lumped load and an arc, which a
+Liberty model cannot avoid. The other ports compared have short port nets and
+stay within 0.5 ps above flat.
+
+We measured a hold guard derived from this cause: for each input, the hold
+slack with the driver on the RC net against that with the driver on the
+lumped pin plus a ramp of its slew into the net, both in OpenSTA on the
+routed netlist of release 1.1 with the model's constraints. The clock ports
+were left out, since their share is pessimistic for inputs. Six of the eight
+inputs measured, worst edge, in ps:
+
+================  ====  ====
+Port              SS    FF
+================  ====  ====
+``lkp_addr[47]``  3.1   3.1
+``scan_in[7]``    1.4   1.4
+``lkp_valid``     1.0   1.1
+``apb_psel``      0.2   0.2
+``rst_n``         0.2   0.2
+``lkp_addr[0]``   0.2   0.1
+================  ====  ====
+
+Added to the model's hold checks, it would leave ``lkp_addr[47]`` 0.8 ps
+pessimistic at FF, but it would also add 1.0 ps at ``lkp_valid``, whose model
+is already 8.3 ps below flat in hold at SS for other reasons, and push the
+models' pessimism beyond the 8.3 ps that the integration notes state. For
+all 741 inputs it took 12 minutes for one corner on the release 1.0 views.
+It was not landed, and the miss stays open with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``signoff_clock_final``), before
+     - Release 1.0, now
+     - Release 1.1 (``signoff_defeature``), now
+   * - Standalone against the project's constraints, at most
+     - 4.3 ps
+     - 0.2 ps
+     - 0.2 ps
+   * - Model above flat, at most (``lkp_addr[47]`` hold at FF)
+     - 2.3 ps
+     - 2.3 ps
+     - 2.3 ps
+   * - Model below flat, at most (``lkp_valid`` hold at SS)
+     - 8.3 ps
+     - 8.3 ps
+     - 8.3 ps
+
+Release 1.1 port slacks in ps, flat with the standalone constraints / model
+at the test top, functional mode (shift mode gives the same hold figures):
+
+=====  =============  =========  ======================  =====================  =====================
+Edge   Port           Direction  Setup SS, flat / model  Hold SS, flat / model  Hold FF, flat / model
+=====  =============  =========  ======================  =====================  =====================
+north  lkp_valid      input      179.2 / 178.7           72.7 / 64.4            39.5 / 36.1
+north  lkp_addr[0]    input      317.1 / 317.2           81.2 / 80.9            30.5 / 30.0
+north  lkp_addr[47]   input      320.4 / 318.1           93.2 / 95.1            40.4 / 42.7
+north  rst_n          input      116.6 / 112.6           40.6 / 40.4            28.4 / 28.0
+north  lkp_ready      output     264.5 / 263.5           249.4 / 249.2          111.4 / 111.5
+north  rsp_valid      output     311.6 / 310.6           190.5 / 190.8          87.2 / 87.5
+north  rsp_hit        output     320.8 / 320.0           187.9 / 188.3          83.6 / 84.1
+west   fill_valid     input      167.2 / 167.4           62.2 / 62.1            27.2 / 26.7
+west   fill_ops[0]    input      400.2 / 400.4           78.1 / 77.9            25.0 / 24.4
+west   fill_imm[63]   input      402.4 / 402.7           74.4 / 74.3            25.3 / 24.8
+west   fill_ready     output     408.4 / 407.5           234.6 / 234.5          106.5 / 106.7
+east   ren_ready      input      65.3 / 65.5             52.0 / 51.9            27.9 / 27.3
+east   ren_valid      output     307.3 / 306.4           147.6 / 147.8          67.5 / 67.8
+east   ren_ops[0]     output     272.2 / 271.7           180.0 / 180.2          81.6 / 82.0
+east   ren_ops[719]   output     235.4 / 234.4           211.6 / 211.4          103.9 / 104.1
+south  apb_psel       input      5504.7 / 5504.3         133.4 / 128.3          64.8 / 62.5
+south  apb_pwdata[0]  input      5771.3 / 5771.1         71.7 / 71.3            30.3 / 30.3
+south  scan_in[0]     input      383.5 / 383.8           87.3 / 87.1            27.1 / 26.6
+south  scan_in[15]    input      5772.6 / 5772.6         60.1 / 60.0            24.2 / 24.0
+south  apb_prdata[0]  output     5718.8 / 5718.1         190.8 / 190.9          89.1 / 89.2
+south  apb_pready     output     5721.7 / 5721.1         190.8 / 191.0          86.5 / 86.7
+south  scan_out[0]    output     493.7 / 492.9           148.3 / 148.4          69.8 / 70.1
+south  scan_out[15]   output     5768.1 / 5767.3         155.1 / 155.1          71.3 / 71.5
+=====  =============  =========  ======================  =====================  =====================
+
+``make views-check VIEWS_FROM=build/uoc`` on release 1.0 gave the same
+picture after the change: the sign-off run's registers
+(``u_output_stage.head_line[185]`` at SS, ``store_line[1060]`` at FF), the
+constraints within 0.2 ps of each other, and the one failure at
+``lkp_addr[47]``, 43.1 ps at the test top against 40.8 ps flat at FF.
+``make views-fault`` on release 1.1 was run with the check held as made
+(``make -o block-views-check``). Every damaged input failed as it should,
+the new one included: sign-off constraints that count ``clk`` from a register
+the layout lacks stop the arrivals session with ``no register pin``.
+
+What stayed open on release 1.1:
+
+- ``make views-check`` fails on the 2.3 ps hold optimism at ``lkp_addr[47]``
+  at FF (above). Neither bound was relaxed.
+- The models were compared at the 23 ports of the table only, and the
+  guard's estimate above covers the ports named there.
+- The macros' timing still rests on their typical-only views, so every figure
+  through a macro is an estimate.
+
