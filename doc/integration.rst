@@ -342,8 +342,8 @@ Views handed over
 -----------------
 
 ``make views`` builds every view from the routed database into
-``build/uoc/views/``, and takes the parasitics from the sign-off run on the
-same layout. The LEF, the pin order and the clock report are also committed,
+``build/uoc/views/``, and takes the parasitics and the budgets' reference
+registers from the sign-off run on the same layout. The LEF, the pin order and the clock report are also committed,
 and Hand-off views describes each file.
 
 .. list-table::
