@@ -45,9 +45,11 @@ Known limits
 - The sign-off command's mutants include none of the few new RTL lines, so
   eight mutants of the project's own cover them, each killed by
   ``test=defeature``.
-- The views check holds the models within 2.0 ps of flat timing in hold and
-  the two resolutions of the port budgets within 3 ps. Both are open: see the
-  README.
+- The functional model is 2.3 ps optimistic in hold at ``lkp_addr[47]`` at
+  FF, over the views check's 2.0 ps bound, so that check fails on this one
+  port. Keep 2.3 ps of extra hold slack there, or time it with the netlist and
+  SPEF (Integrating the micro-op cache). The standalone constraints now count
+  the port budgets from the register that sign-off counted from.
 - The macros' views are abstract and typical-only, as in release 1.0.
 
 Release 1.0
