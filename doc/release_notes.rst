@@ -1,7 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 of the ``uoc`` block is the commit tagged ``v1.1``. It adds two
+Release 1.1 of the ``uoc`` block is the commit tagged ``v1.1`` (``379104c``),
+recorded from a clean clone in Release 1.1 from a clean checkout. It adds two
 defeature bits to CTRL, made as a functional ECO on the signed-off layout of
 release 1.0, and hands over views built from the ECO layout.
 
