@@ -367,7 +367,8 @@ change from the old to the new setting at one point per write.
 The edge that performs a write follows from the crossing (APB crossing,
 below). The request rises at the ``apb_clk`` edge that ends the setup phase,
 and the first ``clk`` edge after it is the first edge at which the
-synchronizer can sample it. The write is performed at the third ``clk`` edge
+synchronizer can sample it. A ``clk`` edge at the same instant does not
+count as after it. The write is performed at the third ``clk`` edge
 after the end of the setup phase, or at the fourth when the first synchronizer
 stage does not resolve to the new level at the first. This count holds for
 an access whose setup phase ends three or more ``apb_clk`` cycles after the
