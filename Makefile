@@ -17,6 +17,23 @@ SLOW_LIBS := $(addprefix $(LIB_DIR)/,asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz as
 
 include tools/tools.mk
 
+# RELEASE 1.2
+# Release 1.1's function laid out again in a build folder of its own, from the ECO's patched RTL.
+# A stage takes its script from flow/clock_power where one stands there, and from flow/ otherwise.
+R12 := clock_power
+R12_BUILD := build/$(R12)
+R12_FLOW := flow/$(R12)
+ifeq ($(BUILD),$(R12_BUILD))
+RTL_FILES := $(patsubst rtl/%,build/defeature/source/rtl/%,$(RTL_FILES))
+stage_script = $(or $(wildcard $(R12_FLOW)/$(1).tcl),flow/$(1).tcl)
+STAGE_SETTINGS := $(R12_FLOW)/settings.tcl
+DETAIL_FROM := 9_spares
+else
+stage_script = flow/$(1).tcl
+STAGE_SETTINGS :=
+DETAIL_FROM := 9_stitch
+endif
+
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan macros pins taps grid scan place stitch detail timing picture check-floorplan \
@@ -56,11 +73,11 @@ endef
 else
 define stage
 $(1): $(BUILD)/$(2).odb
-$(STAMPS)/$(1).sum: FORCE flow/$(1).tcl $(FLOW_COMMON) $(3)
+$(STAMPS)/$(1).sum: FORCE $(call stage_script,$(1)) $(FLOW_COMMON) $(STAGE_SETTINGS) $(3)
 	$$(call content_stamp,$(1))
 $(BUILD)/$(2).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(BUILD)/logs
-	$(ROUTER) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+	$(ROUTER) $(call stage_script,$(1)) > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 endif
 
@@ -72,7 +89,10 @@ $(eval $(call stage,grid,6_grid,$(BUILD)/5_taps.odb))
 $(eval $(call stage,scan_swap,7_scan,$(BUILD)/6_grid.odb))
 $(eval $(call stage,place,8_place,$(BUILD)/7_scan.odb))
 $(eval $(call stage,stitch,9_stitch,$(BUILD)/8_place.odb))
-$(eval $(call stage,detail,10_detail,$(BUILD)/9_stitch.odb))
+ifeq ($(BUILD),$(R12_BUILD))
+$(eval $(call stage,spares,9_spares,$(BUILD)/9_stitch.odb))
+endif
+$(eval $(call stage,detail,10_detail,$(BUILD)/$(DETAIL_FROM).odb))
 scan: scan_swap
 
 # PLACED TIMING
@@ -368,6 +388,7 @@ early: $(BUILD)/10_detail.def
 
 include flow/views.mk
 include flow/eco.mk
+include flow/clock_power.mk
 
 clean:
 	rm -rf $(BUILD)
