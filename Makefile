@@ -27,7 +27,7 @@ ifeq ($(BUILD),$(R12_BUILD))
 RTL_FILES := $(patsubst rtl/%,build/defeature/source/rtl/%,$(RTL_FILES))
 stage_script = $(or $(wildcard $(R12_FLOW)/$(1).tcl),flow/$(1).tcl)
 STAGE_SETTINGS := $(R12_FLOW)/settings.tcl
-DETAIL_FROM := 9_spares
+DETAIL_FROM := $(if $(wildcard $(R12_FLOW)/spares.tcl),9_spares,9_stitch)
 else
 stage_script = flow/$(1).tcl
 STAGE_SETTINGS :=
@@ -89,7 +89,7 @@ $(eval $(call stage,grid,6_grid,$(BUILD)/5_taps.odb))
 $(eval $(call stage,scan_swap,7_scan,$(BUILD)/6_grid.odb))
 $(eval $(call stage,place,8_place,$(BUILD)/7_scan.odb))
 $(eval $(call stage,stitch,9_stitch,$(BUILD)/8_place.odb))
-ifeq ($(BUILD),$(R12_BUILD))
+ifeq ($(DETAIL_FROM),9_spares)
 $(eval $(call stage,spares,9_spares,$(BUILD)/9_stitch.odb))
 endif
 $(eval $(call stage,detail,10_detail,$(BUILD)/$(DETAIL_FROM).odb))
