@@ -327,6 +327,69 @@ stitched by placement, with the ``apb_clk`` flops on a chain of their own.
 Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for
 hold, with 5% OCV, 35 ps setup and 8 ps hold uncertainty.
 
+Clock gating and macro enables in idle and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six root-level clock gates take ``clk`` to the registers of their unit. The
+enable of each is ``rst_n`` low or the unit's own work:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 44
+
+   * - Gate
+     - Registers behind it
+     - Open, besides ``rst_n`` low, for
+   * - ``u_cg_lookup``
+     - Lookup buffer, compare registers, response
+     - ``lkp_valid``, a buffered lookup, a lookup in COMPARE, a response
+       presented, a fill's probe
+   * - ``u_cg_data``
+     - Bank select, data register
+     - A lookup in COMPARE, a hit in DATA
+   * - ``u_cg_queue``
+     - Output queue
+     - A line in SCAN, a line in the queue
+   * - ``u_cg_fill``
+     - Fill buffer
+     - ``fill_valid``, a line in the buffer
+   * - ``u_cg_replace``
+     - Valid bits, pseudo-LRU trees, commit register
+     - A fill's probe or COMPARE, a lookup in COMPARE, a pending commit, a
+       flash invalidate
+   * - ``u_apb_registers.u_cg_regs``
+     - CTRL, counters
+     - An APB access performed on the ``clk`` side, a registered event
+
+A macro's chip enable is high only in a cycle in which that macro is read or
+written:
+
+- Both tag macros: a lookup's TAG cycle, a fill's probe, and a fill's
+  write-back in its COMPARE cycle unless a flash invalidate cancels it there.
+- The op and immediate macros of way half h: a COMPARE cycle whose lookup hits
+  in half h, and the cycle after a fill's COMPARE when its way is in half h.
+
+The rules below hold in the functional mode. ``scan_en`` opens every gate
+through its test enable.
+
+Reset. At every ``clk`` edge that samples ``rst_n`` low, every root gate passes
+the edge. Every register behind a gate that has a reset therefore takes its
+reset value at the first such edge, whatever state the block started from,
+and none of them is unknown when ``rst_n`` rises. From the second edge of each
+reset on, no chip enable is high. Without ``rst_n`` in its enable, a gate whose unit
+looked empty would stay closed, and a random start state would survive the
+reset (Design review of the plan, finding 6).
+
+Idle. A core cycle is idle when ``rst_n`` is high and ``lkp_valid``,
+``fill_valid``, ``lkp_flush``, ``apb_psel`` and ``ren_valid`` are low in it and
+in each of the 16 cycles before it, or in each cycle since ``rst_n`` rose if
+that is fewer. In an idle cycle no root gate passes an edge and no chip enable
+is high. The longest tail of work after the last request is a full fill
+buffer: three lines of three TAG slots each take 9 cycles, and the commit
+and the counter update of the last line take the 10th, so 16 cycles leave a
+margin of 6. An APB access finishes its ``clk`` side work before
+``apb_pready`` rises, so it leaves no tail.
+
 Scan enable
 ~~~~~~~~~~~
 
