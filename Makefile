@@ -392,3 +392,4 @@ include flow/clock_power.mk
 
 clean:
 	rm -rf $(BUILD)
+include flow/clock_measure.mk
