@@ -184,7 +184,7 @@ if {"tree" in $::env(MEASURE_PARTS)} {
         lassign $sink clock kind pin level region branch parent
         if {$kind eq "gate_input"} continue
         if {$kind eq "macro"} { set branch macro }
-        puts $file [join [concat $sink [format %.3f [arrival [get_pins $pin] $clock]]] \t]
+        puts $file [join [list $clock $kind $pin $level $region $branch $parent [format %.3f [arrival [get_pins $pin] $clock]]] \t]
     }
     close $file
 }
