@@ -275,16 +275,16 @@ The padding above the gates is a chain of free-running buffers off the root
 buffer: ``clkbuf_leaf_0_clk`` (BUFx6f) before ``u_cg_data``,
 ``clkbuf_1_0__f_clk`` (BUFx8) and ``clkbuf_leaf_1_clk`` (BUFx12f) before
 ``u_cg_lookup``, then ``clkbuf_leaf_2_clk`` (BUFx8) before ``u_cg_replace``
-and ``clkbuf_leaf_3_clk`` (BUFx6f) before ``u_cg_regs``. Nine cells in all
-(four shared) delay those gates by up to 142 ps at SS, so that their shorter
-subtrees land on the mean.
+and ``clkbuf_leaf_3_clk`` (BUFx6f) before ``u_cg_regs``. These five buffers
+on one chain delay the later gates by up to 142 ps at SS, so that their
+shorter subtrees land on the mean.
 
 The 338.6 ps latest arrival of the clock report (``make clock-report``, router
 extraction) is at ``u_apb_registers.response_data[15]``, one of the 60
-free-running ``clk`` flops. These hang at level 9 under
-``clkbuf_0_clk``, ``clkbuf_1_0__f_clk``, ``clkbuf_leaf_1_clk``,
-``clkbuf_leaf_2_clk``, four levels of BUFx4 and BUFx6f and
-``clkbuf_leaf_11_clk``, which reach 337.8 ps at SS. With the sign-off
+free-running ``clk`` flops. It hangs at level 9 under ``clkbuf_0_clk``,
+``clkbuf_1_0__f_clk`` and ``clkbuf_leaf_1_clk``, then five more buffers
+(``clkbuf_2_1_0_clk`` to ``clkbuf_6_2__f_clk``, four of them BUFx4) and
+``clkbuf_leaf_11_clk``, whose output is at 337.8 ps at SS. With the sign-off
 extraction that pin is at 337.9 ps, and the latest pin is
 ``u_data_read.line_ops[480]`` at 339.3 ps, behind ``u_cg_data`` and the ICGx1
 load-enable gate ``clone_3_clockgate__128``.
