@@ -254,6 +254,52 @@ pointer-check-fault-fill pointer-check-fault-store:
 	    status=$$?; grep -v "^make" $(FAULT_DIR)/bench.log; test $$status -ne 0 \
 	    && grep -q "^BENCH FAIL [a-z_]*, pointer check: $(FAULT_SAYS)," $(FAULT_DIR)/run.$(FAULT_RUN).log
 
+# GATE CHECK
+# The root clock gates and the macro chip enables against their rules in reset and in idle
+# cycles, on the RTL of release 1.0 and on the patched RTL of release 1.1, in the four-state
+# simulator. The sign-off command's testbench cannot take this top, which reaches inside the design.
+.PHONY: gate-check gate-check-fault gate-check-fault-tag gate-check-fault-queue gate-check-fault-fill
+include tools/gate_check.mk
+GATE_DIR := build/gatechk
+GATE_RTL := rtl/uoc_pkg.sv $(filter-out rtl/uoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+GATE_ECO_RTL := $(patsubst rtl/%,$(ECO_BUILD)/source/rtl/%,$(GATE_RTL))
+GATE_TB := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv tb/uoc_gate_checks.sv tb/gate_check_tb.sv
+
+signoff-scripts: gate-check gate-check-fault
+
+gate-check: eco-source
+	@mkdir -p $(GATE_DIR)
+	printf '%s\n' $(GATE_RTL) $(GATE_TB) > $(GATE_DIR)/release_1_0.f
+	$(call GATE_CHECK,$(GATE_DIR)/release_1_0.f,$(GATE_DIR)/release_1_0.log)
+	printf '%s\n' $(GATE_ECO_RTL) $(GATE_TB) > $(GATE_DIR)/release_1_1.f
+	$(call GATE_CHECK,$(GATE_DIR)/release_1_1.f,$(GATE_DIR)/release_1_1.log)
+
+# The check must fail on each of three copies of the RTL: the tag macros enabled in every cycle,
+# and the output queue's or the fill path's root gate without rst_n in its enable.
+gate-check-fault: gate-check-fault-tag gate-check-fault-queue gate-check-fault-fill
+
+gate-check-fault-tag: GATE_FAULT_FILE := uoc_tag_lookup.sv
+gate-check-fault-tag: GATE_FAULT_EDIT := s/assign tag_enable\[h\] = .*;/assign tag_enable[h] = 1'b1;/
+gate-check-fault-tag: GATE_FAULT_SAYS := gate_check_tb.dut.u_tag_lookup.g_half.0..u_tag_ram chip enable is 1 in reset
+
+gate-check-fault-queue: GATE_FAULT_FILE := uoc_pipeline_control.sv
+gate-check-fault-queue: GATE_FAULT_EDIT := s/assign queue_clock_enable = ~rst_n | /assign queue_clock_enable = /
+gate-check-fault-queue: GATE_FAULT_SAYS := gate_check_tb.dut.u_cg_queue passed no clock edge in reset
+
+gate-check-fault-fill: GATE_FAULT_FILE := uoc_pipeline_control.sv
+gate-check-fault-fill: GATE_FAULT_EDIT := s/assign fill_clock_enable = ~rst_n | /assign fill_clock_enable = /
+gate-check-fault-fill: GATE_FAULT_SAYS := gate_check_tb.dut.u_cg_fill passed no clock edge in reset
+
+gate-check-fault-tag gate-check-fault-queue gate-check-fault-fill:
+	rm -rf $(GATE_DIR)/$@
+	mkdir -p $(GATE_DIR)/$@/rtl
+	cp $(GATE_RTL) $(GATE_DIR)/$@/rtl/
+	sed -i "$(GATE_FAULT_EDIT)" $(GATE_DIR)/$@/rtl/$(GATE_FAULT_FILE)
+	! cmp -s rtl/$(GATE_FAULT_FILE) $(GATE_DIR)/$@/rtl/$(GATE_FAULT_FILE)
+	printf '%s\n' $(addprefix $(GATE_DIR)/$@/,$(GATE_RTL)) $(GATE_TB) > $(GATE_DIR)/$@/rtl.f
+	$(call GATE_CHECK_FAULT,$(GATE_DIR)/$@/rtl.f,$(GATE_DIR)/$@/rtl.log,$(GATE_FAULT_SAYS))
+
 # SIGN-OFF SCRIPTS
 # Scan shift through every chain of a netlist, and the four-state reset check on the RTL and on
 # that netlist, each with its own failure on a damaged copy. SIM_NETLIST may name the routed

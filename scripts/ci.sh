@@ -27,6 +27,7 @@ step() {
 step model python3 model/test_model.py
 step signoff-bench signoff run signoff/uoc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench
 step pointers make pointer-check pointer-check-fault
+step gates make gate-check gate-check-fault
 
 # FUNCTION OF RELEASE 1.1
 # The patched copy of the RTL, testbench and model, with the same checks.
