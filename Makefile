@@ -275,20 +275,21 @@ gate-check: eco-source
 	printf '%s\n' $(GATE_ECO_RTL) $(GATE_TB) > $(GATE_DIR)/release_1_1.f
 	$(call GATE_CHECK,$(GATE_DIR)/release_1_1.f,$(GATE_DIR)/release_1_1.log)
 
-# The check must fail on each of three copies of the RTL: the tag macros enabled in every cycle,
-# and the output queue's or the fill path's root gate without rst_n in its enable.
+# The check must fail on each of three copies of the RTL, one for each survivor of the sign-off
+# command's mutant draw at seed 4: lookup_issue stuck at 1 in the tag macros' chip enable, rst_n
+# stuck at 1 in the queue gate's ~rst_n, and rst_n inverted in the fill gate's ~rst_n.
 gate-check-fault: gate-check-fault-tag gate-check-fault-queue gate-check-fault-fill
 
 gate-check-fault-tag: GATE_FAULT_FILE := uoc_tag_lookup.sv
-gate-check-fault-tag: GATE_FAULT_EDIT := s/assign tag_enable\[h\] = .*;/assign tag_enable[h] = 1'b1;/
+gate-check-fault-tag: GATE_FAULT_EDIT := s/assign tag_enable\[h\] = lookup_issue | /assign tag_enable[h] = 1'b1 | /
 gate-check-fault-tag: GATE_FAULT_SAYS := gate_check_tb.dut.u_tag_lookup.g_half.0..u_tag_ram chip enable is 1 in reset
 
 gate-check-fault-queue: GATE_FAULT_FILE := uoc_pipeline_control.sv
-gate-check-fault-queue: GATE_FAULT_EDIT := s/assign queue_clock_enable = ~rst_n | /assign queue_clock_enable = /
+gate-check-fault-queue: GATE_FAULT_EDIT := s/assign queue_clock_enable = ~rst_n | /assign queue_clock_enable = ~1'b1 | /
 gate-check-fault-queue: GATE_FAULT_SAYS := gate_check_tb.dut.u_cg_queue passed no clock edge in reset
 
 gate-check-fault-fill: GATE_FAULT_FILE := uoc_pipeline_control.sv
-gate-check-fault-fill: GATE_FAULT_EDIT := s/assign fill_clock_enable = ~rst_n | /assign fill_clock_enable = /
+gate-check-fault-fill: GATE_FAULT_EDIT := s/assign fill_clock_enable = ~rst_n | /assign fill_clock_enable = rst_n | /
 gate-check-fault-fill: GATE_FAULT_SAYS := gate_check_tb.dut.u_cg_fill passed no clock edge in reset
 
 gate-check-fault-tag gate-check-fault-queue gate-check-fault-fill:
