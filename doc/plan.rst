@@ -963,6 +963,8 @@ Short project scripts cover the rest:
 
 - A scan-shift simulation through each of the 16 chains.
 - A four-state simulation in which no control output is unknown after reset.
+- A four-state simulation of the root clock gates and macro chip enables in
+  reset and in idle cycles (below).
 - The floorplan check (utilization, keep-outs, pin sides, macro orientation,
   chains, routing layers), held in CI against the placed design and the
   flow's settings.
@@ -1061,3 +1063,50 @@ targets.
 The invariant is shown by simulation and not proved. The checker binds to
 the RTL modules, so the testbench runs on netlists, where these modules are
 flattened away, do not carry it.
+
+Clock gate and macro enable check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gate-check`` holds the root gates and the macro chip enables to the
+rules in Clock gating and macro enables in idle and reset. Its top,
+``tb/gate_check_tb.sv``, starts the block from all X in the four-state
+simulator and drives a reset of 8 cycles, two APB accesses, three fills, two
+hits and a miss, and a reset of 4 cycles with three lines held in the queue
+and a fill in the buffer. It works out the phase of each cycle from the ports
+alone, and checkers bound into every ``uoc_clock_gate`` and SRAM wrapper
+report:
+
+- a root gate whose clock does not rise from 0 to 1 at an edge that samples
+  ``rst_n`` low,
+- a root gate whose clock leaves 0 in an idle cycle,
+- a chip enable that is not 0 in an idle cycle, or at an edge of a reset after
+  its first,
+- a register with a reset behind a gate that is unknown when ``rst_n`` rises.
+
+A rise from 0 to X counts as no edge. The run also fails unless checkers were
+bound to 6 gates and 20 macros and every idle window was reached. It runs on
+the RTL of release 1.0 and on the patched RTL of release 1.1.
+
+``make gate-check-fault`` runs the check on three copies of the RTL, each
+with one of the mutants that survived the sign-off command's draw at seed 4,
+and passes only when each run fails with its own message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Expected message
+   * - ``lookup_issue`` stuck at 1 in ``tag_enable`` (``uoc_tag_lookup``), so
+       both tag macros are enabled in every cycle
+     - ``...g_half[0].u_tag_ram chip enable is 1 in reset``
+   * - ``rst_n`` stuck at 1 in the ``~rst_n`` of ``queue_clock_enable``
+       (``uoc_pipeline_control``)
+     - ``...u_cg_queue passed no clock edge in reset``
+   * - ``rst_n`` inverted in the ``~rst_n`` of ``fill_clock_enable``
+       (``uoc_pipeline_control``)
+     - ``...u_cg_fill passed no clock edge in reset``
+
+CI and ``make signoff`` run both targets. The sign-off command's testbench
+cannot carry this check, for the same reason as the pointer check, so its own
+draw at seed 4 still counts the three mutants as survivors.
