@@ -436,6 +436,7 @@ early: $(BUILD)/10_detail.def
 include flow/views.mk
 include flow/eco.mk
 include flow/clock_power.mk
+include flow/spares.mk
 
 clean:
 	rm -rf $(BUILD)
