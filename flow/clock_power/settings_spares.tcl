@@ -22,7 +22,9 @@ set spare_pitch 15.0             ;# um, in x and y, centred on the core
 set spare_width 2.7              ;# um, cells fill rows of this width from the grid point up
 set spare_rows 4                 ;# footprint height in rows
 set spare_step 0.54              ;# um, raster of the search for a free spot
-set spare_tolerance 2.0          ;# um, a placed cell may lie this far outside its footprint
+# Legalization and the clock tree's buffers push spares aside by up to about 4 um, so a cell may
+# lie this far outside its footprint and still count as at its grid point.
+set spare_tolerance 5.0          ;# um
 
 # COVERAGE
 set spare_reach 25.0             ;# um, Manhattan, from a group's centre to a changed register
