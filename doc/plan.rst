@@ -1110,3 +1110,190 @@ and passes only when each run fails with its own message:
 CI and ``make signoff`` run both targets. The sign-off command's testbench
 cannot carry this check, for the same reason as the pointer check, so its own
 draw at seed 4 still counts the three mutants as survivors.
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 carries groups of spare cells, so that a later functional change
+can be made in metal alone. The groups stand on a regular grid over the
+standard-cell area. They are placed after global placement and scan
+stitching, in the stage ``spares`` (database ``9_spares``), and detailed
+placement legalizes them with everything else. The group and the grid are
+sized so that release 1.1's ECO could have been built from the spares near
+the registers that it changed.
+
+Group
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Kind
+     - Cell
+     - Count
+   * - Two-input gates
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 4 each
+   * - Inverter
+     - ``INVx1``
+     - 3
+   * - Buffer
+     - ``BUFx2``
+     - 1
+   * - Delay cell
+     - ``HB1xp67``
+     - 2
+   * - AND-OR-invert
+     - ``AOI22x1``
+     - 1
+   * - Two-input mux
+     - ``AO22x1``, with one of the inverters on the select
+     - 1
+   * - Scan flop
+     - ``SDFHx1``
+     - 1
+   * - Tie cell
+     - ``TIELOx1``
+     - 2
+
+All cells are RVT (``_ASAP7_75t_R``), since flops exist in RVT alone in this
+flow. The library has no mux cell, so the AO22 stands in for one. The group
+has no XOR2, because release 1.1's change needed none. A group has 27 cells
+and 2.45 um2.
+
+Every input of a group, the flop's clock included, is tied low through one of
+its two tie cells in turn, and every output is left open. The gates, tie
+cells and tie nets are dont_touch, so repair neither resizes nor buffers
+them. The flop is not, because a dont_touch flop stops the clock tree builder
+(ODB-0370). With its clock tied low, the flop is no sink of any tree, and it
+is in no scan chain, since the chains are stitched before the spares are
+placed. Cells are named ``spare_<column>_<row>_<kind>_<index>`` (for example
+``spare_9_5_nand2_3``), and each tie net after its tie cell.
+
+Grid
+~~~~
+
+The pitch is 15 um in both directions, and the grid is centred on the core:
+16 columns by 10 rows, 160 points. Each point is snapped down to a site and a
+row, and its group fills a footprint 2.7 um wide and four rows (1.08 um)
+high, row by row from that corner. A footprint that meets a macro with its
+1.08 um halo, a placement blockage (the channels, and a port strip where the
+floorplan has one) or the core edge moves to the nearest free spot within
+half a pitch. The spots are searched on a 0.54 um raster by Manhattan
+distance, the nearer row first and the lower one on a tie. A point with no
+free spot in that range is dropped.
+
+On the release 1.2 floorplan 64 points fall inside the two macro rows and are
+dropped, which leaves 96 groups: 2,592 cells and 235.1 um2. In the
+development run ``sparesdev`` that is 4.8% of the standard-cell area after
+detailed placement (4,918 um2 with the spares, without fill and taps), and
+about 1.1% of the cell area with the macros.
+
+Derivation from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's ECO (Defeature ECO of release 1.1) added 57 gates and 2 flops
+and changed 20 registers: the 16 mark flops of ``u_data_read``,
+``response_data[1]`` and ``response_data[2]``, and the two new CTRL flops.
+``make spare-demand`` reads the ECO's edit script, follows each new gate to
+the changed registers that it feeds, and counts it in the group's classes:
+
+- An inverter, a buffer, or a two-input NAND, NOR, AND or OR is one cell of
+  its kind.
+- Any other gate with n inputs is n - 1 two-input gates, with the group's
+  inverters for polarity (an OA332 takes 7). An AO22 or OA22 is an AOI22 and
+  an inverter.
+- Each new flop is a spare flop, and each changed register may need one delay
+  cell for hold.
+
+That gives 108 two-input gates, 11 inverters, 2 flops and 20 delay cells,
+kept in ``flow/clock_power/spare_demand.tsv``. Of the two-input gates, 92
+serve the four APB registers and 16 the mark flops.
+
+The change counts as covered when every one of these cells can be given a
+spare of its own class, in a group whose centre lies within 25 um
+(Manhattan) of one of the registers that the cell feeds, and no spare serves
+two cells. This is a matching for each class, and the check solves it as
+such.
+
+The APB registers lie in the band of about 14 um between the south macro row
+and the two immediate RAMs, so the number of groups in their reach depends on
+how the grid rows fall across that band. The two-input gates set the size. We
+tried these grids, counting the two-input gates served (of 108) on release
+1.1's routed layout (run ``signoff_defeature``) and on release 1.2's global
+placement (run ``sparesdev``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 16 17 17
+
+   * - Pitch
+     - Two-input gates a group
+     - Groups
+     - Area
+     - Release 1.1
+     - Release 1.2
+   * - 15 um
+     - 8
+     - 96
+     - 168 um2
+     - 80
+     - not run
+   * - 15 um
+     - 12
+     - 96
+     - 202 um2
+     - 106
+     - not run
+   * - 15 um
+     - 16
+     - 96
+     - 235 um2
+     - 108
+     - 108
+   * - 17 um
+     - 16
+     - 77
+     - 189 um2
+     - 108
+     - 96
+   * - 18 um
+     - 24
+     - 54
+     - 170 um2
+     - 102
+     - 106
+   * - 20 um
+     - 28
+     - 48
+     - 168 um2
+     - 90
+     - 72
+
+The inverters, flops and delay cells were covered in every trial but the
+20 um one. We took 15 um with 16 two-input gates, the smallest trial that
+covered the change on both layouts. The n - 1 count is pessimistic, because a
+change made by hand would use the AOI22 and the mux for some of the AND-OR
+gates, and it is what puts the spare area near 5% of the standard-cell area.
+
+Spare-cell check
+~~~~~~~~~~~~~~~~
+
+``make spare-check BUILD=build/clock_power`` reads the routed DEF with the
+LEFs and passes when:
+
+- every grid point that the rule keeps holds a whole group (every kind, count
+  and cell as above), and no group stands anywhere else,
+- every cell lies within 5 um of its group's footprint, since legalization
+  and the clock tree's buffers push spares aside (up to 4.0 um in
+  ``sparesdev``),
+- every spare input is on a net driven by a tie cell of its group, and no
+  spare output is on a net,
+- the matching above serves all of release 1.1's cells, with its registers
+  found by name in the layout.
+
+The stage and the check each compute the grid by the rule above, so a change
+to the rule must go into both. ``make spare-check-fault`` passes only when the
+check fails on a copy of the layout without its first group, and on a copy
+with a spare output on a signal net, each for that reason.
