@@ -338,6 +338,27 @@ layouts must be merged at the chip level into cells named ``fakeram_256x64``
 and ``fakeram7_64x256``, and their clock insertion, if a real memory has any,
 added to the macro pins' arrivals above.
 
+Spare cells
+-----------
+
+From release 1.2 the block holds 96 groups of spare cells for metal-only
+ECOs, 2,592 cells in all, on a 15 um grid over the standard-cell area. Each
+group holds four each of ``NAND2x1``, ``NOR2x1``, ``AND2x2`` and ``OR2x2``,
+three ``INVx1``, a ``BUFx2``, two ``HB1xp67`` delay cells, an ``AOI22x1``, an
+``AO22x1`` that serves as a mux, an ``SDFHx1`` scan flop and two ``TIELOx1``
+tie cells. Its cells are named ``spare_<column>_<row>_<kind>_<index>``, and
+their places come from the routed DEF. Every spare input is tied low through
+a tie cell of its group, and every output is open.
+
+An ECO uses a spare by metal changes alone. The spare's inputs are cut from
+the tie net and connected to the new signals, and its output is connected to
+its loads. For the flop, ``CLK`` is cut from the tie net as well and connected
+to the nearest leaf of the gated clock that the new register needs. The flop
+is in no scan chain. The spares are counted in the block's cell count,
+utilization, standard-cell area (the base of the hold-cell share, though not
+as hold cells) and leakage power. Their tied inputs never switch. The group
+and the grid are derived in Micro-op cache plan, Release 1.2: spare cells.
+
 Views handed over
 -----------------
 
