@@ -1185,10 +1185,10 @@ distance, the nearer row first and the lower one on a tie. A point with no
 free spot in that range is dropped.
 
 On the release 1.2 floorplan 64 points fall inside the two macro rows and are
-dropped, which leaves 96 groups: 2,592 cells and 235.1 um2. In the
-development run ``sparesdev`` that is 4.8% of the standard-cell area after
-detailed placement (4,918 um2 with the spares, without fill and taps), and
-about 1.1% of the cell area with the macros.
+dropped, which leaves 96 groups: 2,592 cells and 235.1 um2. In the routed
+layout of the development run ``sparesdev`` that is 4.3% of the
+standard-cell area (5,508 um2 with the spares, without fill and taps), and
+1.1% of the design area with the macros (21,355 um2).
 
 Derivation from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1297,3 +1297,15 @@ The stage and the check each compute the grid by the rule above, so a change
 to the rule must go into both. ``make spare-check-fault`` passes only when the
 check fails on a copy of the layout without its first group, and on a copy
 with a spare output on a signal net, each for that reason.
+
+In ``sparesdev``, run through routing with the release 1.2 stages then in the
+repository and a detailed placement that reads ``9_spares``, every group came
+through detailed placement, the clock tree, hold repair, routing and fill
+with the same cells and masters, no spare moved more than 4.0 um, and the
+check and its two failures passed on the routed DEF. The tree builder counted
+7,418 and 82 sinks on ``clk`` and ``apb_clk``, the registers alone. The
+placed netlist with the spares passed both equivalence jobs (``make
+equiv``), the scan-chain report held 7,500 flops and no spare, and the
+floorplan check passed on the placed DEF. The release 1.2 build in
+``build/clock_power`` was not run with the spares, and no ECO was made on
+them.
