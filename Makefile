@@ -181,16 +181,26 @@ back-end-checks-fault: $(BUILD)/reports/clock_arrivals.tsv $(BUILD)/final.def
 	! python3 scripts/hold_area.py --def $(BUILD)/empty.def $(addprefix --lef ,$(LAYOUT_LEFS))
 
 # CHECKS
+# Release 1.2's settings come after the common ones and add the port strip to the check.
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(addprefix --settings ,flow/settings.tcl $(STAGE_SETTINGS)) \
+    --chains $(BUILD)/reports/scan_chains.txt
 check-floorplan: $(BUILD)/10_detail.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/10_detail.def --settings flow/settings.tcl \
-	    --chains $(BUILD)/reports/scan_chains.txt
+	$(FLOORPLAN_CHECK) --def $(BUILD)/10_detail.def
 
 # The check must fail on a placed design with a macro turned on its side and a pin moved to the
-# wrong edge.
+# wrong edge. In release 1.2 it must also fail, for the strip's own reason, on a copy with a port
+# buffer moved away from its pin and on one with a macro moved into the strip.
 check-floorplan-fault: $(BUILD)/10_detail.def
 	python3 scripts/damage_def.py $(BUILD)/10_detail.def $(BUILD)/damaged.def
-	! python3 scripts/check_floorplan.py --def $(BUILD)/damaged.def --settings flow/settings.tcl \
-	    --chains $(BUILD)/reports/scan_chains.txt
+	! $(FLOORPLAN_CHECK) --def $(BUILD)/damaged.def
+ifneq ($(STAGE_SETTINGS),)
+	python3 scripts/damage_def.py $(BUILD)/10_detail.def $(BUILD)/damaged_port.def --strip port-buffer
+	$(FLOORPLAN_CHECK) --def $(BUILD)/damaged_port.def > $(BUILD)/damaged_port.log; test $$? -eq 1 \
+	    && grep "^FAIL: 1 port cells outside their strip .* lkp_addr\[47\]" $(BUILD)/damaged_port.log
+	python3 scripts/damage_def.py $(BUILD)/10_detail.def $(BUILD)/damaged_strip.def --strip macro
+	$(FLOORPLAN_CHECK) --def $(BUILD)/damaged_strip.def > $(BUILD)/damaged_strip.log; test $$? -eq 1 \
+	    && grep "^FAIL: north strip .* 1 macros or halos inside" $(BUILD)/damaged_strip.log
+endif
 
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the synthesized one, and that against the

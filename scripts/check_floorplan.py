@@ -16,9 +16,10 @@ UPRIGHT = {"N": "R0", "FN": "MY"}
 METAL = re.compile(r"M(\d+)$")
 
 
-def read_settings(path):
-    """The 'set name value' lines of the settings file, with $platform and $::env() expanded."""
-    settings = {}
+def read_settings(path, settings=None):
+    """The 'set name value' lines of the settings file, with $platform and $::env() expanded,
+    over the settings already read."""
+    settings = dict(settings or {})
     text = open(path).read()
     for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\[list[^]]*\]|\S+)", text, re.M):
         name, value = match.groups()
@@ -129,12 +130,15 @@ def core_box(design):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings file; a later one overrides and adds to the earlier ones")
     parser.add_argument("--chains", required=True)
     args = parser.parse_args()
 
     check = Check()
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings = read_settings(path, settings)
     design = Def(args.def_path)
     lefs = [path for key in ("cell_lefs", "macro_lefs")
             for path in settings[key].replace("[list", "").rstrip("]").replace("\\", " ").split()]
@@ -262,7 +266,112 @@ def main():
         check.expect(port[0] is not None and port == source,
                      "chain %d: scan_out[%d] follows its last flop" % (chain, chain))
         check.expect("u_sync_" not in flops[-1][1], "chain %d ends on %s" % (chain, flops[-1][1]))
+
+    if "port_strip" in settings:
+        check_port_strip(check, design, settings, sizes, macros, row_height)
     return 1 if check.failures else 0
+
+
+def check_port_strip(check, design, settings, sizes, macros, row_height):
+    """Release 1.2: a strip of rows along every core edge, clear of macros and their halos, that
+    holds each port's first or last cell near its pin."""
+    width = float(settings["port_strip"])
+    reach = float(settings["port_reach"])
+    halo = float(settings["macro_halo"])
+    clock_ports = settings["clock_ports"].split()
+    die_left, die_bottom, die_right, die_top = design.die
+    left = die_left + float(settings["core_margin_x"])
+    right = die_right - float(settings["core_margin_x"])
+    bottom = die_bottom + float(settings["core_margin_y"])
+    top = die_top - float(settings["core_margin_y"])
+    strips = {
+        "north": (left, top - width, right, top),
+        "south": (left, bottom, right, bottom + width),
+        "west": (left, bottom, left + width, top),
+        "east": (right - width, bottom, right, top),
+    }
+    tolerance = 1e-3
+
+    def inside(box, strip):
+        return (box[0] >= strip[0] - tolerance and box[1] >= strip[1] - tolerance
+                and box[2] <= strip[2] + tolerance and box[3] <= strip[3] + tolerance)
+
+    def overlaps(box, strip):
+        return (box[0] < strip[2] - tolerance and box[2] > strip[0] + tolerance
+                and box[1] < strip[3] - tolerance and box[3] > strip[1] + tolerance)
+
+    def cell_box(name):
+        master, x, y, _ = design.components[name]
+        cell_width, cell_height = sizes[master]
+        return x, y, x + cell_width, y + cell_height
+
+    for edge, strip in strips.items():
+        # MACROS AND HALOS
+        inside_strip = []
+        for name, (master, x, y, _) in sorted(macros.items()):
+            macro_width, macro_height = sizes[master]
+            if overlaps((x - halo, y - halo, x + macro_width + halo, y + macro_height + halo), strip):
+                inside_strip.append(name)
+        check.expect(not inside_strip, "%s strip %.2f um: %d macros or halos inside %s"
+                     % (edge, width, len(inside_strip), " ".join(inside_strip[:3])))
+
+        # ROWS
+        # Every row position across the strip is covered along its whole length.
+        gaps = []
+        slots = round((strip[3] - strip[1]) / row_height)
+        for slot in range(slots):
+            y = strip[1] + slot * row_height
+            spans = sorted((max(row[0], strip[0]), min(row[2], strip[2])) for row in design.rows
+                           if abs(row[1] - y) < tolerance and row[2] > strip[0] and row[0] < strip[2])
+            reached = strip[0]
+            for span_left, span_right in spans:
+                if span_left > reached + tolerance:
+                    break
+                reached = max(reached, span_right)
+            if reached < strip[2] - tolerance:
+                gaps.append("%.2f" % y)
+        check.expect(not gaps, "%s strip: %d row positions, %d not covered %s"
+                     % (edge, slots, len(gaps), " ".join(gaps[:5])))
+
+    # PORT CELLS
+    # Every cell on a port's net stands in the strip of the port's edge, within the reach of the
+    # pin (Manhattan, to the cell's centre). A clock port is held once its tree has a root
+    # buffer, and a port whose net reaches no cell has none to hold.
+    worst = {}
+    far = []
+    unused = []
+    clocks = []
+    for name, (kind, layer, xy) in sorted(design.pins.items()):
+        if kind == "supply":
+            continue
+        cells = [inst for inst, pin in design.pins_on.get(design.net_of.get(("PIN", name)), []) if inst != "PIN"]
+        if not cells:
+            unused.append(name)
+            continue
+        if name in clock_ports and not (len(cells) == 1 and design.components[cells[0]][0].startswith("BUF")):
+            clocks.append("%s (%d cells)" % (name, len(cells)))
+            continue
+        x, y = xy
+        gaps = {"north": die_top - y, "south": y - die_bottom, "west": x - die_left, "east": die_right - x}
+        edge = min(gaps, key=gaps.get)
+        for cell in cells:
+            box = cell_box(cell)
+            distance = abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y)
+            if not inside(box, strips[edge]) or distance > reach:
+                far.append("%s (%s at %.1f um)" % (name, cell, distance))
+            if distance > worst.get(edge, (-1.0, ""))[0]:
+                worst[edge] = (distance, name)
+    for edge in strips:
+        if edge in worst:
+            print("port strip: %s edge, farthest port cell %.2f um from its pin (%s)"
+                  % (edge, worst[edge][0], worst[edge][1]))
+    check.expect(not far, "%d port cells outside their strip or beyond %.1f um of their pins %s"
+                 % (len(far), reach, " ".join(far[:5])))
+    check.expect(len(worst) == 4, "port cells on %d of the four edges" % len(worst))
+    if clocks:
+        print("port strip: clock ports before their tree, held after it: %s" % ", ".join(clocks))
+    if unused:
+        print("port strip: ports whose net reaches no cell: %s" % ", ".join(unused))
 
 
 if __name__ == "__main__":
