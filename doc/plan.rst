@@ -1309,3 +1309,180 @@ equiv``), the scan-chain report held 7,500 flops and no spare, and the
 floorplan check passed on the placed DEF. The release 1.2 build in
 ``build/clock_power`` was not run with the spares, and no ECO was made on
 them.
+
+Release 1.2: port strip
+-----------------------
+
+In release 1.1 every north port sits over the north macro row, whose halo
+reaches the core edge, so the nearest site to ``lkp_addr``, ``clk`` and
+``rst_n`` is about 46 um of wire from the pin. A Liberty pin capacitance
+cannot stand for that wire, and the hand-off model is 2.3 ps optimistic in
+hold at ``lkp_addr[47]`` at FF, whose net carries 10.4 fF before its first
+cell. Release 1.2 therefore leaves a strip of standard-cell rows between each
+port edge and the macros next to it, and places every port's first or last
+cell in that strip next to its pin.
+
+Ports per edge
+~~~~~~~~~~~~~~
+
+Pin positions are those of release 1.1, on the 247.86 by 165.24 um die. Each
+port cell is the buffer that ``buffer_ports`` puts on it, ``BUFx3`` (0.324 um,
+six sites, one 0.27 um row).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 12 16 22
+
+   * - Edge
+     - Group
+     - Ports
+     - Pitch (um)
+     - Rows of port cells
+   * - North
+     - ``lkp_*``
+     - 51
+     - 1.69
+     - 1 (19% of the row)
+   * - North
+     - ``clk``, ``rst_n``, ``rsp_valid``, ``rsp_hit``
+     - 4
+     - 4.96
+     - 1
+   * - South
+     - ``apb_*``, ``scan_en``, chain 15
+     - 86
+     - 0.47
+     - 1 to 2 (70% of a row)
+   * - South
+     - Chains 0 to 14
+     - 30
+     - 6.1 to 7.1
+     - 1
+   * - West
+     - ``fill_*``
+     - 629
+     - 0.253
+     - column of 1 to 2 cells (0.65 um)
+   * - East
+     - ``ren_*``
+     - 837
+     - 0.190
+     - column of 2 cells (0.65 um)
+
+Strip width
+~~~~~~~~~~~
+
+- Port cells need at most two rows, at the APB and scan group in the middle
+  of the south edge. On the west and east edges they need a column 0.65 um
+  wide, and the fill and queue columns (23.9 and 29.2 um) already give them
+  rows along the whole edge.
+- The north and south pins are on M5 and M7 and drop straight onto their
+  cells. A port net leaves the strip inward over the macro row on M5 to M7,
+  which the macros leave free, so the strip carries no routes along the edge
+  beyond the short jog to a cell.
+- Strip rows run the whole core width, so they get their taps at 25 um and
+  their end caps like every other row, and the M1 and M2 rails follow them.
+  In the development run the north and south strips had 61 taps and end caps
+  each.
+
+We take eight rows (2.16 um, ``port_strip``), which is the core margin and
+the gap between the backs of two pairs. Two rows hold the port cells, and the
+other six are room for what global placement and repair put beside them. The
+macro rows move
+inward by that much, so the north row stands at y = 117.84 um (120.00 before)
+and the south row at 5.424 um (3.24), snapped to the 0.048 um track grid.
+
+The middle band shrinks from 74.76 to 70.42 um. Above and below the tag pair
+that leaves 9.65 um of rows between the two halos (35 rows), against 11.82 um
+(43 rows) before, for the compare and read-modify-write logic at the tag channel's
+mouths and the bank muxes at the slot channels' mouths. The channels keep
+their 12 um width and the macros' height, and only their outer mouths now
+open onto the strip's halo instead of the core edge. If the band needs the
+height back, the strip can come down to four rows, since the development run
+left its rows 64 to 90% empty.
+
+Placing the port cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed placement of release 1.2 reads ``9_spares`` and adds the port
+buffers. Each port's one cell then goes to the free site nearest its pin
+inside the strip of the pin's edge, with taps, end caps and the cells
+already placed there counted as taken, before repair and legalization.
+
+- The cell is FIRM, so the legalizer does not move it.
+- The cell and the port net are dont_touch, so repair does not size, move or
+  remove the cell, nor put a buffer of its own between the pin and the cell.
+  In release 1.0, where nothing held them, ``lkp_addr[47]`` ended with no
+  buffer and an 82 um net straight to two flops.
+- A port whose net has more than one cell after ``buffer_ports`` stops the
+  stage.
+
+The rules for special ports:
+
+- Scan ports are placed like any other. ``scan_in`` gets its own buffer, and
+  the last cell of ``scan_out`` is the buffer that ``buffer_ports`` puts
+  after the stitching buffer.
+- An output held constant gets no buffer, so its tie cell is its last cell
+  and must stand in the strip like a buffer. The netlist has no such output.
+- ``clk`` and ``apb_clk`` get their tree's root buffer as their first cell
+  with the clock tree, which must place it in the strip next to the port,
+  keep it the only cell on the port net, and make it FIRM and dont_touch.
+  Before the tree the check lists them and does not hold them.
+- ``apb_paddr[1:0]`` and ``apb_penable`` reach no cell, so there is nothing to
+  place.
+
+A cell must stand inside its strip, and its centre within 5 um of its pin
+(``port_reach``, Manhattan). That is the 3.24 um core margin of the west and
+east edges, a cell and a half, and half a row, with a little over 1 um to
+spare. ``make check-floorplan`` holds this on release 1.2 layouts, together
+with no macro or halo in any strip and every row position of each strip
+covered along its whole length. ``make check-floorplan-fault`` also fails
+copies with the buffer of ``lkp_addr[47]`` moved 40 um south and with slot 0's
+west macro moved into the north strip.
+
+Result
+~~~~~~
+
+In the development run ``stripdev`` (release 1.1's patched RTL, the release
+1.2 stages with the spare cells, through detailed placement), the check and
+its three failures passed, and the floorplan check on release 1.0 gave the
+same output as before. Distance from each pin to the centre of its port
+cell, with release 1.0's placed layout beside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Edge
+     - Port cells
+     - Release 1.0, farthest (um)
+     - Release 1.2, farthest (um)
+   * - North
+     - 54
+     - 81.2 (``lkp_addr[47]``)
+     - 2.37 (``lkp_flush``)
+   * - South
+     - 112
+     - 34.6 (``scan_out[8]``)
+     - 2.33 (``apb_prdata[2]``)
+   * - West
+     - 629
+     - 20.3 (``fill_addr[9]``)
+     - 4.02 (``fill_last[2]``)
+   * - East
+     - 837
+     - 4.0 (``ren_valid``)
+     - 4.01 (``ren_valid``)
+
+``lkp_addr[47]`` has 2.27 um to its buffer. At the capacitance per micron
+of its release 1.0 net that is about 0.3 fF, an estimate from placement,
+not extraction. Placed setup slack at SS is +98.1 ps and hold +9.2 ps,
+against +89.2 ps and -1.4 ps in release 1.0's placed run
+(``placed_depth3_resize_after_legal``). The two runs also differ in function
+and spare cells, so the difference is not the strip's alone. Two ports, ``fill_last[2]`` and
+``lkp_addr[46]``, already had a buffer from the timing repair of global
+placement, which then counts as their port cell.
+
+Not run yet: the clock tree, routing and the views check on this floorplan,
+so the root buffers of ``clk`` and ``apb_clk`` and the routed port nets are
+unchecked.
