@@ -26,7 +26,8 @@ R12_FLOW := flow/$(R12)
 ifeq ($(BUILD),$(R12_BUILD))
 RTL_FILES := $(patsubst rtl/%,build/defeature/source/rtl/%,$(RTL_FILES))
 stage_script = $(or $(wildcard $(R12_FLOW)/$(1).tcl),flow/$(1).tcl)
-STAGE_SETTINGS := $(R12_FLOW)/settings.tcl
+STAGE_SETTINGS := $(wildcard $(R12_FLOW)/settings*.tcl) tools/clock_power_hooks.tcl
+export RELEASE_HOOKS := tools/clock_power_hooks.tcl
 DETAIL_FROM := $(if $(wildcard $(R12_FLOW)/spares.tcl),9_spares,9_stitch)
 else
 stage_script = flow/$(1).tcl

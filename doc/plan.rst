@@ -1111,6 +1111,217 @@ CI and ``make signoff`` run both targets. The sign-off command's testbench
 cannot carry this check, for the same reason as the pointer check, so its own
 draw at seed 4 still counts the three mutants as survivors.
 
+Release 1.2: clock power and hold margin
+----------------------------------------
+
+Release 1.2 lays out release 1.1's function again from synthesis, on release
+1.1's outline, pins, pin order and M8/M9 supply mesh, to win back clock
+power, insertion delay and hold margin, and to leave spare cells and a port
+strip. The starting figures are those of the release 1.1 layout, measured
+with ``make clock-measure`` and ``make power-ratio`` on the sign-off run
+``signoff_defeature`` (Clock network and hold margin of release 1.1, in the
+run records).
+
+Where release 1.1 spends its clock power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full load the clock network takes 3.585 mW of the 12.528 mW of
+standard-cell power (TT, sign-off extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Full load (mW)
+     - Idle (mW)
+   * - Tree behind the root gates
+     - 180
+     - 1.917
+     - 0.000
+   * - Clock gates (6 root, 543 load-enable)
+     - 549
+     - 0.978
+     - 0.002
+   * - Tree to the macros
+     - 31
+     - 0.540
+     - 0.540
+   * - Tree to the registers and the root gates
+     - 31
+     - 0.140
+     - 0.140
+   * - ``apb_clk`` tree
+     - 8
+     - 0.010
+     - 0.010
+
+Synthesis gives 200 load-enable gates, and the tree builder copied them 343
+times, one copy for each cluster of flops, so that a copy drives its flops
+directly. Every copy puts its 2.06 fF clock pin on the tree behind the root
+gates, which toggles whenever the root gate is open: those pins take 0.761 mW
+of the tree's 1.355 mW switching, against 0.251 mW of wire. The copies' own
+internal power is another 0.48 mW. The copies are the largest part of the
+clock power that the layout controls.
+
+The latest clock pin (338.6 ps at SS) is a free-running flop of the register
+side, nine cells from the port. The tree builder balances every branch to the
+deepest one, the output queue and fill path behind root gates at the centre,
+and pads the shallow ones: five buffers above the root gates of the data,
+lookup, replacement and register-side branches. The macro pins lead the flop
+mean by 31 to 40 ps.
+
+Of the 29 ends under 10 ps of hold at FF, 28 are scan hops between chain
+neighbours whose flops sit under different load-enable copies, with up to
+33.9 ps of skew between the two leaves. The chains were stitched by location
+alone. The other is the input ``fill_ops[505]`` at 8.0 ps. No end misses 10 ps
+at SS.
+
+Clock tree
+~~~~~~~~~~
+
+We tried the tree's options on the release 1.0 placed database, which has the
+same placement as release 1.1 (Clock tree trials for release 1.2, in the run
+records). Each trial built the register tree alone and ran the power ratio's
+workload on the result, with wires estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Gates
+     - Latency at SS (ps)
+     - Register tree power (mW)
+   * - Release 1.1 settings
+     - 549
+     - 377 to 395
+     - 2.66
+   * - Root gates at their flops' centroids
+     - 549
+     - 413 to 432
+     - not measured
+   * - Smaller clusters (32 sinks)
+     - 889
+     - 394 to 416
+     - 2.81
+   * - No load-enable copies
+     - 206
+     - 395 to 411
+     - 2.17
+   * - No copies, LVT clock buffers
+     - 206
+     - 348 to 370
+     - 2.07
+   * - Copies, LVT clock buffers
+     - 521
+     - 340 to 355
+     - 2.93
+
+Release 1.2's tree follows the two trials that pay:
+
+- The load-enable gates are not copied. Each of the 200 gates drives leaf
+  buffers for its flops, which cost less than the copies' clock pins and
+  latches. The register tree's power falls by about 0.5 mW (19%), and the
+  leaf buffer adds one level behind each gate.
+- The clock buffers are LVT. Each stage is about a tenth faster, so the tree
+  comes out about 40 ps earlier than with RVT buffers, which pays for the
+  added level. Their leakage is a few microwatts at TT, and the flops and
+  clock gates stay RVT (the only sequential view read).
+- The root gates stay together at the centre. At their flops' centroids the
+  trunk to the far gates is longer than what the branches save, and every
+  branch is balanced to the latest.
+- Leaves keep the tree builder's 64 sinks and 37.5 ps slew. A 60 ps slew aim
+  or smaller clusters gave more buffers and more power.
+- The macros keep their own tree and their lead of about 40 ps on the flop
+  mean at SS, with an LVT root. The lead protects the macro inputs' hold at FF
+  (55 ps of hold in the macro views), and the hold-cell area was budgeted on
+  it, so it stays.
+
+With placement-estimated wires the trials put the latest pin about 25 ps
+earlier than release 1.1's (370 against 395 ps). Release 1.1's routed tree
+came out 56 ps earlier than its estimate, so we expect about 310 ps at SS
+once routed, which is above the aim of 300 ps. The padding above the shallow
+root gates remains, because the tree builder balances every branch to the
+deepest. Removing it would need a hand-built trunk that delays the deep
+branches' gates less than the shallow ones', which the tree builder does not
+balance (branches behind a listed net are left as they are).
+
+Hold margin
+~~~~~~~~~~~
+
+Within each chain, the flops behind one load-enable gate now follow each
+other, in the order in which the chain's location order first reaches the
+gate. A scan hop then crosses between two gates' leaves only where the gate
+changes. Without copies, flops behind one gate share its leaf buffers, so
+most hops see the skew of one small subtree. Hold is then repaired to 12 ps
+after the tree, 14 ps on global routes and 12 ps after detailed routing
+(release 1.1: 5, 10 and 2 ps). In release 1.1 the hold cells took 5.11% of cell
+area with most of them on the macro inputs. Raising the margin by 10 ps on the
+few hundred remaining cross-gate hops costs about one HB1 cell each, about
+0.3% of cell area, so we expect about 6% against the aim of 7%.
+
+Aims
+~~~~
+
+Each aim is measured on release 1.2 by the script and settings that gave
+release 1.1's figure. The sign-off command's figures are goals of
+``signoff/uoc_clock_power.toml``; the others are limits of the project's
+scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Release 1.1
+     - Release 1.2
+     - Held by
+   * - Clock network power at full load, TT, as ``make power-ratio`` splits it
+     - 3.585 mW
+     - at most 3.05 mW (85%)
+     - ``make clock-power-compare``
+   * - Standard-cell power at full load
+     - 12.528 mW
+     - below 12.528 mW
+     - ``make clock-power-compare``
+   * - Standard-cell power idle
+     - 0.767 mW
+     - at most 0.767 mW
+     - ``make clock-power-compare``
+   * - Clock power by the sign-off command
+     - 2.990 mW
+     - at most 2.54 mW (85%)
+     - goal ``clock_power_mw``
+   * - Standard-cell power by the sign-off command
+     - 10.384 mW
+     - below 10.38 mW
+     - goal ``cell_power_mw``
+   * - Latest clk pin at SS
+     - 338.6 ps
+     - at most 300 ps
+     - ``make clock-report``
+   * - Skew over flops and macro pins
+     - 52.9 ps
+     - at most 80 ps
+     - ``make clock-report``
+   * - Hold slack, func and shift, SS and FF
+     - +4.1 ps
+     - at least +10 ps
+     - goals ``hold_slack_*``
+   * - Hold cells
+     - 5.11%
+     - at most 7% of cell area
+     - ``make hold-area``
+   * - Setup slack, func, SS
+     - +65.2 ps
+     - at least +50 ps
+     - goal ``setup_slack_func_SS_ns``
+
+The 85% is counted on the whole clock network, so that a saving in one part
+cannot hide behind a loss in another. The sign-off command prices the clock
+with its own activity and extraction, so its figure is smaller than the
+script's, and both must fall by the same share. Setup keeps 50 ps, so that
+margin is not traded for power.
+
 Release 1.2: spare cells
 ------------------------
 

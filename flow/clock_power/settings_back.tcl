@@ -1,0 +1,14 @@
+# CLOCK TREE
+# LVT buffers take about a tenth off each stage of the tree, which pays for the leaf level that
+# uncopied load-enable gates add. Their leakage is a few microwatts at TT.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set macro_root_buffer BUFx12f_ASAP7_75t_L
+set lone_clock_buffer BUFx4_ASAP7_75t_L
+
+# TIMING REPAIR
+# Hold is repaired to 12 ps at every step, so that sign-off keeps 10 ps at FF and SS.
+set hold_margin 12               ;# ps, after the tree
+set route_hold_margin 14         ;# ps, on global routes
+set routed_hold_margin 12        ;# ps, after detailed routing
