@@ -29,7 +29,11 @@ stage_script = $(or $(wildcard $(R12_FLOW)/$(1).tcl),flow/$(1).tcl)
 STAGE_SETTINGS := $(wildcard $(R12_FLOW)/settings*.tcl) tools/clock_power_hooks.tcl
 export RELEASE_HOOKS := tools/clock_power_hooks.tcl
 DETAIL_FROM := $(if $(wildcard $(R12_FLOW)/spares.tcl),9_spares,9_stitch)
+CLOCK_MAX_INSERTION := 300
+HOLD_AREA_MAX_PERCENT := 7
 else
+CLOCK_MAX_INSERTION := 350
+HOLD_AREA_MAX_PERCENT := 10
 stage_script = flow/$(1).tcl
 STAGE_SETTINGS :=
 DETAIL_FROM := 9_stitch
@@ -152,7 +156,7 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
 # Insertion is the latest arrival over every flop and macro clock pin, held at SS and reported at
 # FF; skew takes the flops and macro clock pins together at both corners.
 clock-report: $(BUILD)/reports/clock_arrivals.tsv
-	python3 scripts/clock_report.py $< --max-skew 80 --max-insertion 350 --insertion-corners ss \
+	python3 scripts/clock_report.py $< --max-skew 80 --max-insertion $(CLOCK_MAX_INSERTION) --insertion-corners ss \
 	    $(addprefix --macro-lib ,$(MACRO_LIBS)) --output $(BUILD)/reports/clock.rpt
 
 # Slack of scan_en's own paths on the routed layout, under the flow constraints, since both
@@ -164,7 +168,7 @@ $(BUILD)/reports/scan_enable.tsv: $(BUILD)/final.odb scripts/scan_enable_slack.t
 	    > $(BUILD)/logs/scan_enable.log 2>&1 || { tail -20 $(BUILD)/logs/scan_enable.log; exit 1; }
 
 hold-area: $(BUILD)/final.def
-	python3 scripts/hold_area.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) --max-percent 10
+	python3 scripts/hold_area.py --def $< $(addprefix --lef ,$(LAYOUT_LEFS)) --max-percent $(HOLD_AREA_MAX_PERCENT)
 
 back-end-checks: clock-report hold-area
 
@@ -421,9 +425,10 @@ flow-ci: timing check-floorplan check-floorplan-fault
 # Both always run, and a failure of either fails the target: the misses are the next work.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
-# Release 1.0 first, then the ECO of release 1.1 on its database, each with the sign-off command
-# and the project's scripts. SIGNOFF_ARGS passes options to the sign-off command, such as
-# --release or --record; RELEASE_1_0_ARGS and ECO_SIGNOFF_ARGS set them for one run alone.
+# Release 1.0 first, then the ECO of release 1.1 on its database, then release 1.2, each with the
+# sign-off command and the project's scripts. SIGNOFF_ARGS passes options to the sign-off command,
+# such as --release or --record; RELEASE_1_0_ARGS, ECO_SIGNOFF_ARGS and R12_SIGNOFF_ARGS set them
+# for one run alone.
 SIGNOFF_ARGS ?=
 RELEASE_1_0_ARGS ?= $(SIGNOFF_ARGS)
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
@@ -433,6 +438,7 @@ signoff: gds committed-views eco
 	$(MAKE) back-end-checks signoff-scripts POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def \
 	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory clock-power-signoff R12_SIGNOFF_ARGS="$(R12_SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -452,3 +458,4 @@ include flow/spares.mk
 clean:
 	rm -rf $(BUILD)
 include flow/clock_measure.mk
+include tools/clock_trial.mk

@@ -7,7 +7,7 @@ VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
-VIEWS_SIGNOFF_OUT ?= build/signoff/$(DESIGN)$(if $(filter $(BUILD),$(ECO_BUILD)),_$(ECO))
+VIEWS_SIGNOFF_OUT ?= build/signoff/$(DESIGN)$(if $(filter $(BUILD),$(ECO_BUILD)),_$(ECO))$(if $(filter $(BUILD),$(R12_BUILD)),_$(R12))
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(DESIGN)_clock.rpt
 

@@ -42,6 +42,12 @@ step equivalence make equiv
 step equiv-fault make equiv-fault
 step early signoff run signoff/uoc.toml --early build/uoc/10_detail.def --out build/ci/signoff-early
 
+# RELEASE 1.2 THROUGH PLACEMENT
+# Release 1.1's function on the new floorplan, with the port strip, spare cells and regrouped
+# chains, the floorplan check and its faults, equivalence, and the early check.
+step r12-flow make clock-power-ci
+step r12-early signoff run signoff/uoc_clock_power.toml --early build/clock_power/10_detail.def --out build/ci/signoff-r12-early
+
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
