@@ -6,7 +6,8 @@ review worked concrete cases through the pipeline, the resets, the floorplan
 and the timing, clock and power budgets, and kept only faults that a case could
 show. Findings 1 to 13 came from that review. Findings 14 and 15 came from a
 second review of the revised plan, and both changed the interface. Findings
-16 to 22 came from the review of release 1.1, below.
+16 to 22 came from the review of release 1.1, and findings 23 to 30 from the
+review of the release 1.2 plan, both below.
 
 Every fix stands in Micro-op cache plan or in Interface of the micro-op cache.
 Tests are testbench runs selected by the plusarg ``test`` and are described in
@@ -249,6 +250,150 @@ ECO's costs. It found no fault in the scan rules themselves.
      - ``test=defeature`` is in the table, and the status sentence is
        current.
      - ``test=defeature``
+
+Release 1.2
+-----------
+
+The release 1.2 plan (Micro-op cache plan, Release 1.2: clock power and hold
+margin, Release 1.2: spare cells and Release 1.2: port strip) and the rules in
+Clock gating and macro enables in idle and reset were reviewed against the
+requirements, the plan and the release 1.1 run records, with the stage
+scripts and settings that carry them. These are the findings of the release
+1.2 plan review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 34 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 23
+     - The aim for the latest ``clk`` pin is 300 ps, but the plan's own
+       estimate is 370 ps from the trials less the 56 ps that release 1.1's
+       routed tree gained on its estimate, about 314 ps. The plan names no
+       step that closes the rest, so ``make clock-report`` is expected to
+       fail on release 1.2 as planned.
+     - medium
+     - Either a step that reaches 300 ps is planned and estimated (the five
+       padding buffers above the shallow root gates are the only named
+       candidate), or the aim is set from the derivation, below the
+       specification's 350 ps with the 10 to 20 ps that the tree moves with
+       placement, and the reason is written beside it.
+     - ``make clock-report`` on ``build/clock_power``
+   * - 24
+     - The hold-cell estimate of about 6% assumes that release 1.1's hold
+       cells sit mostly on macro inputs and that only a few hundred
+       cross-gate scan hops gain cells. The first routed run repaired 1,181
+       scan ends, 546 data ends and 15 macro inputs (First clock tree,
+       routing and GDS, Hold buffers, in the run records). Raising the margin from 5, 10 and 2 ps to 12, 14 and
+       12 ps applies to every one of those ends, and regrouping the chains
+       does nothing for the data ends. One HB1xp67 (0.058 um2) on each of
+       about 1,740 ends adds about 100 um2, which puts the total near 7%,
+       the aim itself.
+     - medium
+     - The estimate is derived by class (scan across gates, scan within a
+       gate, data, macro input, input port) from the count of ends of
+       release 1.1 below 12 ps at FF, not from the cross-gate hops alone. If
+       it exceeds 7%, the higher margin is applied to the scan ends only
+       and the data ends keep release 1.1's margins.
+     - ``make hold-area`` and the hold-end classes of ``make clock-measure``
+       on ``build/clock_power``
+   * - 25
+     - The macro lead is trimmed to 40 ps at SS only (``cts.tcl``), and the
+       plan keeps it because it protects the macro inputs' 55 ps hold at FF.
+       Release 1.2 builds the register and macro trees from LVT buffers
+       while the macro root's delay chain stays ``BUFx2`` RVT. LVT and RVT
+       stages do not scale alike from SS to FF, so release 1.1's FF lead of
+       8.9 to 22.5 ps, which let hold repair touch only 15 macro inputs, no
+       longer follows from the SS lead. If it shrinks, about 1,100 macro
+       input nets need a hold cell each (about 64 um2, 1.2% of cell area),
+       which finding 24's estimate leaves out. The clock tree section
+       and the architecture also still say that clock buffers are RVT.
+     - medium
+     - The plan derives the FF lead for the new buffer mix, or makes the
+       delay chain LVT like the rest of the macro tree. An aim is added for
+       the macro lead at FF (at least release 1.1's 8.9 ps minimum) and for
+       the count of macro-input ends repaired. The Vt rule for clock
+       buffers is restated for release 1.2.
+     - ``make clock-measure`` on ``build/clock_power`` (lead at FF, macro
+       input ends), ``make hold-area``
+   * - 26
+     - The plan's Clock tree section still says that a load-enable gate is
+       cloned per flop cluster, and the REGISTER TREE comment of the release
+       1.2 ``cts.tcl`` says that the gates are copied, while the release 1.2
+       tree options forbid copies. A reader of either cannot tell which tree
+       release 1.2 builds.
+     - low
+     - The Clock tree section states what release 1.2 changes (no copies,
+       LVT clock buffers) and refers to Release 1.2: clock power and hold
+       margin. The comment in ``cts.tcl`` is corrected.
+     - Text only
+   * - 27
+     - Grouping each chain by load-enable gate takes flops out of location
+       order. A gate whose flops spread over the whole height of a chain's
+       strip (an output queue line in the east strips) makes the chain run
+       that height once for every such gate, instead of once up and once
+       down. The stitch log counts gate changes but not scan wire, and the
+       middle band lost 4.34 um of rows to the port strip. The end rule for
+       synchronizers then moves one flop out of its group, which adds two
+       cross-gate hops that the plan does not count.
+     - low
+     - The stitch stage reports the Manhattan length of every chain,
+       grouped and in location order, and the plan sets a bound on the
+       growth. Within a group the flops follow the serpentine, and a gate
+       whose flops span the strip is split at the strip's turn.
+     - Stitch log and global routing overflow (``make route``) on
+       ``build/clock_power``
+   * - 28
+     - The idle margin counts three TAG slots for each fill, while a fill
+       takes two and one lookup slot follows only when a lookup waits. The
+       worst tail is then three fills with missing lookups waiting between
+       them, plus COMPARE, the write-back, the commit, the registered event
+       and the counter, about 12 cycles, so 16 leaves 4, not 6. The gate
+       check drives each fill only after ``fill_ready`` and never queues
+       lookups behind fills, so the longest tail that it reaches is that of
+       one fill, and it never compares the measured tail with the derived
+       one. A gate held open 14 cycles after every request would pass.
+     - medium
+     - The derivation is restated with two slots a fill and the interleaved
+       lookup slots, and the margin follows from it. The gate check gains a
+       phase with three fills presented back to back and missing lookups
+       held on ``lkp_valid``, and fails when its longest tail exceeds the
+       derived figure.
+     - ``make gate-check`` (longest tail), ``make gate-check-fault``
+   * - 29
+     - The spare grid, its 96 groups and its coverage of release 1.1's ECO
+       (108 of 108 two-input gates) were counted in ``sparesdev``, before
+       the port strip moved both macro rows 2.16 um inward and narrowed the
+       band in which the APB registers lie. The 17 um trial shows how
+       coverage follows such shifts (108 on one layout, 96 on the other).
+       ``stripdev`` placed the spares on the strip floorplan but ran no
+       spare check.
+     - medium
+     - The spare check, its matching included, is run on the strip
+       floorplan, and the plan restates the dropped points, the group count
+       and the coverage from that run. If the APB registers lose coverage,
+       the grid's vertical phase is chosen for the band, not the core
+       centre.
+     - ``make spare-check BUILD=build/clock_power``,
+       ``make spare-check-fault``
+   * - 30
+     - The idle aim is at most 0.767 mW, release 1.1's own figure, and
+       ``make clock-power-compare`` fails on any excess. Nothing in the plan
+       lowers idle power, which is the ungated macro tree (0.540 mW), the
+       tree above the root gates and the free-running flops. The plan adds
+       the leakage of 2,592 spare cells, LVT buffers on those ungated trees
+       and more hold cells, so a layout that meets every other aim will
+       fail this one by a few microwatts.
+     - medium
+     - The plan estimates the added idle leakage and either plans a saving
+       in the ungated trees that covers it or sets the idle aim to release
+       1.1's figure plus that estimate, still far below the specification's
+       15% of full load.
+     - ``make clock-power-compare`` on ``build/clock_power``
 
 .. RUNS
 
