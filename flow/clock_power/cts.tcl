@@ -92,9 +92,9 @@ foreach inst [$block getInsts] {
 }
 
 # REGISTER TREE
-# The load-enable gates are copied for each cluster of their flops, which saves a level of
-# buffers under them. No skew is spent on data paths, since every clock pin counts toward the
-# insertion delay and setup has margin without it.
+# The load-enable gates are not copied, and each drives leaf buffers for its flops. No skew is
+# spent on data paths, since every clock pin counts toward the insertion delay and setup has
+# margin without it.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$register_tree_options
 

@@ -6,6 +6,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set macro_root_buffer BUFx12f_ASAP7_75t_L
 set lone_clock_buffer BUFx4_ASAP7_75t_L
+set macro_delay_buffer BUFx2_ASAP7_75t_L  ;# LVT like the tree, so the lead scales with it from SS to FF
 
 # TIMING REPAIR
 # Hold is repaired to 12 ps at every step, so that sign-off keeps 10 ps at FF and SS.

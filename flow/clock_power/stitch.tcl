@@ -89,6 +89,20 @@ proc gate_changes {order} {
     return $changes
 }
 
+proc chain_length {order} {
+    set length 0
+    set previous ""
+    foreach inst $order {
+        lassign [$inst getLocation] x y
+        if {$previous ne ""} {
+            lassign $previous px py
+            set length [expr {$length + abs($x - $px) + abs($y - $py)}]
+        }
+        set previous [list $x $y]
+    }
+    expr {$length / 1000.0}
+}
+
 set chains {}
 set core_chains [expr {$scan_chains - 1}]
 set core_flops [lsort -integer -index 1 $core_flops]
@@ -98,7 +112,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     set last [expr {($chain + 1) * $count / $core_chains - 1}]
     set order [serpentine [lrange $core_flops $first $last]]
     set grouped [by_gate $order]
-    puts "scan: chain $chain changes gate [gate_changes $order] times in location order, [gate_changes $grouped] grouped"
+    puts [format "scan: chain %d changes gate %d times in location order, %d grouped; %.0f um against %.0f um" \
+              $chain [gate_changes $order] [gate_changes $grouped] [chain_length $grouped] [chain_length $order]]
     dict set chains $chain $grouped
 }
 set order [serpentine $apb_flops]
