@@ -744,6 +744,8 @@ so their subtrees start from one point. ``apb_clk`` enters on the south
 edge and has a small tree of its own for the APB side of the crossing. Stage
 registers are gated by their load enables, and a load-enable gate is cloned
 per flop cluster to keep the depth down. Flops and clock buffers use RVT cells.
+Release 1.2 changes the tree: its load-enable gates are not copied, and its
+clock buffers are LVT (Release 1.2: clock power and hold margin).
 
 .. list-table::
    :header-rows: 1
@@ -1233,9 +1235,17 @@ Release 1.2's tree follows the two trials that pay:
 - Leaves keep the tree builder's 64 sinks and 37.5 ps slew. A 60 ps slew aim
   or smaller clusters gave more buffers and more power.
 - The macros keep their own tree and their lead of about 40 ps on the flop
-  mean at SS, with an LVT root. The lead protects the macro inputs' hold at FF
-  (55 ps of hold in the macro views), and the hold-cell area was budgeted on
-  it, so it stays.
+  mean at SS. The lead protects the macro inputs' hold at FF (55 ps of hold in
+  the macro views), and the hold-cell area was budgeted on it, so it stays.
+  The whole macro tree is LVT, its delay chain included, so that the lead
+  scales from SS to FF as the register tree does. At FF release 1.1's lead
+  was 8.9 to 22.5 ps, and hold repair then touched 15 macro inputs. The lead
+  at FF must stay at least 8.9 ps, and ``make clock-measure`` reports it with
+  the macro-input hold ends.
+- One leaf buffer drives both macros of a facing pair, whose clock pins stand
+  about 15 um apart across the channel. A trial on release 1.0's placement
+  gave 17 cells and 838 um of wire, against 29 cells and 989 um with a leaf
+  buffer for each macro. This is also the idle saving (below).
 
 With placement-estimated wires the trials put the latest pin about 25 ps
 earlier than release 1.1's (370 against 395 ps). Release 1.1's routed tree
@@ -1246,6 +1256,15 @@ deepest. Removing it would need a hand-built trunk that delays the deep
 branches' gates less than the shallow ones', which the tree builder does not
 balance (branches behind a listed net are left as they are).
 
+We keep the aim of 300 ps, and the first layout measures how far the tree is
+from it. If it misses, the next attempts are, in order: non-default rules on
+every level of the register tree, which cuts the wire resistance of the long
+branches to the queue and fill columns; and the queue and fill gates moved
+toward their columns while the others stay at the centre, so that the
+deepest branches get shorter without lengthening the trunk to the shallow
+ones. An aim that three attempts miss is listed as pending with its best
+figure.
+
 Hold margin
 ~~~~~~~~~~~
 
@@ -1255,10 +1274,21 @@ gate. A scan hop then crosses between two gates' leaves only where the gate
 changes. Without copies, flops behind one gate share its leaf buffers, so
 most hops see the skew of one small subtree. Hold is then repaired to 12 ps
 after the tree, 14 ps on global routes and 12 ps after detailed routing
-(release 1.1: 5, 10 and 2 ps). In release 1.1 the hold cells took 5.11% of cell
-area with most of them on the macro inputs. Raising the margin by 10 ps on the
-few hundred remaining cross-gate hops costs about one HB1 cell each, about
-0.3% of cell area, so we expect about 6% against the aim of 7%.
+(release 1.1: 5, 10 and 2 ps). In release 1.1 the hold cells took 5.11% of
+cell area. The first routed run repaired 1,181 scan ends, 546 data ends and
+15 macro inputs (First clock tree, routing and GDS, in the run records), so
+the raised margin applies to all of these. One HB1xp67 (0.058 um2) more on
+each of about 1,740 ends is about 100 um2, which would take the share to
+about 7%. Grouping the chains takes most scan ends out of that count, since a
+hop within one gate's leaves sees only that subtree's skew. If the share
+still exceeds 7%, the higher margin is kept for the scan ends only and the
+data ends return to release 1.1's margins.
+
+Grouping costs scan wire where a gate's flops spread over the chain's strip.
+The stitch stage reports each chain's Manhattan length grouped and in
+location order, and the growth must stay under half again (1.5 times), or
+global routing would carry it in the middle band that the port strip
+narrowed.
 
 Aims
 ~~~~
@@ -1315,6 +1345,14 @@ scripts.
      - +65.2 ps
      - at least +50 ps
      - goal ``setup_slack_func_SS_ns``
+
+Idle power is what the ungated trees and the free-running flops take, with
+leakage. Release 1.2 adds leakage: 2,592 spare cells, LVT buffers on the
+ungated trees and more hold cells. At TT the whole block's leakage was 9 uW
+in release 1.1, so these add a few microwatts. The macro tree with one leaf
+buffer for each pair saves about 12 buffers of internal power and 15% of its
+wire, a few tens of microwatts, which covers that. The idle aim therefore
+stays at release 1.1's figure.
 
 The 85% is counted on the whole clock network, so that a saving in one part
 cannot hide behind a loss in another. The sign-off command prices the clock
