@@ -62,7 +62,7 @@ proc serpentine {flops} {
 }
 
 # Within a chain, the flops behind one load-enable gate follow each other, in the order in which
-# the serpentine first reaches that gate. A scan hop then crosses from one gate's leaves to
+# the serpentine first reaches that gate (lsort is stable). A scan hop then crosses from one gate's leaves to
 # another's only where the gate changes, and those few hops carry the skew between leaves.
 proc by_gate {order} {
     set rank {}
@@ -75,7 +75,7 @@ proc by_gate {order} {
         incr index
     }
     set keyed [lsort -integer -index 2 $keyed]
-    lmap entry [lsort -integer -stable -index 1 $keyed] { lindex $entry 0 }
+    lmap entry [lsort -integer -index 1 $keyed] { lindex $entry 0 }
 }
 
 proc gate_changes {order} {
