@@ -8,6 +8,7 @@ module gate_check_tb;
   localparam real ClkHalfNs = 0.588;
   localparam real ApbHalfNs = 5.0;
   localparam int  QuietCycles = 16;
+  localparam int  DerivedTail = 9;    // last line taken into a full fill buffer
   localparam int  ResetCycles = 8;
   localparam int  MidResetCycles = 4;
   localparam int  IdleWindow = 40;
@@ -19,6 +20,8 @@ module gate_check_tb;
   localparam logic [47:0] LineC = 48'h0000_2468_0c60;
   localparam logic [47:0] LineD = 48'h0000_2468_1480;
   localparam logic [47:0] Missing = 48'h0000_0bad_0020;
+  localparam logic [47:0] StreamBase = 48'h0000_3579_0000;
+  localparam logic [47:0] LineStep = 48'h20;
 
   logic         clk = 1'b0;
   logic         apb_clk = 1'b0;
@@ -191,10 +194,74 @@ module gate_check_tb;
     rst_n = 1'b1;
   endtask
 
-  // An idle window must start within the quiet cycles of the rule, and the last edge with work
-  // after a request gives the tail that the rule allows for.
+  // Missing lookups, each held on lkp_valid until taken, for as long as the stream offers fills.
+  bit fills_offered;
+
+  task automatic missing_lookups();
+    int count = 0;
+    while (!fills_offered) begin
+      int waited = 0;
+      @(negedge clk);
+      lkp_valid = 1'b1;
+      lkp_addr = Missing + 48'(count++) * LineStep;
+      while (lkp_ready !== 1'b1) begin
+        @(negedge clk);
+        if (++waited > WaitLimit) begin
+          report("no lkp_ready during the fill stream");
+          break;
+        end
+      end
+    end
+    @(negedge clk);
+    lkp_valid = 1'b0;
+    lkp_addr = 'x;
+  endtask
+
+  // Fills back to back, the next offered in the cycle after each transfer.
+  task automatic fill_stream(int lines);
+    logic [47:0] address;
+    fills_offered = 1'b0;
+    for (int line = 0; line < lines; line++) begin
+      int waited = 0;
+      @(negedge clk);
+      address = StreamBase + 48'(line) * LineStep;
+      fill_valid = 1'b1;
+      fill_addr = address;
+      fill_last = 3'd7;
+      for (int slot = 0; slot < 8; slot++)
+        fill_ops[64 * slot +: 64] = op(address, slot);
+      fill_imm = {16'h2222, address};
+      if (line == lines - 1)
+        fills_offered = 1'b1;
+      while (fill_ready !== 1'b1) begin
+        @(negedge clk);
+        if (++waited > WaitLimit) begin
+          report("no fill_ready during the fill stream");
+          break;
+        end
+      end
+    end
+    @(negedge clk);
+    fill_valid = 1'b0;
+    fill_addr = 'x;
+    fill_last = 'x;
+    fill_ops = 'x;
+    fill_imm = 'x;
+  endtask
+
+  task automatic fills_and_missing_lookups(int lines);
+    fork
+      fill_stream(lines);
+      missing_lookups();
+    join
+  endtask
+
+  // An idle window must start within the quiet cycles of the rule. The last gate edge and the
+  // last chip enable after the last request give the tail, which must stay within the derived one.
   task automatic idle_window(string after, bit measure_tail);
     int waited = 0;
+    int gate_tail;
+    int enable_tail;
     int tail;
     while (phase != PhaseIdle) begin
       @(negedge clk);
@@ -205,8 +272,13 @@ module gate_check_tb;
     end
     repeat (IdleWindow) @(negedge clk);
     if (measure_tail) begin
-      tail = (last_work_edge > last_request_edge) ? last_work_edge - last_request_edge : 0;
-      $display("GATE CHECK tail after %s: %0d cycles", after, tail);
+      gate_tail = (last_gate_edge > last_request_edge) ? last_gate_edge - last_request_edge : 0;
+      enable_tail = (last_enable_edge > last_request_edge) ? last_enable_edge - last_request_edge : 0;
+      tail = (gate_tail > enable_tail) ? gate_tail : enable_tail;
+      $display("GATE CHECK tail after %s: last gate edge %0d and last chip enable %0d cycles after the last request",
+               after, gate_tail, enable_tail);
+      if (tail > DerivedTail)
+        report($sformatf("tail of %0d cycles after %s, over the derived %0d", tail, after, DerivedTail));
       if (tail > tail_cycles)
         tail_cycles = tail;
     end
@@ -242,6 +314,13 @@ module gate_check_tb;
     look_up(Missing);
     idle_window("two hits and a miss", 1'b1);
 
+    fills_and_missing_lookups(3);
+    idle_window("three fills back to back with missing lookups", 1'b1);
+
+    // From the fourth line on, each is taken into a full buffer, which gives the longest tail.
+    fills_and_missing_lookups(6);
+    idle_window("six fills back to back with missing lookups", 1'b1);
+
     // Lines held in the queue and a fill in the buffer when the reset comes.
     ren_ready = 1'b0;
     look_up(LineA);
@@ -257,10 +336,10 @@ module gate_check_tb;
                        gates_seen, macros_seen, Gates, Macros));
     if (reset_checks < Gates * (ResetCycles + MidResetCycles))
       report($sformatf("only %0d gate edges checked in reset", reset_checks));
-    if (idle_checks < Gates * 5 * IdleWindow)
+    if (idle_checks < Gates * 7 * IdleWindow)
       report($sformatf("only %0d gate cycles checked idle", idle_checks));
-    if (tail_cycles > QuietCycles)
-      report($sformatf("work went on for %0d cycles after the last request", tail_cycles));
+    if (tail_cycles < DerivedTail)
+      report($sformatf("longest tail of %0d cycles, short of the derived %0d", tail_cycles, DerivedTail));
 
     if (errors == 0)
       $display("GATE CHECK PASS: %0d gates and %0d macros, %0d gate edges in reset and %0d gate cycles idle checked, longest tail %0d cycles",

@@ -11,7 +11,8 @@ package uoc_gate_check_pkg;
 
   phase_t phase;                      // of the cycle that the next clk edge ends
   int     edge_count = 0;
-  int     last_work_edge = 0;         // last edge that a root gate passed or a macro sampled its enable high
+  int     last_gate_edge = 0;         // last edge that a root gate passed
+  int     last_enable_edge = 0;       // last edge at which a macro sampled its chip enable high
   int     gates_seen = 0;
   int     macros_seen = 0;
   int     reset_checks = 0;
@@ -63,7 +64,7 @@ module uoc_clock_gate_checks (
 
   always @(negedge clk) begin
     if (rose)
-      last_work_edge = edge_count;
+      last_gate_edge = edge_count;
     case (closing_phase)
       PhaseResetFirst, PhaseReset: begin
         reset_checks++;
@@ -102,7 +103,7 @@ module uoc_macro_enable_checks (
   // testbench counts the edge itself only after this process has run.
   always @(posedge clk) begin
     if (chip_enable !== 1'b0)
-      last_work_edge = edge_count + 1;
+      last_enable_edge = edge_count + 1;
     case (phase)
       PhaseReset:
         if (chip_enable !== 1'b0)
