@@ -273,7 +273,8 @@ pointer-check-fault-fill pointer-check-fault-store:
 # The root clock gates and the macro chip enables against their rules in reset and in idle
 # cycles, on the RTL of release 1.0 and on the patched RTL of release 1.1, in the four-state
 # simulator. The sign-off command's testbench cannot take this top, which reaches inside the design.
-.PHONY: gate-check gate-check-fault gate-check-fault-tag gate-check-fault-queue gate-check-fault-fill
+.PHONY: gate-check gate-check-fault gate-check-fault-tag gate-check-fault-queue gate-check-fault-fill \
+        gate-check-fault-tail
 include tools/gate_check.mk
 GATE_DIR := build/gatechk
 GATE_RTL := rtl/uoc_pkg.sv $(filter-out rtl/uoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -290,10 +291,12 @@ gate-check: eco-source
 	printf '%s\n' $(GATE_ECO_RTL) $(GATE_TB) > $(GATE_DIR)/release_1_1.f
 	$(call GATE_CHECK,$(GATE_DIR)/release_1_1.f,$(GATE_DIR)/release_1_1.log)
 
-# The check must fail on each of three copies of the RTL, one for each survivor of the sign-off
+# The check must fail on each of four copies of the RTL. Three carry a survivor of the sign-off
 # command's mutant draw at seed 4: lookup_issue stuck at 1 in the tag macros' chip enable, rst_n
-# stuck at 1 in the queue gate's ~rst_n, and rst_n inverted in the fill gate's ~rst_n.
-gate-check-fault: gate-check-fault-tag gate-check-fault-queue gate-check-fault-fill
+# stuck at 1 in the queue gate's ~rst_n, and rst_n inverted in the fill gate's ~rst_n. The fourth
+# holds the fill gate open 3 cycles after the buffer empties, which stays inside the idle window,
+# so only the limit on the tail catches it.
+gate-check-fault: gate-check-fault-tag gate-check-fault-queue gate-check-fault-fill gate-check-fault-tail
 
 gate-check-fault-tag: GATE_FAULT_FILE := uoc_tag_lookup.sv
 gate-check-fault-tag: GATE_FAULT_EDIT := s/assign tag_enable\[h\] = lookup_issue | /assign tag_enable[h] = 1'b1 | /
@@ -307,7 +310,11 @@ gate-check-fault-fill: GATE_FAULT_FILE := uoc_pipeline_control.sv
 gate-check-fault-fill: GATE_FAULT_EDIT := s/assign fill_clock_enable = ~rst_n | /assign fill_clock_enable = rst_n | /
 gate-check-fault-fill: GATE_FAULT_SAYS := gate_check_tb.dut.u_cg_fill passed no clock edge in reset
 
-gate-check-fault-tag gate-check-fault-queue gate-check-fault-fill:
+gate-check-fault-tail: GATE_FAULT_FILE := uoc_pipeline_control.sv
+gate-check-fault-tail: GATE_FAULT_EDIT := s/assign fill_clock_enable = ~rst_n | fill_valid | fill_pending;/logic [2:0] fill_pending_delayed; always_ff @(posedge clk) fill_pending_delayed <= {fill_pending_delayed[1:0], fill_pending}; assign fill_clock_enable = ~rst_n | fill_valid | fill_pending | (|fill_pending_delayed);/
+gate-check-fault-tail: GATE_FAULT_SAYS := tail of 12 cycles after six fills back to back with missing lookups, over the derived 9
+
+gate-check-fault-tag gate-check-fault-queue gate-check-fault-fill gate-check-fault-tail:
 	rm -rf $(GATE_DIR)/$@
 	mkdir -p $(GATE_DIR)/$@/rtl
 	cp $(GATE_RTL) $(GATE_DIR)/$@/rtl/
