@@ -1118,8 +1118,9 @@ Clock gate and macro enable check
 rules in Clock gating and macro enables in idle and reset. Its top,
 ``tb/gate_check_tb.sv``, starts the block from all X in the four-state
 simulator and drives a reset of 8 cycles, two APB accesses, three fills, two
-hits and a miss, and a reset of 4 cycles with three lines held in the queue
-and a fill in the buffer. It works out the phase of each cycle from the ports
+hits and a miss, three and then six fills back to back with missing lookups
+held on ``lkp_valid``, and a reset of 4 cycles with three lines held in the
+queue and a fill in the buffer. It works out the phase of each cycle from the ports
 alone, and checkers bound into every ``uoc_clock_gate`` and SRAM wrapper
 report:
 
@@ -1128,15 +1129,21 @@ report:
 - a root gate whose clock leaves 0 in an idle cycle,
 - a chip enable that is not 0 in an idle cycle, or at an edge of a reset after
   its first,
-- a register with a reset behind a gate that is unknown when ``rst_n`` rises.
+- a register with a reset behind a gate that is unknown when ``rst_n`` rises,
+- a last root gate edge or last chip enable more than 9 cycles after the last
+  request, the tail derived in Clock gating and macro enables in idle and
+  reset.
 
-A rise from 0 to X counts as no edge. The run also fails unless checkers were
-bound to 6 gates and 20 macros and every idle window was reached. It runs on
+The tail is printed after each phase with traffic. A rise from 0 to X counts
+as no edge. The run also fails unless checkers were
+bound to 6 gates and 20 macros, every idle window was reached and the
+longest tail reached the derived 9 cycles. It runs on
 the RTL of release 1.0 and on the patched RTL of release 1.1.
 
-``make gate-check-fault`` runs the check on three copies of the RTL, each
-with one of the mutants that survived the sign-off command's draw at seed 4,
-and passes only when each run fails with its own message:
+``make gate-check-fault`` runs the check on four copies of the RTL, three
+with one of the mutants that survived the sign-off command's draw at seed 4
+and one with a fill gate held open too long, and passes only when each run
+fails with its own message:
 
 .. list-table::
    :header-rows: 1
@@ -1153,10 +1160,16 @@ and passes only when each run fails with its own message:
    * - ``rst_n`` inverted in the ``~rst_n`` of ``fill_clock_enable``
        (``uoc_pipeline_control``)
      - ``...u_cg_fill passed no clock edge in reset``
+   * - ``fill_pending`` in ``fill_clock_enable`` kept for 3 more cycles
+       through a shift register (``uoc_pipeline_control``)
+     - ``tail of 12 cycles after six fills back to back with missing
+       lookups, over the derived 9``
 
 CI and ``make signoff`` run both targets. The sign-off command's testbench
 cannot carry this check, for the same reason as the pointer check, so its own
-draw at seed 4 still counts the three mutants as survivors.
+draw at seed 4 still counts the three mutants as survivors. The delayed fill
+gate stays inside the 16-cycle window, so only the limit on the tail catches
+it.
 
 Release 1.2: clock power and hold margin
 ----------------------------------------
