@@ -39,6 +39,10 @@ foreach gate $root_gates {
     set_dont_touch [$gate getName]
     if {$mode eq "centroid"} {
         place_inst -name [$gate getName] -location $centroid([$gate getName])
+    } elseif {[string match toward* $mode] && [regexp {u_cg_(queue|fill)} [$gate getName]]} {
+        set share [lindex [split $mode :] 1]
+        lassign $centroid([$gate getName]) cx cy
+        place_inst -name [$gate getName] -location [list [expr {124.2 + $share * ($cx - 124.2)}] [expr {109.2 + $share * ($cy - 109.2)}]]
     } else {
         place_inst -name [$gate getName] -location {124.2 109.2}
     }
