@@ -218,9 +218,9 @@ foreach iterm $macro_pins {
 # The SDC is read again so that the port budgets count from the mean arrival of the built tree.
 read_sdc $flow_sdc
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
 detailed_placement
 check_placement
 

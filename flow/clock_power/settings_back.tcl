@@ -9,6 +9,9 @@ set lone_clock_buffer BUFx4_ASAP7_75t_L
 set macro_delay_buffer BUFx2_ASAP7_75t_L  ;# LVT like the tree, so the lead scales with it from SS to FF
 
 # TIMING REPAIR
+# Setup is repaired after the tree with the aim of 50 ps and room for routing, because a path
+# between a padded and an unpadded branch sees the tree's skew only from here on.
+set cts_setup_margin 60          ;# ps
 # Hold is repaired to 12 ps at every step, so that sign-off keeps 10 ps at FF and SS.
 set hold_margin 12               ;# ps, after the tree
 set route_hold_margin 14         ;# ps, on global routes
