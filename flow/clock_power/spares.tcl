@@ -130,7 +130,7 @@ for {set column 0} {$column < $columns} {incr column} {
                 set area [expr {$area + [$master getWidth] * [$master getHeight]}]
                 if {$name ne "flop"} { lappend kept [$inst getName] }
                 if {$name eq "tie"} {
-                    set net [odb::dbNet_create $block ${prefix}_${name}_$index]
+                    set net [odb::dbNet_create $block ${prefix}_tied_$index]
                     foreach iterm [$inst getITerms] {
                         if {[$iterm isOutputSignal]} { $iterm connect $net }
                     }
