@@ -12,7 +12,9 @@ set macro_delay_buffer BUFx2_ASAP7_75t_L  ;# LVT like the tree, so the lead scal
 # Setup is repaired after the tree with the aim of 50 ps and room for routing, because a path
 # between a padded and an unpadded branch sees the tree's skew only from here on.
 set cts_setup_margin 60          ;# ps
-# Hold is repaired to 12 ps at every step, so that sign-off keeps 10 ps at FF and SS.
+# Hold is repaired to 12 ps or more at every step, so that sign-off keeps 10 ps at FF and SS.
+# Sign-off's extraction read the input ports' hold 3.5 ps below the router's, so the last step
+# aims 4 ps higher.
 set hold_margin 12               ;# ps, after the tree
 set route_hold_margin 14         ;# ps, on global routes
-set routed_hold_margin 12        ;# ps, after detailed routing
+set routed_hold_margin 16        ;# ps, after detailed routing
