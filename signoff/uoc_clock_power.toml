@@ -152,7 +152,7 @@ built = "build/clock_power/views/uoc_clock.rpt"
 # do not change. Everything below M8 is laid out again.
 [frozen]
 start = "build/defeature/final.def"
-keep = ["pins", "pin_order", "outline", "layers"]
+keep = ["pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 reason = "release 1.2 is placed and routed again from synthesis inside release 1.1's outline, pins and top supply mesh"
 
