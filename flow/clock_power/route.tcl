@@ -79,10 +79,13 @@ proc hold_misses {margin} {
     return $pins
 }
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set misses [hold_misses $routed_hold_margin]
-puts "route: [llength $misses] ends under the hold margin after detailed routing"
-if {[llength $misses]} {
+# A macro input can need more than one delay cell, so the patch is repeated on the new wires,
+# three rounds at most.
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    set misses [hold_misses $routed_hold_margin]
+    puts "route: [llength $misses] ends under the hold margin after detailed routing, round $round"
+    if {![llength $misses]} break
     global_route -start_incremental
     foreach pin $misses {
         set patch [insert_buffer -load_pins [get_pins $pin] -buffer_cell $hold_patch_cell -buffer_name hold_patch \
