@@ -26,7 +26,8 @@ R12_FLOW := flow/$(R12)
 ifeq ($(BUILD),$(R12_BUILD))
 RTL_FILES := $(patsubst rtl/%,build/defeature/source/rtl/%,$(RTL_FILES))
 stage_script = $(or $(wildcard $(R12_FLOW)/$(1).tcl),flow/$(1).tcl)
-STAGE_SETTINGS := $(wildcard $(R12_FLOW)/settings*.tcl) tools/clock_power_hooks.tcl
+STAGE_SETTINGS := $(R12_FLOW)/settings.tcl $(R12_FLOW)/settings_spares.tcl
+R12_BACK_END := $(R12_FLOW)/settings_back.tcl tools/clock_power_hooks.tcl
 export RELEASE_HOOKS := tools/clock_power_hooks.tcl
 DETAIL_FROM := $(if $(wildcard $(R12_FLOW)/spares.tcl),9_spares,9_stitch)
 CLOCK_MAX_INSERTION := 300
@@ -121,8 +122,8 @@ $(BUILD)/reports/placed.png: $(BUILD)/10_detail.odb flow/picture.tcl
 # colours for the documents), and the checks of the clock targets and of the hold buffers' area.
 .PHONY: cts route gds final-picture clock-report scan-enable-report hold-area back-end-checks back-end-checks-fault
 BACK_END := flow/common_back.tcl flow/settings_back.tcl tools/router_hooks.tcl
-$(eval $(call stage,cts,11_cts,$(BUILD)/10_detail.odb $(BACK_END)))
-$(eval $(call stage,route,final,$(BUILD)/11_cts.odb $(BACK_END)))
+$(eval $(call stage,cts,11_cts,$(BUILD)/10_detail.odb $(BACK_END) $(R12_BACK_END)))
+$(eval $(call stage,route,final,$(BUILD)/11_cts.odb $(BACK_END) $(R12_BACK_END)))
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -31,8 +31,9 @@ clock-power-signoff: clock-power
 	$(MAKE) --no-print-directory clock-power-scripts || status=1; \
 	exit $$status
 
+# Every script runs even where one fails, so that a listed miss does not hide the others.
 clock-power-scripts: eco-source
-	$(R12_MAKE) back-end-checks scan-shift reset-check power-ratio vt-mix check-floorplan spare-check \
+	$(R12_MAKE) -k back-end-checks scan-shift reset-check power-ratio vt-mix check-floorplan spare-check \
 	    spare-check-fault clock-measure \
 	    POWER_NETLIST=$(R12_BUILD)/final.v POWER_DEF=$(R12_BUILD)/final.def \
 	    POWER_SPEF=$(R12_SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(R12_BUILD)/final.v
