@@ -16,6 +16,24 @@ uoc,setup_slack_ns,0.065321
 uoc,synth_cells,23302
 uoc,timed_endpoints,36524
 uoc,wire_length_um,431155
+uoc_clock_power,bench_lookup_latency_cycles,5
+uoc_clock_power,bench_ops_per_cycle,8
+uoc_clock_power,bench_stream_end_ns,3361.9
+uoc_clock_power,bench_stream_start_ns,524.2
+uoc_clock_power,cell_area_um2,5345.2
+uoc_clock_power,cell_power_mw,9.86617
+uoc_clock_power,core_area_um2,38842.9
+uoc_clock_power,die_area_um2,40956.4
+uoc_clock_power,excepted_endpoints,1184
+uoc_clock_power,exceptions,18
+uoc_clock_power,hold_slack_ns,0.014964
+uoc_clock_power,max_delays_ns,1.176
+uoc_clock_power,period_ns,1.176
+uoc_clock_power,power_mw,100.454
+uoc_clock_power,setup_slack_ns,0.087188
+uoc_clock_power,synth_cells,23213
+uoc_clock_power,timed_endpoints,35846
+uoc_clock_power,wire_length_um,438420
 uoc_defeature,bench_lookup_latency_cycles,5
 uoc_defeature,bench_ops_per_cycle,8
 uoc_defeature,bench_stream_end_ns,3361.9
