@@ -33,11 +33,13 @@ clock-power-signoff: clock-power
 
 # Every script runs even where one fails, so that a listed miss does not hide the others.
 clock-power-scripts: eco-source
+	@status=0; \
 	$(R12_MAKE) -k back-end-checks scan-shift reset-check power-ratio vt-mix check-floorplan spare-check \
 	    spare-check-fault clock-measure \
 	    POWER_NETLIST=$(R12_BUILD)/final.v POWER_DEF=$(R12_BUILD)/final.def \
-	    POWER_SPEF=$(R12_SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(R12_BUILD)/final.v
-	$(MAKE) --no-print-directory clock-power-compare clock-power-compare-fault
+	    POWER_SPEF=$(R12_SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(R12_BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory clock-power-compare clock-power-compare-fault || status=1; \
+	exit $$status
 
 # Clock network and standard-cell power of release 1.2 against release 1.1's, each from the power
 # ratio's run on its routed layout with the sign-off extraction.

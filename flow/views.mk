@@ -27,9 +27,10 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_p
     $(VIEWS)/$(DESIGN)_clock.rpt
 block-views: $(VIEW_FILES)
 
-# The views of a release come from its layout: make views builds them from VIEWS_FROM, the ECO
-# layout of release 1.1 unless given, and make views VIEWS_FROM=build/uoc from release 1.0.
-VIEWS_FROM ?= $(ECO_BUILD)
+# The views of a release come from its layout: make views builds them from VIEWS_FROM, the
+# release 1.2 layout unless given, make views VIEWS_FROM=build/defeature from release 1.1 and
+# VIEWS_FROM=build/uoc from release 1.0.
+VIEWS_FROM ?= $(R12_BUILD)
 ifeq ($(BUILD),$(VIEWS_FROM))
 views views-update views-check views-fault: %: block-%
 else
