@@ -24,3 +24,12 @@ signoff_clock_final,e1306d6,3,sign-off,23302,7498,206,5248,241.4 x 160.9,54.3,65
 eco_defeature_trial,e1306d6+8be6594,3,detailed route,23213,7500,206,5252,241.4 x 160.9,54.32,69.7,0,4.6,0,0,0
 eco_defeature,e1306d6+8be6594,3,detailed route,23213,7500,206,5252,241.4 x 160.9,54.32,69.7,0,4.7,0,0,0
 signoff_defeature,e1306d6+8be6594,3,sign-off,23213,7500,206,5252,241.4 x 160.9,54.32,65.2,0,4.1,0,0,0
+clock_power_uncopied_lvt,e1306d6+8be6594,3,detailed route,23213,7500,206,,241.4 x 160.9,,31.4,0,12.2,0,0,0
+clock_power_ndr_full,e1306d6+8be6594,3,detailed route,23213,7500,206,,241.4 x 160.9,,80.3,0,12.2,0,0,0
+clock_power_gates_pulled,e1306d6+8be6594,3,detailed route,23213,7500,206,,241.4 x 160.9,,92.8,0,10.1,0,0,0
+clock_power_gates_at_flops,e1306d6+8be6594,3,detailed route,23213,7500,206,,241.4 x 160.9,,91.9,0,7.3,0,0,0
+clock_power_setup_margin,e1306d6+8be6594,3,detailed route,23213,7500,206,,241.4 x 160.9,,92.7,0,12.0,0,0,0
+signoff_clock_power_first,e1306d6+8be6594,3,sign-off,23213,7500,206,5368.5,241.4 x 160.9,,95.4,0,7.1,0,0,0
+clock_power_clusters_64,e1306d6+8be6594,3,detailed route,23213,7500,206,,241.4 x 160.9,,82.9,0,9.3,0,0,0
+clock_power,e1306d6+8be6594,3,detailed route,23213,7500,206,5345,241.4 x 160.9,54.56,82.9,0,16.0,0,0,0
+signoff_clock_power,e1306d6+8be6594,3,sign-off,23213,7500,206,5345,241.4 x 160.9,54.56,87.2,0,15.0,0,0,0
