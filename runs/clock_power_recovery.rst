@@ -102,7 +102,7 @@ Clock tree
      - 281.5 / 288.5 / 291.2
      - 3, 4
    * - Register side (227)
-     - 
+     - 324.3 / 325.5 / 326.2
      - 289.5 / 295.4 / 298.8
      - 4, 5
    * - Macro pins, lead on the flop mean
@@ -203,8 +203,9 @@ Power
 
 ``make clock-power-compare`` passes with these. The sign-off command prices the
 clock at 2.469 mW against 2.990 (82.6%) and the standard cells at 9.866 mW
-against 10.384. Idle over full load is 5.4% (6.1%). The spare cells add 0.004
-mW of leakage or less, inside the 0.015 mW of the whole block.
+against 10.384. Idle over full load is 5.4% (6.1%). Leakage at full load rose from 0.009 to
+0.013 mW, for the spare cells, the LVT clock buffers and the hold cells
+together.
 
 Timing
 ------
