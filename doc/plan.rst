@@ -1422,6 +1422,53 @@ with its own activity and extraction, so its figure is smaller than the
 script's, and both must fall by the same share. Setup keeps 50 ps, so that
 margin is not traded for power.
 
+Result
+~~~~~~
+
+The signed-off layout (run ``signoff_clock_power``, record Clock power and
+hold recovery, release 1.2) meets every aim but one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Release 1.2
+     - Met
+   * - Clock network power, 85% of 3.585 mW
+     - 2.961 mW (82.6%)
+     - yes
+   * - Standard-cell power, full load and idle
+     - 11.922 and 0.639 mW
+     - yes
+   * - Sign-off clock power, 2.54 mW
+     - 2.469 mW
+     - yes
+   * - Latest clk pin at SS, 300 ps
+     - 303.2 ps
+     - no
+   * - Skew, 80 ps
+     - 46.2 ps
+     - yes
+   * - Hold, 10 ps in both modes at SS and FF
+     - +15.0 ps at FF, +30.0 ps at SS
+     - yes
+   * - Hold cells, 7%
+     - 4.16%
+     - yes
+   * - Setup at SS, 50 ps
+     - +87.2 ps
+     - yes
+
+The latest pin was tried five more ways after the first layout (the run
+record lists them), and the best, with leaf clusters of 64 sinks, is 3.2 ps
+over. It stays on the pending list. Leaf clusters of 64 were not in the plan:
+the tree builder does not fill its clusters behind a gate to 64 by itself,
+and asking for it saved 0.1 mW and a few picoseconds in a trial. Setup is
+repaired to 60 ps after the tree, because a path between a padded and an
+unpadded branch loses up to 50 ps there, and the hold patch after detailed
+routing repeats until no end is left, at 16 ps, because sign-off's
+extraction reads the input ports 3.5 ps below the router's.
+
 Release 1.2: spare cells
 ------------------------
 
