@@ -7,25 +7,32 @@ the east, and the core's APB bus and scan at the south. It is one flat hard
 block with 20 SRAM macros inside, signed off on its own. Its ports, ordering
 rules and registers are specified in Interface of the micro-op cache, and its
 floorplan and budgets in Micro-op cache plan. These notes give what the core
-around it must provide, for the layout of release 1.1, the defeature ECO on
-the release 1.0 layout, signed off in run ``signoff_defeature``. Figures that
-rest on the macros' abstract, typical-only views are estimates, and are
-marked so.
+around it must provide, for the layout of release 1.2, laid out again from
+synthesis with release 1.1's function and signed off in run
+``signoff_clock_power``. Figures that rest on the macros' abstract,
+typical-only views are estimates, and are marked so.
 
-Release 1.1 changes, for the integrator:
+Release 1.2 changes, for the integrator:
 
-- CTRL bits 1 (MOVE_ELIM_DISABLE) and 2 (ZERO_IDIOM_DISABLE), for software
-  (Interface of the micro-op cache, Defeature bits). Both reset to 0, so the
-  block behaves as release 1.0 until they are written.
-- Outline, pins, pin order and the LEF are unchanged, and the LEF and pin
-  order rebuilt from the ECO layout equal release 1.0's byte for byte.
-- Two flops join the register clock tree and scan chain 5, which now holds
-  496 flops. The core's scan patterns must be made from the release 1.1
-  netlist.
-- The latest ``clk`` pin moves from 337.9 to 338.6 ps at SS, and skew from
-  52.2 to 52.9 ps. The flop mean stays at 324.6 ps.
-- The SPEF views are now the sign-off extraction, and Liberty models of
-  shift mode come beside the functional ones (Views handed over).
+- Function, outline, pins, pin order, the LEF and the M8/M9 supply straps are
+  release 1.1's. The LEF and pin order rebuilt from the release 1.2 layout
+  equal the committed ones byte for byte, and sign-off held the pins, their
+  order, the outline and the M8/M9 straps with their vias to release 1.1's
+  layout.
+- The clock tree is new. The latest ``clk`` pin moves from 338.6 to 303.2 ps
+  at SS and the flop mean from 324.6 to 291.2 ps, while the flops now spread
+  over 40 ps (23 ps in release 1.1) and skew is 46.2 ps. The core's tree must
+  balance the block to the new mean (Clocks).
+- Every port's first or last cell stands within 4.0 um of its pin, in a strip
+  of rows between the port edges and the macro rows, so no port net carries a
+  long wire before its first cell.
+- Spare cells stand on a 15 um grid for metal-only changes (Spare cells).
+- The scan chains were stitched anew, grouped by load-enable gate, so the
+  core's scan patterns must come from the release 1.2 netlist.
+
+Release 1.1 added CTRL bits 1 (MOVE_ELIM_DISABLE) and 2 (ZERO_IDIOM_DISABLE)
+for software (Interface of the micro-op cache, Defeature bits). Both reset to
+0.
 
 Outline and placement
 ---------------------
@@ -156,30 +163,30 @@ between early and late, on the routed and extracted layout:
      - Limit
      - Note
    * - Flops, min / mean / max (ps)
-     - 315.2 / 324.6 / 338.6
-     - 169.1 / 179.0 / 188.0
+     - 263.3 / 291.2 / 303.2
+     - 156.0 / 172.5 / 183.0
      -
      - 7,418 flops
    * - Macro clock pins, min / max (ps)
-     - 285.7 / 292.3
-     - 157.1 / 168.1
+     - 256.9 / 264.4
+     - 156.7 / 161.4
      -
      - 20 pins
    * - Insertion, latest pin (ps)
-     - 338.6
-     - 188.0
+     - 303.2
+     - 183.0
      - 350 at SS
      -
    * - Skew, flops and macro pins (ps)
-     - 52.9
-     - 31.0
+     - 46.2
+     - 27.1
      - 80
      -
 
-The macro clock pins are 32 to 39 ps ahead of the flop mean at SS on purpose,
-because hold at the macro inputs relies on that lead. The macros' Liberty views
+The macro clock pins are 27 to 34 ps ahead of the flop mean at SS and 11 to
+16 ps at FF on purpose, because hold at the macro inputs relies on that lead. The macros' Liberty views
 model no clock insertion inside the macro, so arrivals are taken at their
-``clk`` pins. ``apb_clk`` reaches its 82 flops at 130.0 to 131.2 ps at SS.
+``clk`` pins. ``apb_clk`` reaches its 82 flops at 99.5 to 100.3 ps at SS.
 The core's tree balances the block to the mean ``clk`` arrival, and the clock
 report lists every macro pin and the tree's structure.
 
@@ -306,7 +313,7 @@ Scan
      - Ports
    * - 0 to 14
      - ``clk``
-     - 494 or 495, and 496 in chain 5
+     - 494 or 495
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``apb_clk``
@@ -321,9 +328,10 @@ drives every scan multiplexer and the test enable of every clock gate.
 
 Both sign-off modes hold ``scan_en`` constant, so its own transition is timed
 only by the flow constraints: an input on ``clk`` with 470 ps and on
-``apb_clk`` with 4 ns, minimum 0. On the routed layout of release 1.1 its
-setup slack is +83.1 ps at SS against ``clk`` and its hold slack +38.4 ps at
-FF against ``clk`` and +64.1 ps against ``apb_clk``. The core must therefore change
+``apb_clk`` with 4 ns, minimum 0. On the routed layout of release 1.2 its
+setup slack is +156.4 ps at SS against ``clk`` and its hold slack +37.2 ps at
+FF against ``clk`` and +93.2 ps against ``apb_clk`` (``make scan-enable-report
+BUILD=build/clock_power``). The core must therefore change
 ``scan_en`` no earlier than the clock edges at the block's ports that it
 follows, and have it settled within 470 ps of the ``clk`` edge and within 4 ns
 of the ``apb_clk`` edge. Micro-op cache plan, Scan enable, has the table.
