@@ -1,3 +1,62 @@
+Release 1.2
+===========
+
+Release 1.2 of the ``uoc`` block is the commit tagged ``v1.2``. It lays out
+release 1.1's function again from synthesis, on release 1.1's outline, pins,
+pin order and M8/M9 supply mesh, to cut clock power and insertion delay and to
+raise hold margin, and it leaves spare cells for metal-only changes.
+
+What changed
+------------
+
+- The clock tree: 206 clock gates, no longer copied per cluster (549 in
+  release 1.1), LVT clock buffers with leaf clusters of 64 sinks, and one leaf
+  buffer for each pair of macros. The clock network takes 2.961 mW at full
+  load, 82.6% of release 1.1's 3.585 mW, and the standard cells 11.922 mW
+  (12.528) and 0.639 mW idle (0.767).
+- The scan chains keep the flops of each load-enable gate together, so that
+  few scan hops cross between leaves. Hold has 15.0 ps of room at FF (4.1 ps
+  in release 1.1), with hold cells at 4.16% of cell area (5.11%). Setup has
+  87.2 ps (65.2 ps).
+- A strip of eight rows lies between the north and south edges and the macro
+  rows, and every port's first or last cell stands in it within 4.0 um of its
+  pin.
+- 96 groups of 27 spare cells stand on a 15 um grid, tied off, and release
+  1.1's ECO could have been made from them within 25 um of its registers
+  (Integrating the micro-op cache, Spare cells).
+- The function is release 1.1's, checked by the same testbench. The project's
+  gate check now holds the root clock gates and macro enables in reset and
+  idle cycles, and kills the three mutants that the sign-off command's draw
+  left at seed 4.
+
+What the integrator must do differently
+---------------------------------------
+
+The outline, pins, pin order, LEF and M8/M9 supply straps are release 1.1's.
+The clock insertion is new: the latest ``clk`` pin is 303.2 ps at SS and the
+flop mean 291.2 ps (338.6 and 324.6 ps in release 1.1), so the core's tree
+must balance the block to the new mean. The scan chains were stitched anew,
+so scan patterns must come from the release 1.2 netlist. Integrating the
+micro-op cache lists every figure.
+
+Targets
+-------
+
+The release 1.2 layout gave SIGNOFF PASS from its own configuration (run
+``signoff_clock_power``), which holds release 1.1's outline, pins, pin order
+and M8/M9 straps frozen and the release's aims as goals. One aim is missed,
+and release 1.2 is not signed off on it: the latest ``clk`` pin is 303.2 ps
+against the aim of 300 ps, after five attempts (Clock power and hold
+recovery, release 1.2). The specification's limit of 350 ps is met. The
+README's table gives each figure.
+
+Known limits
+------------
+
+- The padding buffers above the shallow root gates remain.
+- No ECO has yet been made from the spare cells.
+- The macros' views are abstract and typical-only, as in release 1.1.
+
 Release 1.1
 ===========
 
