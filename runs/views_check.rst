@@ -356,3 +356,26 @@ What stayed open on release 1.1:
 - The macros' timing still rests on their typical-only views, so every figure
   through a macro is an estimate.
 
+
+Release 1.2
+-----------
+
+We built the views of the release 1.2 layout (run ``clock_power``) with
+``make views views-check`` (9.3 minutes), taking the parasitics from its
+sign-off run ``signoff_clock_power``. The LEF, the pin order and the clock
+report came out equal to the committed views. The port strip puts every
+port's first cell within 4.0 um of its pin, and ``lkp_addr[47]`` now meets
+its buffer 2.3 um from the pin. The check passes at every port with its
+bounds unchanged:
+
+::
+
+   model above flat by at most 0.2 ps, below by at most 7.7 ps; standalone and project constraints within 0.1 ps
+   views check: PASS
+
+In functional mode at FF, ``lkp_addr[47]`` holds by 21.4 ps flat and 21.3 ps
+at the test top, where release 1.1 gave 40.4 and 42.7 ps. The largest
+difference is still the pessimism of the model at ``lkp_valid`` (35.0 ps flat,
+31.2 ps in the model at FF), which the core's timing may keep. The
+comparison of the handed-over SPEF with the router's extraction gave +7.1%
+capacitance and -41.0% resistance, as on release 1.1.
