@@ -421,10 +421,10 @@ models and the standalone constraints are built on the sign-off extraction.
 Each mode has its own pair of models, which define the same cell ``uoc``, so
 the core's shift scene loads ``uoc_shift_ss.lib`` and ``uoc_shift_ff.lib`` in
 place of the functional ones. At the ports that were compared, the models lie
-within 2.3 ps above and 8.3 ps below flat timing in both modes (Hand-off
-views placed and timed, Release 1.1). The 2.3 ps is hold at ``lkp_addr[47]``
-at FF, where the model is optimistic because the pin's long net is seen by
-the core as a lumped load.
+within 0.2 ps above and 7.7 ps below flat timing in both modes (Hand-off
+views placed and timed, Release 1.2). Release 1.1's models were 2.3 ps
+optimistic in hold at ``lkp_addr[47]``, whose long net the port strip has
+removed.
 
 Not checked, or estimates
 -------------------------
@@ -433,9 +433,6 @@ Not checked, or estimates
   views (10% derate at every corner) and on the specification's power
   estimates. Every figure that passes through a macro is an estimate.
 - The GDS has no memory layout, so DRC and LVS inside the macros were not run.
-- The Liberty models have no TT corner, and are up to 2.3 ps optimistic in
-  hold at ``lkp_addr[47]`` at FF. The core should keep 2.3 ps of hold slack
-  at that pin beyond what the model reports, or time it with the block's
-  netlist and SPEF.
+- The Liberty models have no TT corner.
 - No top routed wires to the block's pins, and no drop analysis of the die's
   grid was run.

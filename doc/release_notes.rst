@@ -20,7 +20,9 @@ What changed
   87.2 ps (65.2 ps).
 - A strip of eight rows lies between the north and south edges and the macro
   rows, and every port's first or last cell stands in it within 4.0 um of its
-  pin.
+  pin. The views check (``make views-check``) now passes at every port, the
+  timing model at most 0.2 ps above flat timing, where release 1.1's was 2.3
+  ps optimistic in hold at ``lkp_addr[47]``.
 - 96 groups of 27 spare cells stand on a 15 um grid, tied off, and release
   1.1's ECO could have been made from them within 25 um of its registers
   (Integrating the micro-op cache, Spare cells).
