@@ -1664,9 +1664,13 @@ check and its two failures passed on the routed DEF. The tree builder counted
 7,418 and 82 sinks on ``clk`` and ``apb_clk``, the registers alone. The
 placed netlist with the spares passed both equivalence jobs (``make
 equiv``), the scan-chain report held 7,500 flops and no spare, and the
-floorplan check passed on the placed DEF. The release 1.2 build in
-``build/clock_power`` was not run with the spares, and no ECO was made on
-them.
+floorplan check passed on the placed DEF. No ECO was made on the spares.
+
+On the release 1.2 layout itself (run ``clock_power``, with the port strip),
+``make spare-check`` found the 96 groups whole on their 96 grid points, every
+input tied and no output connected, and matched all of release 1.1's ECO
+within 25 um: 108 two-input gates, 11 inverters, 2 flops and 20 delay cells.
+The spares take 235 um2, 4.4% of the 5,345 um2 of standard cells.
 
 Release 1.2: port strip
 -----------------------
