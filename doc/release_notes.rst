@@ -1,7 +1,8 @@
 Release 1.2
 ===========
 
-Release 1.2 of the ``uoc`` block is the commit tagged ``v1.2``. It lays out
+Release 1.2 of the ``uoc`` block is the commit tagged ``v1.2`` (``51f5546``),
+recorded from a clean clone in Release 1.2 from a clean checkout. It lays out
 release 1.1's function again from synthesis, on release 1.1's outline, pins,
 pin order and M8/M9 supply mesh, to cut clock power and insertion delay and to
 raise hold margin, and it leaves spare cells for metal-only changes.
