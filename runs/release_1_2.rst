@@ -63,4 +63,5 @@ What failed or went unchecked
   the same layout (identical DEF) it passed at every port (Hand-off views
   placed and timed, Release 1.2).
 - The clone ran with the session's ``HOME``, not an empty one.
-- The commits after the tag change only this record and the README.
+- The commits after the tag change only this record, the README and the
+  release notes.
