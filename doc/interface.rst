@@ -390,6 +390,71 @@ normally. A write cut off by an APB reset may or may not have been performed.
 If it was, it was performed at the third or fourth ``clk`` edge after its
 setup phase ended, and a read of CTRL shows which.
 
+Counter freeze
+~~~~~~~~~~~~~~
+
+From release 1.3, bit 3 of CTRL, COUNT_FREEZE, stops the seven counters, so
+that software can read a consistent set of them: set the bit, read the
+counters, clear the bit. While the bit is set, no new event enters the
+counters. The bit holds events back before they are registered, so an event
+that was registered before the bit was set is still counted. A write to a
+counter still loads it, frozen or not. Lookups, fills, hits, delivery, the
+pseudo-LRU and the defeature bits are not affected.
+
+An event is counted at the edge after the one at which it happens (Registers,
+below). With the freeze, an event that happens at an edge is counted if the
+bit was clear before that edge, and is not counted if the bit was set before
+it. The edge that performs a write of CTRL still sees the old value of the
+bit, and the edges after it see the new one. So, for the edge that performs a
+write of CTRL:
+
+* A write that sets the bit: an event that happens at that edge or earlier is
+  counted, at the next edge (for an event at that edge, the edge after the
+  write, when the bit is already set). An event that happens at a later edge
+  is not counted.
+* A write that clears the bit: an event that happens at that edge or earlier,
+  while the bit was set, is not counted, and is not counted later either. An
+  event that happens at the next edge or later is counted.
+* A write that leaves the bit as it was changes nothing in the counting.
+
+The edge that performs the write is the third or the fourth ``clk`` edge after
+the end of the setup phase (Defeature bits, and APB crossing, below, with the
+same conditions on the access). Counting edges from there:
+
+* For a write that sets the bit, an event that happens at or before the
+  third edge is counted, one at the fourth edge may or may not be counted,
+  and one at the fifth edge or later is not counted.
+* For a write that clears the bit, an event that happens at or before the
+  third edge is not counted, one at the fourth edge may or may not be
+  counted, and one at the fifth edge or later is counted.
+
+OP_COUNT follows LINE_COUNT: the ops of a line are counted exactly when its
+line is. A write to a counter is performed at an edge of its own, never at
+the edge that performs a write of CTRL. At the edge that performs a counter
+write the counter takes the written value, and an event that the counter
+would count at that edge is lost, as without the freeze. While the bit is
+set, the counter then keeps the written value. After the bit is cleared, the
+counter counts on from the value that it holds.
+
+A core reset clears the bit, as it clears the other CTRL bits and the
+counters, so an event that happens at the first edge after ``rst_n`` rises is
+counted. An APB reset alone leaves the bit and the counters as they are. A
+write of CTRL that ends with ``apb_pslverr`` = 1 under a core reset is not
+performed and leaves the bit; a write cut off by an APB reset may or may not
+have been performed, and a read of CTRL shows which.
+
+Revisions
+~~~~~~~~~
+
+ID reads ``0x554F43`` in bits 31:8 and the revision in bits 7:0:
+
+* ``0x01``: releases 1.0 to 1.2. CTRL bits 1 and 2 exist from release 1.1
+  on: software that needs to tell release 1.0 apart writes 0x6 to CTRL and
+  reads it back (0x6 from release 1.1, 0x0 on release 1.0), then writes the
+  value that it wants.
+* ``0x02``: from release 1.3, with COUNT_FREEZE in CTRL bit 3 and the
+  defeature bits.
+
 Pipeline and latency
 --------------------
 
@@ -538,6 +603,13 @@ Meetings of requests
        of CTRL or INVALIDATE see the old value. The order relative to
        traffic near the access is otherwise free, because the edge depends on
        the crossing.
+   * - Write of CTRL bit 3 and events
+     - An event that happens at or before the edge that performs the write
+       follows the old value of the bit, and a later event the new one. An
+       event registered before the bit was set is counted (Counter freeze).
+   * - Write of CTRL bit 3 and a counter write
+     - They are performed at different edges. The counter takes the written
+       value whether or not the bit is set, and keeps it while the bit is set.
    * - Write of CTRL bits 2:1 and lines in flight
      - A line whose hit-response cycle ends at or before the edge that
        performs the write keeps the old value, even while it is still in
@@ -578,8 +650,9 @@ Registers
    * - ``0x000``
      - ID
      - RO
-     - ``0x554F4301``
-     - Block identifier and revision
+     - ``0x554F4302``
+     - Block identifier in bits 31:8 and revision in bits 7:0 (Revisions:
+       ``0x554F4301`` up to release 1.2)
    * - ``0x004``
      - CTRL
      - RW
@@ -588,7 +661,10 @@ Registers
        MOVE_ELIM_DISABLE and bit 2 ZERO_IDIOM_DISABLE (release 1.1 on): no
        move is eliminated, or no zero idiom is tagged, in a line whose
        hit-response cycle ends after the edge that performs the write
-       (Defeature bits). Bits 31:3 read as zero
+       (Defeature bits). Bit 3 COUNT_FREEZE (release 1.3 on): no event
+       that happens after the edge that performs a write setting it enters
+       the counters until it is cleared (Counter freeze). Bits 31:4 read as
+       zero
    * - ``0x008``
      - INVALIDATE
      - WO
