@@ -461,6 +461,7 @@ early: $(BUILD)/10_detail.def
 include flow/views.mk
 include flow/eco.mk
 include flow/clock_power.mk
+include flow/counter_freeze.mk
 include flow/spares.mk
 
 clean:
