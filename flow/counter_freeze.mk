@@ -29,3 +29,17 @@ counter-freeze-model: $(R13_SOURCE)/applied
 
 counter-freeze-bench: $(R13_SOURCE)/applied
 	$(MAKE) -C $(R13_SOURCE) -f tb/bench.mk bench BENCH_DIR=$(CURDIR)/$(R13_BUILD)/bench
+
+# MUTANTS OF THE NEW LOGIC
+# The sign-off command draws its mutants over the whole RTL, so the few release 1.3 lines get
+# hand-made mutants of their own. Each must fail the freeze test in the four-state simulator,
+# which must first pass on the unchanged copy.
+.PHONY: counter-freeze-mutants counter-freeze-mutants-fault
+counter-freeze-mutants: $(R13_SOURCE)/applied
+	python3 scripts/freeze_mutants.py --source $(R13_SOURCE) --work $(R13_BUILD)/mutants \
+	    --run "$(MAKE) --no-print-directory -f tb/bench.mk -f $(CURDIR)/tools/bench_sim.mk bench-sim \
+	        BENCH_SIM_DIR=sim BENCH_RUNS=test=freeze,seed=1"
+
+# The check must fail when the bench misses a mutant, here a bench that always passes.
+counter-freeze-mutants-fault: $(R13_SOURCE)/applied
+	! python3 scripts/freeze_mutants.py --source $(R13_SOURCE) --work $(R13_BUILD)/mutants_fault --run true old_id
