@@ -43,3 +43,34 @@ counter-freeze-mutants: $(R13_SOURCE)/applied
 # The check must fail when the bench misses a mutant, here a bench that always passes.
 counter-freeze-mutants-fault: $(R13_SOURCE)/applied
 	! python3 scripts/freeze_mutants.py --source $(R13_SOURCE) --work $(R13_BUILD)/mutants_fault --run true old_id
+
+# SPARE CELLS OF THE EDIT
+# Release 1.2's spare check with the edit: the spares that it uses and the cells that it
+# reconnects on its nets, every other spare still tied and open, and the free spares that remain.
+.PHONY: counter-freeze-spare-check counter-freeze-spare-check-fault
+R13_EDIT := flow/$(R13)/edit.tsv
+R13_ASSIGNMENT := flow/$(R13)/spares.tsv
+R13_SPARE_DEF ?= $(R13_BUILD)/final.def
+R13_SPARE_CHECK = $(SPARE_CHECK) --edit $(R13_EDIT) --assignment $(R13_ASSIGNMENT)
+
+counter-freeze-spare-check: $(R13_SPARE_DEF) $(R13_EDIT) $(R13_ASSIGNMENT)
+	$(R13_SPARE_CHECK) --def $<
+
+# The check must fail on a copy of the layout whose freeze flop has lost its QN net, and on a copy
+# where an unused spare of the same group drives a signal net, each for that reason.
+R13_SPARE_FAULT := $(R13_BUILD)/spares_fault
+counter-freeze-spare-check-fault: $(R13_SPARE_DEF) $(R13_EDIT) $(R13_ASSIGNMENT)
+	@mkdir -p $(R13_SPARE_FAULT)
+	flop=$$(awk -F'\t' '$$1 == "freeze" { print $$3 }' $(R13_ASSIGNMENT)); \
+	group=$$(awk -F'\t' '$$1 == "freeze" { print $$4 }' $(R13_ASSIGNMENT)); \
+	net=$$(awk -F'\t' '$$1 == "connect" && $$2 == "@freeze" && $$3 == "QN" { print substr($$4, 2) }' $(R13_EDIT)); \
+	unused=$${group}_nand2_0; \
+	test -n "$$flop" -a -n "$$group" -a -n "$$net" && ! cut -f3 $(R13_ASSIGNMENT) | grep -qx "$$unused" \
+	    && sed "/^NETS /,/^END NETS/ s/( $$flop QN ) //" $< > $(R13_SPARE_FAULT)/output_lost.def \
+	    && awk -v pin="( $$unused Y )" '/^NETS/ { nets = 1 } \
+	        nets == 1 && /^ *- / && !/^ *- (spare_|VDD|VSS)/ { sub(/^ *- [^ ]+/, "& " pin); nets = 2 } { print }' \
+	        $< > $(R13_SPARE_FAULT)/output_used.def \
+	    && { $(R13_SPARE_CHECK) --def $(R13_SPARE_FAULT)/output_lost.def > $(R13_SPARE_FAULT)/output_lost.log; test $$? -eq 1; } \
+	    && grep "$$flop/QN (freeze) is on no net, not on $$net" $(R13_SPARE_FAULT)/output_lost.log \
+	    && { $(R13_SPARE_CHECK) --def $(R13_SPARE_FAULT)/output_used.def > $(R13_SPARE_FAULT)/output_used.log; test $$? -eq 1; } \
+	    && grep "$$unused/Y drives net" $(R13_SPARE_FAULT)/output_used.log

@@ -22,7 +22,7 @@ def spare_kinds(settings):
 
 
 def read_lefs(paths):
-    sizes, directions = {}, {}
+    sizes, directions, clocks = {}, {}, {}
     for path in paths:
         text = open(path).read()
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
@@ -30,7 +30,9 @@ def read_lefs(paths):
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
             directions[name] = dict(re.findall(r"^\s*PIN\s+(\S+)\s.*?DIRECTION\s+(\w+)", body, re.M | re.S))
-    return sizes, directions
+            clocks[name] = {pin for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.M | re.S)
+                            if re.search(r"USE\s+CLOCK", pin_body)}
+    return sizes, directions, clocks
 
 
 def plain(name):
@@ -190,13 +192,69 @@ def max_flow(demands, supplies, edges):
     return total
 
 
+# EDIT
+# Spare rows give a function a spare kind and connect rows give a pin its net. A spare is named
+# @FUNCTION, and +NET is a net that the edit adds.
+def read_edit(path):
+    functions, connects = {}, []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 4 or fields[0] not in ("spare", "connect") or not all(fields):
+                sys.exit(f"{path}:{number}: unparsed line")
+            if fields[0] == "spare":
+                if fields[1] in functions:
+                    sys.exit(f"{path}:{number}: function {fields[1]} given twice")
+                functions[fields[1]] = fields[2]
+            else:
+                connects.append((number, fields[1], fields[2], fields[3]))
+    if not functions or not connects:
+        sys.exit(f"{path}: no spare or connect rows")
+    return functions, connects
+
+
+def read_assignment(path):
+    with open(path) as text:
+        lines = [(number, line.rstrip("\n")) for number, line in enumerate(text, 1)
+                 if line.strip() and not line.startswith("#")]
+    if not lines:
+        sys.exit(f"{path}: no table")
+    header = lines[0][1].split("\t")
+    for column in ("function", "kind", "spare", "group", "x_um", "y_um"):
+        if column not in header:
+            sys.exit(f"{path}: no column {column}")
+    assignment = {}
+    for number, line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            sys.exit(f"{path}:{number}: unparsed line")
+        row = dict(zip(header, fields))
+        try:
+            centre = (float(row["x_um"]), float(row["y_um"]))
+        except ValueError:
+            sys.exit(f"{path}:{number}: unparsed line")
+        if row["function"] in assignment:
+            sys.exit(f"{path}:{number}: function {row['function']} given twice")
+        assignment[row["function"]] = (row["kind"], row["spare"], row["group"], centre)
+    if not assignment:
+        sys.exit(f"{path}: no spares")
+    return assignment
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare-cell groups of a placed or routed layout.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", action="append", required=True, help="flow settings, later files win")
     parser.add_argument("--demand", required=True, help="cells of an earlier ECO by class and by register")
+    parser.add_argument("--edit", help="metal-only edit: spare functions and the nets of their pins")
+    parser.add_argument("--assignment", help="spare instance of each function of the edit")
     args = parser.parse_args()
+    if bool(args.edit) != bool(args.assignment):
+        parser.error("--edit and --assignment go together")
 
     settings = read_settings(args.settings)
     for name in ("spare_group", "spare_tie", "spare_ties", "spare_pitch", "spare_width", "spare_rows", "spare_step",
@@ -204,7 +262,7 @@ def main():
         if name not in settings:
             sys.exit(f"settings: {name} is not set")
     kinds = spare_kinds(settings)
-    sizes, directions = read_lefs(args.lef)
+    sizes, directions, clocks = read_lefs(args.lef)
     for master in [kind[1] for kind in kinds] + [settings["spare_tie"]]:
         if master not in sizes:
             sys.exit(f"{master} is in none of the LEF files")
@@ -252,6 +310,84 @@ def main():
         for kind, (master, count) in wanted.items():
             expect(counts[kind] == count, "group %d %d holds %d %s, not %d" % (point + (counts[kind], kind, count)))
 
+    # USED SPARES
+    # Each function's spare must be the kind that the edit asks for, at the centre that the
+    # assignment found in the routed layout, since the edit changes metal alone.
+    used = {}
+    nets_wanted = {}
+    new_nets = defaultdict(set)
+    if args.edit:
+        functions, connects = read_edit(args.edit)
+        assignment = read_assignment(args.assignment)
+        extra = sorted(set(assignment) - set(functions))
+        if extra:
+            sys.exit(f"{args.assignment}: {', '.join(extra)} not in the edit")
+        for function, kind in sorted(functions.items()):
+            if function not in assignment:
+                sys.exit(f"{args.assignment}: no spare for {function}")
+            if kind not in wanted or kind == "tie":
+                sys.exit(f"{args.edit}: {function} asks for a {kind}, which no group holds")
+            assigned_kind, instance, group, (centre_x, centre_y) = assignment[function]
+            match = re.fullmatch(r"(spare_\d+_\d+)_(\w+?)_\d+", instance)
+            if assigned_kind != kind or not match or match.group(1) != group or match.group(2) != kind:
+                sys.exit(f"{args.assignment}: {function} takes {instance} of {group}, not a {kind} of that group")
+            if instance in used:
+                sys.exit(f"{args.assignment}: {instance} serves {used[instance]} and {function}")
+            used[instance] = function
+            component = layout["components"].get(instance)
+            expect(component is not None, f"{instance}: spare of {function} is not in the layout")
+            if component is None or component[1] is None or component[0] not in sizes:
+                continue
+            master, (x, y) = component
+            at_x = (x + sizes[master][0] * dbu / 2) / dbu
+            at_y = (y + sizes[master][1] * dbu / 2) / dbu
+            expect(abs(at_x - centre_x) <= 0.01 and abs(at_y - centre_y) <= 0.01,
+                   "%s (%s): centre at %.2f %.2f um, assigned at %.2f %.2f um"
+                   % (instance, function, at_x, at_y, centre_x, centre_y))
+
+        # Pins and their nets, from the edit.
+        for number, cell, pin, net in connects:
+            if cell.startswith("@"):
+                if cell[1:] not in functions:
+                    sys.exit(f"{args.edit}:{number}: no spare row for {cell[1:]}")
+                instance = assignment[cell[1:]][1]
+                master = wanted[functions[cell[1:]]][0]
+            else:
+                instance = cell
+                component = layout["components"].get(instance)
+                expect(component is not None, f"{instance}: reconnected by the edit and not in the layout")
+                master = component[0] if component else None
+            if master and pin not in directions.get(master, {}):
+                sys.exit(f"{args.edit}:{number}: {master} has no pin {pin}")
+            if (instance, pin) in nets_wanted:
+                sys.exit(f"{args.edit}:{number}: {cell}/{pin} is connected twice")
+            name = net[1:] if net.startswith("+") else net
+            if not name:
+                sys.exit(f"{args.edit}:{number}: unparsed line")
+            nets_wanted[(instance, pin)] = name
+            if net.startswith("+"):
+                new_nets[name].add((instance, pin))
+
+        # Nets in the layout against the edit.
+        pin_nets = defaultdict(list)
+        for net, pins in layout["nets"].items():
+            for pin in pins:
+                pin_nets[pin].append(net)
+        for (instance, pin), net in sorted(nets_wanted.items()):
+            label = f"{instance}/{pin}" + (f" ({used[instance]})" if instance in used else "")
+            found = pin_nets.get((instance, pin), [])
+            expect(found == [net], f"{label} is on {', '.join(found) or 'no net'}, not on {net}")
+        for net, pins in sorted(new_nets.items()):
+            others = sorted(set(layout["nets"].get(net, [])) - pins)
+            expect(not others, f"new net {net} also reaches " + ", ".join(f"{inst}/{pin}" for inst, pin in others))
+        for cells in spares.values():
+            for name, (_, master, _) in cells.items():
+                for pin in directions.get(master, {}):
+                    found = pin_nets.get((name, pin), [])
+                    expect(len(found) <= 1, f"{name}/{pin} is on nets {', '.join(found)}")
+        print(f"spares: {len(used)} spares take functions of the edit, "
+              f"{sum(1 for instance, _ in nets_wanted if instance not in used)} pins of other cells move")
+
     # TIES AND OUTPUTS
     pin_net = {}
     for net, pins in layout["nets"].items():
@@ -262,7 +398,7 @@ def main():
         ties = {name for name, (kind, _, _) in cells.items() if kind == "tie"}
         for name, (kind, master, _) in cells.items():
             for pin, direction in directions.get(master, {}).items():
-                if direction not in ("INPUT", "OUTPUT"):
+                if direction not in ("INPUT", "OUTPUT") or (name, pin) in nets_wanted:
                     continue
                 net = pin_net.get((name, pin))
                 if direction == "OUTPUT" and kind != "tie":
@@ -278,6 +414,8 @@ def main():
     supply = defaultdict(lambda: defaultdict(int))
     for point, cells in spares.items():
         for name, (kind, master, _) in cells.items():
+            if name in used:
+                continue
             for spare_name, _, _, spare_class in kinds:
                 if kind == spare_name:
                     supply[spare_class][point] += 1
@@ -316,6 +454,48 @@ def main():
         total = sum(needs.values())
         print(f"spares: {kind}: {served} of {total} cells of the ECO served within {reach / dbu:g} um")
         expect(served == total, f"{kind}: {total - served} cells of the ECO without a spare in reach")
+
+    # INVENTORY
+    # Free cells over the layout and in the groups within reach of a register whose pins the edit
+    # moves, the spare flops that it uses included.
+    if args.edit:
+        registers = []
+        for instance in sorted({instance for instance, _ in nets_wanted}):
+            component = layout["components"].get(instance)
+            if component is None or component[1] is None:
+                continue
+            master, (x, y) = component
+            pins = directions.get(master, {})
+            clock_pins = clocks.get(master, set())
+            if any(pins.get(pin) == "INPUT" for pin in clock_pins) and not any(
+                    pins.get(pin) == "OUTPUT" for pin in clock_pins):
+                registers.append((instance, (x + sizes[master][0] * dbu / 2, y + sizes[master][1] * dbu / 2)))
+        expect(bool(registers), "the edit changes no register in the layout")
+        near = set()
+        for instance, (rx, ry) in registers:
+            groups = {point for point, (cx, cy) in centres.items() if abs(cx - rx) + abs(cy - ry) <= reach}
+            print(f"spares: changed register {instance}: {len(groups)} groups within {reach / dbu:g} um")
+            near |= groups
+        cells_of, used_of, free_of, near_of = (defaultdict(int) for _ in range(4))
+        class_of = {spare_name: spare_class for spare_name, _, _, spare_class in kinds}
+        for point, cells in spares.items():
+            for name, (kind, _, _) in cells.items():
+                if kind not in class_of:
+                    continue
+                for key in (("kind", kind), ("class", class_of[kind])):
+                    cells_of[key] += 1
+                    if name in used:
+                        used_of[key] += 1
+                    else:
+                        free_of[key] += 1
+                        near_of[key] += point in near
+        print(f"spares: inventory after the edit, {len(near)} groups within reach of {len(registers)} registers")
+        print(f"spares: {'kind':<8} {'class':<9} {'cells':>6} {'used':>5} {'free':>5} {'free in reach':>14}")
+        rows = [(("kind", name), name, spare_class) for name, _, _, spare_class in kinds]
+        rows += [(("class", name), "", name) for name in sorted(set(class_of.values()))]
+        for key, kind, spare_class in rows:
+            print(f"spares: {kind:<8} {spare_class:<9} {cells_of[key]:>6} {used_of[key]:>5} {free_of[key]:>5} "
+                  f"{near_of[key]:>14}")
 
     group_count = sum(1 for point in points if point in spares)
     print(f"spares: {group_count} groups on {len(points)} grid points, pitch {settings['spare_pitch']} um")
