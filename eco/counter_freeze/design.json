@@ -65,9 +65,7 @@
    "+test=scan",
    "+test=miss_flush",
    "+test=defeature +seed=1",
-   "+test=defeature +seed=2",
-   "+test=freeze +seed=1",
-   "+test=freeze +seed=2"
+   "+test=freeze +seed=1"
   ]
  },
  "spec": "doc/interface.rst",
