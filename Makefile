@@ -462,6 +462,7 @@ include flow/views.mk
 include flow/eco.mk
 include flow/clock_power.mk
 include flow/counter_freeze.mk
+include flow/counter_freeze_eco.mk
 include flow/spares.mk
 
 clean:
