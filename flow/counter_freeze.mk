@@ -51,7 +51,9 @@ counter-freeze-mutants-fault: $(R13_SOURCE)/applied
 R13_EDIT := flow/$(R13)/edit.tsv
 R13_ASSIGNMENT := flow/$(R13)/spares.tsv
 R13_SPARE_DEF ?= $(R13_BUILD)/final.def
-R13_SPARE_CHECK = $(SPARE_CHECK) --edit $(R13_EDIT) --assignment $(R13_ASSIGNMENT)
+# Once an edit has used spares, release 1.1's ECO no longer has to fit in the rest: its coverage is
+# printed as a note, as a measure of the inventory left.
+R13_SPARE_CHECK = $(SPARE_CHECK) --demand-note --edit $(R13_EDIT) --assignment $(R13_ASSIGNMENT)
 
 counter-freeze-spare-check: $(R13_SPARE_DEF) $(R13_EDIT) $(R13_ASSIGNMENT)
 	$(R13_SPARE_CHECK) --def $<

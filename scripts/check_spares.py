@@ -250,6 +250,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", action="append", required=True, help="flow settings, later files win")
     parser.add_argument("--demand", required=True, help="cells of an earlier ECO by class and by register")
+    parser.add_argument("--demand-note", action="store_true",
+                        help="report the earlier ECO's coverage by the free spares without failing on it")
     parser.add_argument("--edit", help="metal-only edit: spare functions and the nets of their pins")
     parser.add_argument("--assignment", help="spare instance of each function of the edit")
     args = parser.parse_args()
@@ -453,7 +455,11 @@ def main():
         served = max_flow(needs, dict(supply[kind]), edges)
         total = sum(needs.values())
         print(f"spares: {kind}: {served} of {total} cells of the ECO served within {reach / dbu:g} um")
-        expect(served == total, f"{kind}: {total - served} cells of the ECO without a spare in reach")
+        if args.demand_note:
+            if served != total:
+                print(f"spares: note: {kind}: {total - served} cells of the earlier ECO would find no free spare in reach")
+        else:
+            expect(served == total, f"{kind}: {total - served} cells of the ECO without a spare in reach")
 
     # INVENTORY
     # Free cells over the layout and in the groups within reach of a register whose pins the edit
