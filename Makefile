@@ -2,6 +2,8 @@ DESIGN := uoc
 BUILD ?= build/$(DESIGN)
 ECO := defeature
 ECO_BUILD := build/$(ECO)
+R13 := counter_freeze
+R13_BUILD := build/$(R13)
 FILL_DEPTH ?= 3
 CLOCK_GATING ?= 1
 CLOCK_GATE_BITS ?= 32
@@ -69,12 +71,12 @@ $(BUILD)/synth/uoc.v: $(STAMPS)/synth.sum
 	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
 
 # LAYOUT STAGES
-# Each stage reads the database of the one before and writes its own .odb and .def. The ECO's
-# build folder has no stages of its own, since its databases come from the ECO stages.
-ifeq ($(BUILD),$(ECO_BUILD))
+# Each stage reads the database of the one before and writes its own .odb and .def. The ECOs'
+# build folders have no stages of their own, since their databases come from the ECO stages.
+ifneq ($(filter $(BUILD),$(ECO_BUILD) $(R13_BUILD)),)
 define stage
 $(1):
-	@echo "the ECO build $(ECO_BUILD) has no stage $(1)"; exit 1
+	@echo "the ECO build $(BUILD) has no stage $(1)"; exit 1
 endef
 else
 define stage
@@ -338,6 +340,7 @@ SIM_WORK := $(BUILD)/scanchk/$(notdir $(basename $(SIM_NETLIST)))
 SIM_CELL_LIBS := $(filter-out %/fakeram_256x64.lib %/fakeram7_64x256.lib,$(SLOW_LIBS))
 SIM_MACROS := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv
 RESET_DIR := $(BUILD)/resetchk
+RESET_TB ?= tb/reset_check_tb.sv
 
 signoff-scripts: scan-shift scan-shift-fault reset-check reset-check-fault
 
@@ -368,11 +371,11 @@ scan-shift-fault: $(SIM_WORK)/cells.v
 reset-check: reset-check-rtl reset-check-netlist
 
 reset-check-rtl: $(RESET_DIR)/cells.v
-	printf '%s\n' $(RTL_FILES) $< $(SIM_MACROS) tb/reset_check_tb.sv > $(RESET_DIR)/rtl.f
+	printf '%s\n' $(RTL_FILES) $< $(SIM_MACROS) $(RESET_TB) > $(RESET_DIR)/rtl.f
 	$(call RESET_CHECK,$(RESET_DIR)/rtl.f,$(RESET_DIR)/rtl.log)
 
 reset-check-netlist: $(SIM_WORK)/cells.v
-	printf '%s\n' $< $(SIM_MACROS) $(SIM_NETLIST) tb/reset_check_tb.sv > $(RESET_DIR)/netlist.f
+	printf '%s\n' $< $(SIM_MACROS) $(SIM_NETLIST) $(RESET_TB) > $(RESET_DIR)/netlist.f
 	$(call RESET_CHECK,$(RESET_DIR)/netlist.f,$(RESET_DIR)/netlist.log)
 
 # The check must fail on a copy of the RTL whose ren_valid flop has lost its reset.
@@ -382,7 +385,7 @@ reset-check-fault: $(RESET_DIR)/cells.v
 	cp $(RTL_FILES) $(RESET_DIR)/fault/rtl/
 	sed -i "/ren_valid <= 1'b0;/d" $(RESET_DIR)/fault/rtl/uoc_output_stage.sv
 	! cmp -s rtl/uoc_output_stage.sv $(RESET_DIR)/fault/rtl/uoc_output_stage.sv
-	printf '%s\n' $(addprefix $(RESET_DIR)/fault/,$(RTL_FILES)) $< $(SIM_MACROS) tb/reset_check_tb.sv \
+	printf '%s\n' $(addprefix $(RESET_DIR)/fault/,$(RTL_FILES)) $< $(SIM_MACROS) $(RESET_TB) \
 	    > $(RESET_DIR)/fault/rtl.f
 	$(call RESET_CHECK_FAULT,$(RESET_DIR)/fault/rtl.f,$(RESET_DIR)/fault/rtl.log,ren_valid is unknown)
 

@@ -3,8 +3,6 @@
 # frozen RTL, testbench and model are copied to $(R13_SOURCE) and patched there, first with release
 # 1.1's patches and then with release 1.3's own.
 .PHONY: counter-freeze-source counter-freeze-bench counter-freeze-model
-R13 := counter_freeze
-R13_BUILD := build/$(R13)
 R13_SOURCE := $(R13_BUILD)/source
 R13_PATCHES := $(sort $(wildcard eco/$(R13)/*.patch))
 R13_RTL := $(patsubst rtl/%,$(R13_SOURCE)/rtl/%,$(RTL_FILES))

@@ -118,3 +118,44 @@ $(R13_BUILD)/final.gds: $(R13_BUILD)/final.def flow/gds.py
 	    > $(R13_BUILD)/logs/gds.log 2>&1 || { tail -20 $(R13_BUILD)/logs/gds.log; exit 1; }
 	@grep "^gds:" $(R13_BUILD)/logs/gds.log
 endif
+
+# SIGN-OFF OF RELEASE 1.3
+# The sign-off command after the committed views are rebuilt, then every project script on the
+# release 1.3 layout, each run even where one fails. The reset check runs the patched copy of its
+# testbench, which expects the new ID and reads CTRL bit 3 after each reset. The clock report
+# holds the specification's 350 ps, since release 1.2's 300 ps aim is not carried over.
+.PHONY: counter-freeze-signoff counter-freeze-scripts counter-freeze-floorplan counter-freeze-gate-check
+R13_SIGNOFF_OUT := build/signoff/$(DESIGN)_$(R13)
+R13_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13_BUILD)
+
+counter-freeze-signoff: counter-freeze
+	@$(R13_MAKE) committed-views
+	@status=0; \
+	signoff run signoff/$(DESIGN)_$(R13).toml $(R13_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory counter-freeze-scripts || status=1; \
+	exit $$status
+
+counter-freeze-scripts: counter-freeze-source
+	@status=0; \
+	$(R13_MAKE) -k back-end-checks scan-shift reset-check power-ratio vt-mix \
+	    RTL_FILES="$(R13_RTL)" RESET_TB=$(R13_SOURCE)/tb/reset_check_tb.sv \
+	    POWER_NETLIST=$(R13_BUILD)/final.v POWER_DEF=$(R13_BUILD)/final.def \
+	    POWER_SPEF=$(R13_SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(R13_BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory -k counter-freeze-floorplan counter-freeze-gate-check counter-freeze-spare-check \
+	    counter-freeze-spare-check-fault counter-freeze-endpoints counter-freeze-assign || status=1; \
+	exit $$status
+
+# The floorplan check of release 1.2, with its port strip, on the release 1.3 layout and chains. It
+# reads placed designs, so the signal wiring is left out of its copy.
+counter-freeze-floorplan: $(R13_BUILD)/final.def $(R13_BUILD)/reports/scan_chains.txt
+	python3 $(METAL_ECO) unrouted --def $< --output $(R13_BUILD)/final_placed.def
+	python3 scripts/check_floorplan.py $(addprefix --settings ,flow/settings.tcl flow/clock_power/settings.tcl \
+	    flow/clock_power/settings_spares.tcl) --chains $(R13_BUILD)/reports/scan_chains.txt \
+	    --def $(R13_BUILD)/final_placed.def
+
+# The gate check on the patched RTL of release 1.3.
+counter-freeze-gate-check: counter-freeze-source
+	@mkdir -p $(GATE_DIR)
+	printf '%s\n' $(patsubst rtl/%,$(R13_SOURCE)/rtl/%,$(GATE_RTL)) $(GATE_TB) > $(GATE_DIR)/release_1_3.f
+	$(call GATE_CHECK,$(GATE_DIR)/release_1_3.f,$(GATE_DIR)/release_1_3.log)

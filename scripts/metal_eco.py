@@ -675,6 +675,25 @@ def chains(args):
     return 0
 
 
+# PLACED VIEW
+def unrouted(args):
+    """The DEF without its signal wiring, as the placement checks read it."""
+    layout = Layout(args.def_file)
+    for net in layout.nets.values():
+        net["wiring"] = []
+        net["changed"] = True
+    # Fill cells came after placement and leave the checks' utilization figure alone.
+    lines = layout.lines
+    start = next(i for i, line in enumerate(lines) if line.startswith("COMPONENTS "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END COMPONENTS"))
+    kept = [line for line in lines[start + 1:end] if not line.lstrip().startswith("- FILLER_")]
+    layout.lines = lines[:start] + [f"COMPONENTS {len(kept)} ;"] + kept + lines[end:]
+    shift = (end - start - 1) - len(kept)
+    layout.nets_range = (layout.nets_range[0] - shift, layout.nets_range[1] - shift)
+    layout.write(args.output)
+    return 0
+
+
 # SPLICE
 def splice(args):
     """The new wiring of the router's scratch layout, joined to the reconnected DEF."""
@@ -735,6 +754,9 @@ def main():
     command.add_argument("--edit", required=True)
     command.add_argument("--assignment", required=True)
     command.add_argument("--output", required=True)
+    command = commands.add_parser("unrouted")
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--output", required=True)
     command = commands.add_parser("splice")
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--routed", required=True)
@@ -743,7 +765,7 @@ def main():
     command.add_argument("--branch-suffix", default="", help="suffix of a branch net's name in the routed layout")
     command.add_argument("--output", required=True)
     args = parser.parse_args()
-    return {"assign": assign, "connect": connect, "chains": chains, "splice": splice}[args.command](args)
+    return {"assign": assign, "connect": connect, "chains": chains, "unrouted": unrouted, "splice": splice}[args.command](args)
 
 
 if __name__ == "__main__":
