@@ -7,7 +7,8 @@ VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
-VIEWS_SIGNOFF_OUT ?= build/signoff/$(DESIGN)$(if $(filter $(BUILD),$(ECO_BUILD)),_$(ECO))$(if $(filter $(BUILD),$(R12_BUILD)),_$(R12))
+VIEWS_SIGNOFF_OUT ?= build/signoff/$(DESIGN)$(if $(filter $(BUILD),$(ECO_BUILD)),_$(ECO))$(if $(filter $(BUILD),$(R12_BUILD)),_$(R12))$(if \
+    $(filter $(BUILD),$(R13_BUILD)),_$(R13))
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(DESIGN)_clock.rpt
 
@@ -28,9 +29,9 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_p
 block-views: $(VIEW_FILES)
 
 # The views of a release come from its layout: make views builds them from VIEWS_FROM, the
-# release 1.2 layout unless given, make views VIEWS_FROM=build/defeature from release 1.1 and
-# VIEWS_FROM=build/uoc from release 1.0.
-VIEWS_FROM ?= $(R12_BUILD)
+# release 1.3 layout unless given, make views VIEWS_FROM=build/clock_power from release 1.2,
+# VIEWS_FROM=build/defeature from release 1.1 and VIEWS_FROM=build/uoc from release 1.0.
+VIEWS_FROM ?= $(R13_BUILD)
 ifeq ($(BUILD),$(VIEWS_FROM))
 views views-update views-check views-fault: %: block-%
 else

@@ -135,7 +135,9 @@ lines = [
     "  ORIGIN 0 0 ;",
     f"  SIZE {microns(width)} BY {microns(height)} ;",
 ]
-for text, pin in pins:
+# Signal pins come first and supply pins last, in the order that the database gave each, so that the
+# abstract does not follow the order in which a layout's database happened to create its pins.
+for text, pin in sorted(pins, key=lambda item: uses[item[1]] in ("POWER", "GROUND")):
     lines.append(text.rstrip())
 lines.append("  OBS")
 for layer in others:

@@ -133,7 +133,7 @@ sources.VSS = [["M9", 5.240, 2.620], ["M9", 5.240, 42.620], ["M9", 5.240, 82.620
 
 # HAND-OFF VIEWS
 # The text views committed in views/ against the ones that make views builds from the release 1.2
-# layout.
+# layout. Release 1.2's clock report is kept in views/release_1.2.
 [[rebuilt]]
 committed = "views/uoc.lef"
 built = "build/clock_power/views/uoc.lef"
@@ -143,7 +143,7 @@ committed = "views/uoc_pins.txt"
 built = "build/clock_power/views/uoc_pins.txt"
 
 [[rebuilt]]
-committed = "views/uoc_clock.rpt"
+committed = "views/release_1.2/uoc_clock.rpt"
 built = "build/clock_power/views/uoc_clock.rpt"
 
 # FROZEN
