@@ -6,8 +6,9 @@ review worked concrete cases through the pipeline, the resets, the floorplan
 and the timing, clock and power budgets, and kept only faults that a case could
 show. Findings 1 to 13 came from that review. Findings 14 and 15 came from a
 second review of the revised plan, and both changed the interface. Findings
-16 to 22 came from the review of release 1.1, and findings 23 to 30 from the
-review of the release 1.2 plan, both below.
+16 to 22 came from the review of release 1.1, findings 23 to 30 from the
+review of the release 1.2 plan and findings 31 to 35 from the review of the
+release 1.3 plan, all below.
 
 Every fix stands in Micro-op cache plan or in Interface of the micro-op cache.
 Tests are testbench runs selected by the plusarg ``test`` and are described in
@@ -394,6 +395,89 @@ scripts and settings that carry them. These are the findings of the release
        1.1's figure plus that estimate, still far below the specification's
        15% of full load.
      - ``make clock-power-compare`` on ``build/clock_power``
+
+Release 1.3
+-----------
+
+The release 1.3 plan (Micro-op cache plan, Release 1.3: counter freeze as a
+metal-only ECO) was reviewed against the requirements, the interface and the
+release 1.2 layout, before the first ECO script. These are the findings of
+the release 1.3 plan review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 34 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 31
+     - A freeze on the counters' increment (``increment[i] = event_delayed[i]
+       & !freeze``) makes the freeze every counter's carry-in. A copy of the
+       changed cones then runs to the 224 counter bits' carry chains, sum
+       gates and write multiplexers, several hundred gates, against about 92
+       two-input spares near the registers, and a group has no XOR2.
+     - high
+     - The freeze masks the event register's inputs, six small cones, and an
+       event registered before the freeze is still counted, as the interface
+       states. The edit is derived from the layout's own nets (15 spares, 10
+       moved pins of existing cells) and proven equal to the resynthesized
+       netlist. Its spare demand was counted against the spares in reach
+       before the first script: 11 two-input gates against 259, 2 AO22
+       against 16, 1 inverter against 48 and 1 flop against 16.
+     - ``make counter-freeze-endpoints`` and ``counter-freeze-assign``, the
+       sign-off equivalence check on ``build/counter_freeze``
+   * - 32
+     - Hung on the response register's gate (enable ``perform`` only), the
+       freeze flop keeps the bit through a core reset: a write of 0x8 to
+       CTRL and then a core reset with no APB access leaves it set, since no
+       edge reaches the flop. On an ``apb_clk`` leaf the one-cycle write
+       pulse crosses unsynchronized.
+     - high
+     - The spare flop takes the clock of LOOKUP_DISABLE, the nearest leaf
+       of ``u_cg_regs`` (``clknet_leaf_0__09170_``), whose enable holds the
+       core reset. The assignment fails if the edit names another leaf.
+     - ``test=freeze`` (core reset while frozen), mutants
+       ``response_clock`` and ``apb_clock``, the patched reset check
+   * - 33
+     - The ECO's route stage destroys the whole wire of each net whose pins
+       change and routes it again on M2 to M7, so a clock leaf, ``scan_en``
+       or ``access_data[3]`` net with shapes on M6 or M7 changes those masks
+       however well its neighbours are held.
+     - medium
+     - The touched nets are listed with their layers before the first run
+       (44 nets, five with wiring on V5 or above). Connections are cut next
+       to the pins that they leave, wiring left dead by a cut is taken off
+       below V5, each net that gains a pin keeps its wiring and gets a tap on
+       its own M2 to M4 segment, and only the new branches are routed, on M2
+       to M5, in a scratch layout where every other wire is held. The
+       rerouted-net bound (44) comes from that list.
+     - sign-off ``frozen`` check with V5 to M9 under ``layers``, goal
+       ``nets_rerouted``
+   * - 34
+     - Left out of scan, the freeze flop's value at capture is unknown, which
+       makes the carry-in of every counter unknown whenever an event is set,
+       so faults in seven incrementers and the CTRL read path become
+       untestable.
+     - high
+     - The flop joins chain 4 by metal right after LOOKUP_DISABLE, on the
+       same leaf, with its scan enable from ``net8144``, the scan enable of
+       the CTRL flops. Chain 4 grows from 494 to 495 flops.
+     - ``make scan-shift`` and ``counter-freeze-floorplan`` on the release
+       1.3 layout, hold of the new hop at FF in ``make counter-freeze-timing``
+   * - 35
+     - The locked four-state reset check expects ID 0x554F4301, so every
+       release 1.3 run of it reports an error, and it checks only port
+       outputs.
+     - medium
+     - Patched copies of the reset check, the testbench package and the
+       model tests stand in the release 1.3 patches. The patched reset check
+       reads CTRL after each reset and requires bit 3 known and 0. The
+       locked files are unchanged.
+     - ``make counter-freeze-scripts`` (reset check on the RTL and the
+       routed netlist), mutant ``reset_kept``
 
 .. RUNS
 

@@ -1848,3 +1848,134 @@ placement, which then counts as their port cell.
 Not run yet: the clock tree, routing and the views check on this floorplan,
 so the root buffers of ``clk`` and ``apb_clk`` and the routed port nets are
 unchecked.
+
+Release 1.3: counter freeze as a metal-only ECO
+-----------------------------------------------
+
+Release 1.3 adds CTRL bit 3 (COUNT_FREEZE) and ID revision 0x02, as
+Interface of the micro-op cache, Counter freeze and Revisions, state them. It
+is made after the base layers of release 1.2 are taken as fixed: every new
+gate and the new flop is a spare cell of release 1.2, no cell is added,
+removed, moved or resized, and only wires and vias change. The RTL, model and
+testbench changes are patches applied to a copy after release 1.1's, and the
+locked reset check, testbench package and model tests are patched copies
+there too.
+
+The edit
+~~~~~~~~
+
+A freeze on the counters' increment would make the bit every counter's
+carry-in and change several hundred gates of the 224 counter bits. The bit
+masks the event register's inputs instead, so the change is a few small
+cones, and an event registered before the bit is set is still counted. The
+edit is written by hand in the routed netlist's own nets
+(``flow/counter_freeze/edit.tsv``), not copied from the resynthesized
+netlist, which differs from release 1.2's synthesis by 191 cells for this
+small change:
+
+- Freeze flop. A spare SDFHx1 on LOOKUP_DISABLE's leaf of the register clock
+  gate, ``clknet_leaf_0__09170_``, so that a core reset reaches it through the
+  gate's enable. Its D is the AO32 of LOOKUP_DISABLE with a spare AO22: the
+  hold term takes LOOKUP_DISABLE's inverted write enable (``_16821_``) and an
+  AND2 of the reset term (``net4956``) and the bit, the load term takes
+  ``access_data[3]`` (``_15730_``) and the write enable (``_16820_``). The
+  spare flop gives only QN, so its output net ``count_freeze_n`` is the
+  inverted bit, and a spare inverter makes ``count_freeze``.
+- Event masks. One spare AND2 of each event flop's old D net and
+  ``count_freeze_n``, next to the flop, drives the flop's D pin.
+- ID revision. The ID select ``_15554_`` leaves read bit 0 (the B input of
+  its AOI21, which now takes 0 from a spare OR2 whose inputs stay tied low)
+  and joins read bit 1 through a spare OR2 in front of the AO32 that holds
+  the response.
+- CTRL bit 3. A spare AO22 with both B inputs on the response bit's old next
+  state adds the term CTRL select AND freeze AND the read's qualifier AND
+  ``perform``, from two spare AND2s.
+
+``make counter-freeze-endpoints`` holds the edit against the patch: the
+endpoints whose function changes between release 1.2's synthesis and the
+resynthesized patch (the six event flops and response bits 0, 1 and 3, and
+the new flop) must be the endpoints that the edit reaches, and no other. The
+sign-off equivalence check then proves the layout's netlist equal to the
+resynthesized one.
+
+Spare demand
+~~~~~~~~~~~~
+
+The edit's demand was counted against the free spares within the spare reach
+(25 um) of the cells that it changes before the first ECO script
+(``make counter-freeze-assign``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Demand
+     - Free in reach
+   * - Two-input gate
+     - 11
+     - 259
+   * - AO22
+     - 2
+     - 16
+   * - Inverter
+     - 1
+     - 48
+   * - Flop
+     - 1
+     - 16
+
+Each function takes the nearest free spare of its kind to a named neighbour,
+in the table's order. The result is committed as
+``flow/counter_freeze/spares.tsv`` with each spare's group and its distance
+to the neighbour and to the farthest of its nets' nearest cells, and the
+target fails if the committed table is not the one that the edit and
+release 1.2's layout give. Five groups serve the edit (``spare_8_3``,
+``spare_8_2``, ``spare_7_3``, ``spare_8_6``, ``spare_10_3``). The farthest
+new connection is ``count_freeze_n`` to the flush mask next to
+``event_delayed[4]``, 44 um north of the freeze flop.
+
+Masks
+~~~~~
+
+The aim is that no mask from V5 up changes, so V5 to M9 stand under the
+sign-off check's ``[frozen]`` layers. The edit touches 44 nets: 15 new ones,
+19 existing nets that gain a pin (five of which also lose one) and the 10 tie
+nets of the used groups, which lose the pins of the used spares. Five of the
+touched nets have wiring on V5 or above in release 1.2 (``_15730_``,
+``net4956``, ``net5448``, ``net5792`` and ``net8144``, up to M7), and all five
+only gain a branch. The ECO therefore never routes a touched net again from
+scratch where it reaches V5:
+
+- Where a pin leaves a net, the via or wire on the pin goes, with the stub
+  right above it that would shut the pin's access points, and then the wiring
+  that the cut leaves without a purpose, below V5 only.
+- A net that gains a pin keeps its wiring and gets a tap, the point of its
+  own M2 to M4 segment of at least 0.4 um nearest to the new pins. Three
+  short nets, all below M4, have no such segment (``_00963_``, ``_16570_``,
+  ``_16821_``); they are routed again whole.
+- The new nets and branches are routed on M2 to M5, in a scratch layout in
+  which every other net's wiring is held as special wiring and each branch
+  ends on a block pin at its tap. Their wiring is then spliced into the
+  reconnected DEF, whose other nets keep their text byte for byte.
+
+Since every other wire is held, the router moves no neighbour, and the
+rerouted-net bound is the list itself: at most 44. The sign-off goals also
+hold cells added, removed, moved and resized at 0, and keep release 1.2's
+goals (setup at least +50 ps at SS in func, hold at least +10 ps in both
+modes at SS and FF, clock power at most 2.54 mW, standard-cell power below
+10.38 mW). Release 1.2's own 300 ps aim for the latest clock pin is not
+carried over, and the clock report holds the specification's 350 ps.
+
+Scan and timing
+~~~~~~~~~~~~~~~
+
+The design is full scan, so the freeze flop joins chain 4 by metal right
+after LOOKUP_DISABLE, whose QN it takes as scan input, and passes its own QN
+to ``count[0][0]``, which took LOOKUP_DISABLE's before. Its scan enable is
+``net8144``, the CTRL flops' own. Chain 4 grows from 494 to 495 flops, and
+the chain report of release 1.3 is release 1.2's with that one line added.
+
+``make counter-freeze-timing`` times every path through a used spare at SS
+and FF on the router's extraction, and the new scan hop at FF. A spare path
+with less than 20 ps of setup or 5 ps of hold would stop the ECO, which then
+needs a repair step from spare delay cells. None has been needed.
