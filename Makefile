@@ -436,10 +436,11 @@ flow-ci: timing check-floorplan check-floorplan-fault
 # Both always run, and a failure of either fails the target: the misses are the next work.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
-# Release 1.0 first, then the ECO of release 1.1 on its database, then release 1.2, each with the
-# sign-off command and the project's scripts. SIGNOFF_ARGS passes options to the sign-off command,
-# such as --release or --record; RELEASE_1_0_ARGS, ECO_SIGNOFF_ARGS and R12_SIGNOFF_ARGS set them
-# for one run alone.
+# Release 1.0 first, then the ECO of release 1.1 on its database, then release 1.2, then the
+# metal-only ECO of release 1.3 on release 1.2's database, each with the sign-off command and the
+# project's scripts. SIGNOFF_ARGS passes options to the sign-off command, such as --release or
+# --record; RELEASE_1_0_ARGS, ECO_SIGNOFF_ARGS, R12_SIGNOFF_ARGS and R13_SIGNOFF_ARGS set them for
+# one run alone.
 SIGNOFF_ARGS ?=
 RELEASE_1_0_ARGS ?= $(SIGNOFF_ARGS)
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
@@ -450,6 +451,7 @@ signoff: gds committed-views eco
 	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory clock-power-signoff R12_SIGNOFF_ARGS="$(R12_SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory counter-freeze-signoff R13_SIGNOFF_ARGS="$(R13_SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
