@@ -408,8 +408,10 @@ def connect(args):
 
     where = {}
     first = {}
+    first_wiring = {}
     for name, net in layout.nets.items():
         first[name] = list(net["connections"])
+        first_wiring[name] = list(net["wiring"])
         for instance, pin in net["connections"]:
             where[(plain(instance), pin)] = name
     original_layers = {}
@@ -455,7 +457,6 @@ def connect(args):
     for name, pins in leaving.items():
         net = layout.nets[name]
         original = list(net["wiring"])
-        original_layers[name] = sorted({l for e in net["wiring"] for l in element_layers(e, layout.vias, tech_vias, layers)})
         for instance, pin in pins:
             boxes = pin_boxes(layout.components[instance], pin, macros, layout.dbu)
             # The wire just above the pin goes too, since a stub left over it shuts the pin's
@@ -521,10 +522,9 @@ def connect(args):
         tap = taps.get(name, (None,))[0]
         net["wiring"], dead = prune(net["wiring"], remaining, layout, tech_vias, layers, tap)
         cuts.append((name, "-", "-", dead))
-    for name in joining:
-        net = layout.nets[name]
-        original_layers.setdefault(name, sorted({l for e in net["wiring"]
-                                                 for l in element_layers(e, layout.vias, tech_vias, layers)}))
+    for name in set(joining) | set(leaving):
+        original_layers[name] = sorted({l for e in first_wiring[name]
+                                        for l in element_layers(e, layout.vias, tech_vias, layers)})
     layout.write(args.output)
 
     # TOUCHED NETS
@@ -594,6 +594,24 @@ def prune(wiring, pins, layout, tech_vias, layers, tap=None):
         if reached < 2:
             alive -= {i for i in piece if not any(layer in held for layer, _ in shapes[i])}
 
+    # A via whose metal on one side meets nothing else is dead too, even where its other side joins
+    # two wires that also touch each other.
+    routing = {name for name, (kind, _) in layers.items() if kind == "ROUTING"}
+
+    def open_side(i):
+        for layer in {l for l, _ in shapes[i] if l in routing}:
+            mine = [box for l, box in shapes[i] if l == layer]
+            met = any(j != i and any(lb == layer and touches(a, b) for a in mine for lb, b in shapes[j])
+                      for j in alive)
+            met = met or any(any(lb == layer and touches(a, b) for a in mine for lb, b in boxes)
+                             for boxes in pin_shapes)
+            if not met:
+                return True
+        return False
+
+    terminals = list(pins)
+    if tap is not None:
+        terminals.append(("tap", element_shapes(tap, layout.vias, tech_vias, layers)))
     changed = True
     while changed:
         changed = False
@@ -603,6 +621,11 @@ def prune(wiring, pins, layout, tech_vias, layers, tap=None):
             if degree(i) <= 1:
                 alive.discard(i)
                 changed = True
+            elif len({l for l, _ in shapes[i] if l in routing}) > 1 and open_side(i):
+                trial = [wiring[j] for j in sorted(alive - {i})]
+                if len(pin_groups(trial, terminals, layout, tech_vias, layers)) <= 1:
+                    alive.discard(i)
+                    changed = True
     return [wiring[i] for i in sorted(alive)], [wiring[i] for i in range(len(wiring)) if i not in alive]
 
 
