@@ -159,3 +159,13 @@ counter-freeze-gate-check: counter-freeze-source
 	@mkdir -p $(GATE_DIR)
 	printf '%s\n' $(patsubst rtl/%,$(R13_SOURCE)/rtl/%,$(GATE_RTL)) $(GATE_TB) > $(GATE_DIR)/release_1_3.f
 	$(call GATE_CHECK,$(GATE_DIR)/release_1_3.f,$(GATE_DIR)/release_1_3.log)
+
+# PICTURE OF THE ECO
+# The nets that the ECO touched over the APB registers, reduced to eight colours for the documents.
+.PHONY: counter-freeze-picture
+counter-freeze-picture: $(R13_BUILD)/reports/eco.png
+$(R13_BUILD)/reports/eco.png: $(R13_BUILD)/final.def flow/counter_freeze/picture.tcl $(METAL_ECO)
+	python3 $(METAL_ECO) unrouted --def $< --keep $(R13_BUILD)/eco/touched.tsv --output $(R13_BUILD)/eco/picture.def
+	BUILD_DIR=$(R13_BUILD) LAYOUT_LEFS="$(LAYOUT_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	    flow/counter_freeze/picture.tcl > $(R13_BUILD)/logs/picture.log 2>&1 || { tail -20 $(R13_BUILD)/logs/picture.log; exit 1; }
+	convert $@ -colors 8 PNG8:$@

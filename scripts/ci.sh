@@ -30,11 +30,19 @@ step pointers make pointer-check pointer-check-fault
 step gates make gate-check gate-check-fault
 
 # FUNCTION OF RELEASE 1.1
-# The patched copy of the RTL, testbench and model, with the same checks.
+# The patched copy and the mutants of its new logic. Its model tests and the sign-off command's
+# function checks run on release 1.3's copy below, which holds release 1.1's function and tests.
 step eco-source make eco-source
-step eco-model python3 build/defeature/source/model/test_model.py
 step eco-mutants make eco-mutants eco-mutants-fault
-step eco-bench signoff run signoff/uoc_defeature.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-eco-bench
+
+# FUNCTION OF RELEASE 1.3
+# Both patch sets on a copy, its model tests, every bench run in the simulator, the mutants of the
+# freeze logic and the sign-off command's function checks.
+step r13-source make counter-freeze-source
+step r13-model make counter-freeze-model
+step r13-bench make counter-freeze-bench
+step r13-mutants make counter-freeze-mutants counter-freeze-mutants-fault
+step r13-signoff signoff run signoff/uoc_counter_freeze.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-r13-bench
 
 # LAYOUT THROUGH PLACEMENT
 step flow make flow-ci

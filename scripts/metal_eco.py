@@ -700,9 +700,15 @@ def chains(args):
 
 # PLACED VIEW
 def unrouted(args):
-    """The DEF without its signal wiring, as the placement checks read it."""
+    """The DEF without its signal wiring and fill, as the placement checks read it, or with the
+    wiring of the listed nets alone, for a picture of an ECO."""
     layout = Layout(args.def_file)
-    for net in layout.nets.values():
+    keep = set()
+    if args.keep:
+        keep = {line.split("\t")[0] for line in open(args.keep) if not line.startswith(("#", "net\t"))}
+    for name, net in layout.nets.items():
+        if name in keep:
+            continue
         net["wiring"] = []
         net["changed"] = True
     # Fill cells came after placement and leave the checks' utilization figure alone.
@@ -779,6 +785,7 @@ def main():
     command.add_argument("--output", required=True)
     command = commands.add_parser("unrouted")
     command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--keep", help="touched-net table whose nets keep their wiring")
     command.add_argument("--output", required=True)
     command = commands.add_parser("splice")
     command.add_argument("--def", dest="def_file", required=True)
