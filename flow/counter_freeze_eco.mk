@@ -169,3 +169,15 @@ $(R13_BUILD)/reports/eco.png: $(R13_BUILD)/final.def flow/counter_freeze/picture
 	BUILD_DIR=$(R13_BUILD) LAYOUT_LEFS="$(LAYOUT_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	    flow/counter_freeze/picture.tcl > $(R13_BUILD)/logs/picture.log 2>&1 || { tail -20 $(R13_BUILD)/logs/picture.log; exit 1; }
 	convert $@ -colors 8 PNG8:$@
+
+# SLACK AT THE CHANGED ENDPOINTS
+# Setup at SS and hold at FF at the registers that the edit changes, before and after it, on the
+# router's extraction, for the run record.
+.PHONY: counter-freeze-endpoint-slack
+R13_SLACK = ECO_STAGE=final ENDPOINT_REPORT=$(R13_BUILD)/reports/endpoints_$(2).tsv BUILD_DIR=$(1) \
+    $(subst -threads 8,-threads 4,$(ROUTER)) flow/counter_freeze/endpoint_slack.tcl \
+    > $(R13_BUILD)/logs/endpoints_$(2).log 2>&1 || { tail -20 $(R13_BUILD)/logs/endpoints_$(2).log; exit 1; }
+counter-freeze-endpoint-slack: $(R13_BUILD)/final.odb $(R12_BUILD)/final.odb flow/counter_freeze/endpoint_slack.tcl
+	$(call R13_SLACK,$(R12_BUILD),before)
+	$(call R13_SLACK,$(R13_BUILD),after)
+	paste $(R13_BUILD)/reports/endpoints_before.tsv $(R13_BUILD)/reports/endpoints_after.tsv | cut -f1-3,5-6
