@@ -7,10 +7,31 @@ the east, and the core's APB bus and scan at the south. It is one flat hard
 block with 20 SRAM macros inside, signed off on its own. Its ports, ordering
 rules and registers are specified in Interface of the micro-op cache, and its
 floorplan and budgets in Micro-op cache plan. These notes give what the core
-around it must provide, for the layout of release 1.2, laid out again from
-synthesis with release 1.1's function and signed off in run
-``signoff_clock_power``. Figures that rest on the macros' abstract,
-typical-only views are estimates, and are marked so.
+around it must provide, for the layout of release 1.3, a metal-only ECO on
+release 1.2's layout signed off in run ``signoff_counter_freeze``. Figures
+that rest on the macros' abstract, typical-only views are estimates, and are
+marked so.
+
+Release 1.3 changes, for the integrator:
+
+- CTRL bit 3 (COUNT_FREEZE) stops the seven counters while it is set, so that
+  software reads a consistent set, and ID reads 0x554F4302 (Interface of the
+  micro-op cache, Counter freeze and Revisions). Software tells releases 1.0
+  to 1.2 (revision 0x01) from release 1.3 (0x02) by ID.
+- The outline, pins, pin order, LEF, supply straps and every cell with its
+  place are release 1.2's. The LEF and pin order rebuilt from the release 1.3
+  layout equal the committed ones byte for byte, and sign-off held the base
+  layers, pins, pin order, outline, clock tree (one new sink) and every shape
+  from V5 up to release 1.2's layout.
+- Only the masks of M1 to M5 and V1 to V4 change. 15 spare cells of release
+  1.2 take the new logic, and 44 nets changed their wiring.
+- Clock insertion is unchanged within 0.2 ps: the latest ``clk`` pin is 303.4
+  ps at SS (303.2 in release 1.2), the flop mean 291.2 ps, with one more flop
+  (7,419 on ``clk``).
+- The freeze flop joins scan chain 4 after LOOKUP_DISABLE, so chain 4 holds
+  495 flops and the core's scan patterns must come from the release 1.3
+  netlist.
+- 2,577 spare cells are left (Spare cells).
 
 Release 1.2 changes, for the integrator:
 
@@ -320,7 +341,7 @@ Scan
      - 82
      - ``scan_in[15]``, ``scan_out[15]``
 
-The chains hold all 7,500 flops. The scan flops have only an inverted output,
+The chains hold all 7,501 flops (7,500 before release 1.3). The scan flops have only an inverted output,
 so a chain may shift out the complement of what went in, and ``make
 scan-shift`` reports each chain's length and polarity from the netlist. Both clocks
 run at 10 ns in shift mode. ``scan_en`` must be low in functional mode, and it
@@ -366,6 +387,49 @@ is in no scan chain. The spares are counted in the block's cell count,
 utilization, standard-cell area (the base of the hold-cell share, though not
 as hold cells) and leakage power. Their tied inputs never switch. The group
 and the grid are derived in Micro-op cache plan, Release 1.2: spare cells.
+
+Release 1.3 used 15 of them in five groups near the APB registers
+(``spare_8_3``, ``spare_8_2``, ``spare_7_3``, ``spare_8_6``, ``spare_10_3``),
+as ``flow/counter_freeze/spares.tsv`` lists. Its spare flop is in chain 4.
+What is left, by ``make counter-freeze-spare-check``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Used by release 1.3
+     - Free
+     - Free within 25 um of the APB registers
+   * - Two-input gates
+     - 1,536
+     - 11
+     - 1,525
+     - 245
+   * - Inverters
+     - 288
+     - 1
+     - 287
+     - 47
+   * - AO22 (mux)
+     - 96
+     - 2
+     - 94
+     - 14
+   * - Scan flops
+     - 96
+     - 1
+     - 95
+     - 15
+   * - Delay cells, buffers, AOI22
+     - 192, 96, 96
+     - 0
+     - 192, 96, 96
+     - 32, 16, 16
+
+Release 1.1's ECO would now find 104 of its 108 two-input gates free within
+25 um of its registers, so a change of that size next to the APB registers
+must reach a little farther for its gates.
 
 Views handed over
 -----------------

@@ -1,3 +1,60 @@
+Release 1.3
+===========
+
+Release 1.3 of the ``uoc`` block adds a counter freeze and a new ID revision
+to release 1.2 as a metal-only ECO, made from release 1.2's spare cells on its
+routed database. It is recorded from a clean clone in Release 1.3 from a
+clean checkout.
+
+What changed
+------------
+
+- CTRL bit 3, COUNT_FREEZE, stops the seven counters: while it is set, no new
+  event enters them, an event registered before it was set is still counted,
+  and a counter write still loads the counter. A core reset clears it, an APB
+  reset alone leaves it (Interface of the micro-op cache, Counter freeze).
+- ID reads 0x554F4302. Revision 0x01 is releases 1.0 to 1.2, 0x02 release 1.3
+  (Interface of the micro-op cache, Revisions).
+- 15 spare cells of release 1.2 in five groups near the APB registers take
+  the new logic: a scan flop on LOOKUP_DISABLE's clock leaf, six AND2 masks
+  in front of the event register, and eight gates for its write, its reset,
+  its read-back and the ID bits. No cell was added, removed, moved or resized.
+- Only wires and vias of M1 to M5 and V1 to V4 changed, on 44 nets. The
+  base layers and every shape from V5 up are release 1.2's, as the sign-off
+  command's frozen check holds.
+- The freeze flop joins scan chain 4 after LOOKUP_DISABLE (495 flops).
+
+What the integrator must do differently
+---------------------------------------
+
+Nothing in the abstract: the outline, pins, pin order, LEF, supply straps
+and clock insertion (303.4 ps at the latest ``clk`` pin, 0.2 ps above release
+1.2's) are unchanged. Software that reads the counters can freeze them, and
+can tell the release by ID. Scan patterns must come from the release 1.3
+netlist. Integrating the micro-op cache lists the spare cells that are left.
+
+Targets
+-------
+
+The release 1.3 layout gave SIGNOFF PASS from its own configuration (run
+``signoff_counter_freeze``), which holds release 1.2's base layers, pins,
+pin order, outline, clock tree and every shape from V5 up frozen, with no
+cell added, removed, moved or resized and 44 nets rerouted (bound 44), and
+keeps release 1.2's goals: setup +86.7 ps, hold +15.0 ps at FF, clock power
+2.470 mW and standard-cell power 9.869 mW. The project's scripts pass on it.
+The README's table gives each figure.
+
+Known limits
+------------
+
+- Three short nets with no wire segment long enough for a tap, all on M1 to
+  M3, were routed again whole rather than given a branch.
+- Release 1.1's ECO would now find 104 of its 108 two-input gates free within
+  25 um of its registers.
+- The sign-off command runs twelve bench runs, so the second seeds of the
+  defeature and freeze tests run only in the project's bench (``make
+  counter-freeze-bench``, in CI).
+
 Release 1.2
 ===========
 

@@ -33,3 +33,6 @@ signoff_clock_power_first,e1306d6+8be6594,3,sign-off,23213,7500,206,5368.5,241.4
 clock_power_clusters_64,e1306d6+8be6594,3,detailed route,23213,7500,206,,241.4 x 160.9,,82.9,0,9.3,0,0,0
 clock_power,e1306d6+8be6594,3,detailed route,23213,7500,206,5345,241.4 x 160.9,54.56,82.9,0,16.0,0,0,0
 signoff_clock_power,e1306d6+8be6594,3,sign-off,23213,7500,206,5345,241.4 x 160.9,54.56,87.2,0,15.0,0,0,0
+counter_freeze_cut_at_pin,e1306d6+8be6594+919fb17,3,metal ECO,23404,7501,206,5345,241.4 x 160.9,54.56,,,,,0,6
+counter_freeze_dead_vias,e1306d6+8be6594+919fb17,3,metal ECO,23404,7501,206,5345,241.4 x 160.9,54.56,,,,,0,1
+signoff_counter_freeze,e1306d6+8be6594+919fb17,3,sign-off,23404,7501,206,5345,241.4 x 160.9,54.56,86.7,0,15.0,0,0,0
