@@ -42,6 +42,7 @@ step r13-source make counter-freeze-source
 step r13-model make counter-freeze-model
 step r13-bench make counter-freeze-bench
 step r13-mutants make counter-freeze-mutants counter-freeze-mutants-fault
+step r13-gates make counter-freeze-gate-check
 step r13-signoff signoff run signoff/uoc_counter_freeze.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-r13-bench
 
 # LAYOUT THROUGH PLACEMENT
