@@ -8,6 +8,43 @@ rebuilds it (``build/clock_power/final.def``, byte-identical to the one
 signed off in ``signoff_clock_power``), and every new gate and the new flop is
 a spare cell of release 1.2. Plan: Micro-op cache plan, Release 1.3.
 
+Testbench and mutants
+---------------------
+
+The testbench patch (``test=freeze``, two seeds) was written from the
+interface and committed before the RTL patch. On the patched RTL the model
+tests (36), the 14 bench runs in Verilator and in the four-state simulator
+and the patched reset check all pass, and the workload with the bit set still
+gives 8.000 ops a cycle at 5 cycles. ``make counter-freeze-mutants`` runs
+``test=freeze,seed=1`` on each mutant in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First failure
+   * - ``evict_not_frozen``, ``line_not_frozen``
+     - EVICT_COUNT, LINE_COUNT moved while frozen
+   * - ``mask_at_increment`` (one edge late)
+     - the event at the third edge of a set was not counted
+   * - ``apb_reset_clears``
+     - CTRL read 0 after an APB reset alone, expected 8
+   * - ``apb_clock``, ``response_clock``
+     - frozen RSP_COUNT off by 3; CTRL bit 3 X after reset
+   * - ``reset_kept``
+     - CTRL bit 3 X after reset
+   * - ``old_id``
+     - ID read 0x554F4301
+   * - ``readback_missing``, ``data_bit_2``
+     - CTRL read-back 0 against 8
+   * - ``written_by_every_access``
+     - RSP_COUNT 24 against 32 after a counter read
+
+All eleven are killed, and ``make counter-freeze-mutants-fault`` fails as it
+must on a bench that always passes. The sign-off command's own draw on the
+patched RTL kills 96.7% and 100% of control mutants, with release 1.0's
+``rsp_hit`` survivor.
+
 Cone and edit
 -------------
 
