@@ -158,10 +158,11 @@ except = ["spare_8_3_flop_0"]
 reason = "a metal-only ECO from release 1.2's spare cells; the spare flop that holds COUNT_FREEZE is a new sink of the register tree's leaf clknet_leaf_0__09170_"
 
 # ECO TARGETS
-# Derived from the edit before the first ECO run (flow/counter_freeze/edit.tsv, touched nets from
-# make counter-freeze-connect): no cell is added, removed, moved or resized. 44 nets are touched,
-# 15 new nets, 19 existing nets that gain a branch (5 of them also lose a pin) and 10 tie nets of
-# the used spare groups that lose pins, and every other net is held, so at most 44 are rerouted.
+# Derived from the edit before its ECO run (flow/counter_freeze/edit.tsv, touched nets from
+# make counter-freeze-connect): no cell is added, removed, moved or resized. 43 nets are touched,
+# 15 new nets, 18 existing nets that gain a branch (5 of them also lose a pin) and 10 tie nets of
+# the used spare groups that lose pins, and every other net is held, so at most 43 are rerouted.
+# The first edit, with CTRL bit 3 through an AO22 at the response flop, touched 44.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -180,7 +181,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 44
+max = 43
 
 # RELEASE 1.2 GOALS
 # Kept from release 1.2: clock power at most 2.54 mW, standard-cell power below 10.38 mW, hold at
