@@ -426,7 +426,8 @@ the release 1.3 plan review.
        moved pins of existing cells) and proven equal to the resynthesized
        netlist. Its spare demand was counted against the spares in reach
        before the first script: 11 two-input gates against 259, 2 AO22
-       against 16, 1 inverter against 48 and 1 flop against 16.
+       against 16, 1 inverter against 48 and 1 flop against 16, and again
+       for the revised edit (12 two-input gates, 1 AO22).
      - ``make counter-freeze-endpoints`` and ``counter-freeze-assign``, the
        sign-off equivalence check on ``build/counter_freeze``
    * - 32
@@ -448,12 +449,12 @@ the release 1.3 plan review.
        however well its neighbours are held.
      - medium
      - The touched nets are listed with their layers before the first run
-       (44 nets, five with wiring on V5 or above). Connections are cut next
+       (43 nets, five with wiring on V5 or above). Connections are cut next
        to the pins that they leave, wiring left dead by a cut is taken off
        below V5, each net that gains a pin keeps its wiring and gets a tap on
        its own M2 to M4 segment, and only the new branches are routed, on M2
        to M5, in a scratch layout where every other wire is held. The
-       rerouted-net bound (44) comes from that list.
+       rerouted-net bound (43) comes from that list.
      - sign-off ``frozen`` check with V5 to M9 under ``layers``, goal
        ``nets_rerouted``
    * - 34

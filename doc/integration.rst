@@ -24,7 +24,7 @@ Release 1.3 changes, for the integrator:
   layers, pins, pin order, outline, clock tree (one new sink) and every shape
   from V5 up to release 1.2's layout.
 - Only the masks of M1 to M5 and V1 to V4 change. 15 spare cells of release
-  1.2 take the new logic, and 44 nets changed their wiring.
+  1.2 take the new logic, and 43 nets changed their wiring.
 - Clock insertion is unchanged within 0.2 ps: the latest ``clk`` pin is 303.4
   ps at SS (303.2 in release 1.2), the flop mean 291.2 ps, with one more flop
   (7,419 on ``clk``).

@@ -1887,9 +1887,13 @@ small change:
   its AOI21, which now takes 0 from a spare OR2 whose inputs stay tied low)
   and joins read bit 1 through a spare OR2 in front of the AO32 that holds
   the response.
-- CTRL bit 3. A spare AO22 with both B inputs on the response bit's old next
-  state adds the term CTRL select AND freeze AND the read's qualifier AND
-  ``perform``, from two spare AND2s.
+- CTRL bit 3. The response bit's next state is an OAI22 of its hold term and
+  an OA211 that is low when a read of bit 3 is qualified. The freeze term
+  joins that OA211 through its B input, as a spare AND2 of the old B net and
+  a spare NAND2 of the read's qualifier (``net2288``) and a spare AND2 of the
+  CTRL select and the bit. The B input's cone arrives no later than the
+  rst_n-critical C input's, so the term adds one gate to the path from
+  ``rst_n``, not two.
 
 ``make counter-freeze-endpoints`` holds the edit against the patch: the
 endpoints whose function changes between release 1.2's synthesis and the
@@ -1912,10 +1916,10 @@ The edit's demand was counted against the free spares within the spare reach
      - Demand
      - Free in reach
    * - Two-input gate
-     - 11
+     - 12
      - 259
    * - AO22
-     - 2
+     - 1
      - 16
    * - Inverter
      - 1
@@ -1938,8 +1942,8 @@ Masks
 ~~~~~
 
 The aim is that no mask from V5 up changes, so V5 to M9 stand under the
-sign-off check's ``[frozen]`` layers. The edit touches 44 nets: 15 new ones,
-19 existing nets that gain a pin (five of which also lose one) and the 10 tie
+sign-off check's ``[frozen]`` layers. The edit touches 43 nets: 15 new ones,
+18 existing nets that gain a pin (ten of which also lose one) and the 10 tie
 nets of the used groups, which lose the pins of the used spares. Five of the
 touched nets have wiring on V5 or above in release 1.2 (``_15730_``,
 ``net4956``, ``net5448``, ``net5792`` and ``net8144``, up to M7), and all five
@@ -1959,7 +1963,7 @@ scratch where it reaches V5:
   reconnected DEF, whose other nets keep their text byte for byte.
 
 Since every other wire is held, the router moves no neighbour, and the
-rerouted-net bound is the list itself: at most 44. The sign-off goals also
+rerouted-net bound is the list itself: at most 43. The sign-off goals also
 hold cells added, removed, moved and resized at 0, and keep release 1.2's
 goals (setup at least +50 ps at SS in func, hold at least +10 ps in both
 modes at SS and FF, clock power at most 2.54 mW, standard-cell power below
@@ -1979,3 +1983,11 @@ the chain report of release 1.3 is release 1.2's with that one line added.
 and FF on the router's extraction, and the new scan hop at FF. A spare path
 with less than 20 ps of setup or 5 ps of hold would stop the ECO, which then
 needs a repair step from spare delay cells. None has been needed.
+
+The first edit took CTRL bit 3 through a spare AO22 after the response bit's
+OAI22, with both B inputs on the old next state. That put two slow gates on
+the path from ``rst_n`` to ``response_data[3]``, which became the block's
+worst input path (97.4 ps of setup at SS on the router's extraction, 169.8 in
+release 1.2), and the views check then found the timing model 12.2 ps below
+flat timing at ``rst_n``, over its 10 ps bound. The term now joins the OA211,
+which leaves 134.0 ps there and the model within 7.7 ps of flat timing.

@@ -19,7 +19,7 @@ What changed
   the new logic: a scan flop on LOOKUP_DISABLE's clock leaf, six AND2 masks
   in front of the event register, and eight gates for its write, its reset,
   its read-back and the ID bits. No cell was added, removed, moved or resized.
-- Only wires and vias of M1 to M5 and V1 to V4 changed, on 44 nets. The
+- Only wires and vias of M1 to M5 and V1 to V4 changed, on 43 nets. The
   base layers and every shape from V5 up are release 1.2's, as the sign-off
   command's frozen check holds.
 - The freeze flop joins scan chain 4 after LOOKUP_DISABLE (495 flops).
@@ -39,7 +39,7 @@ Targets
 The release 1.3 layout gave SIGNOFF PASS from its own configuration (run
 ``signoff_counter_freeze``), which holds release 1.2's base layers, pins,
 pin order, outline, clock tree and every shape from V5 up frozen, with no
-cell added, removed, moved or resized and 44 nets rerouted (bound 44), and
+cell added, removed, moved or resized and 43 nets rerouted (bound 43), and
 keeps release 1.2's goals: setup +86.7 ps, hold +15.0 ps at FF, clock power
 2.470 mW and standard-cell power 9.869 mW. The project's scripts pass on it.
 The README's table gives each figure.

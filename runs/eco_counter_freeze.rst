@@ -99,10 +99,10 @@ Spare assignment
      - ``spare_8_3_or2_3``, ``spare_8_2_or2_3``
      - 7.7, 5.7
      - 7.7, 5.9
-   * - CTRL bit 3: select AND2, qualifier AND2, AO22
-     - ``spare_8_2_and2_0``, ``and2_1``, ``mux_0``
-     - 4.9, 5.3, 6.9
-     - 11.2, 6.3, 6.9
+   * - CTRL bit 3: select AND2, qualifier NAND2, AND2 into the OA211
+     - ``spare_8_2_and2_0``, ``nand2_1``, ``and2_1``
+     - 4.9, 3.4, 4.2
+     - 11.2, 5.8, 4.2
 
 The farthest nets are ``count_freeze_n`` to the flush and line masks, next to
 ``event_delayed[4]`` (44 um north) and ``event_delayed[5]`` (30 um east).
@@ -110,11 +110,11 @@ The farthest nets are ``count_freeze_n`` to the flush and line masks, next to
 Nets and layers
 ---------------
 
-``make counter-freeze-connect`` listed 44 touched nets before the first
-route (``build/counter_freeze/eco/touched.tsv``): 15 new, 16 that gain a
-branch, 3 routed again whole and 10 tie nets that only lose pins. 134 routing
-elements were cut, next to the 43 pins that left a net and in the wiring that
-the cuts left dead. Five touched nets reach V5 or above in release 1.2, and
+``make counter-freeze-connect`` listed 43 touched nets before the route
+(``build/counter_freeze/eco/touched.tsv``): 15 new, 15 that gain a branch, 3
+routed again whole and 10 tie nets that only lose pins. 132 routing elements
+were cut, next to the 41 pins that left a net and in the wiring that the cuts
+left dead. Five touched nets reach V5 or above in release 1.2, and
 keep every such shape:
 
 .. list-table::
@@ -139,9 +139,9 @@ keep every such shape:
      - M6
      - cut at ``event_delayed[2]``, branch to its mask, tap on M4
 
-The scratch route held 34,648 nets (712,150 shapes) and routed 34 nets, 16 of
+The scratch route held 34,649 nets (712,236 shapes) and routed 33 nets, 15 of
 them branches, on M2 to M5, in under a minute. Its own final check counted
-365 markers, all between held shapes and the pins that the scratch layout
+some 370 markers, all between held shapes and the pins that the scratch layout
 takes off the branch nets; sign-off's routing check found none on the
 spliced layout.
 
@@ -160,6 +160,15 @@ Attempts
   tie net ``spare_8_2_tied_1``, failed run ``counter_freeze_dead_vias``.
 - Taps at the very end of a segment, on the via there, left four branches
   open; taps keep 100 nm from the segment's ends.
+- The first edit took CTRL bit 3 through a spare AO22 after the response
+  bit's OAI22, with both B inputs on the old next state, and a second AND2
+  for ``perform``. It signed off (44 nets rerouted), but put two slow gates
+  on the path from ``rst_n`` to ``response_data[3]`` (setup 97.4 ps against
+  169.8 in release 1.2), which became the block's worst input path, and the
+  views check then found the timing model 12.2 ps below flat timing at
+  ``rst_n`` setup at SS, over its 10 ps bound. The term now joins the OA211
+  of the read through its B input (134.0 ps), and the views check passes with
+  the model within 7.7 ps of flat timing.
 
 Timing of the change
 --------------------
@@ -180,17 +189,17 @@ Slack at the changed endpoints on the router's extraction, before and after
      - 220.1 / 220.6
      - 39.2 / 40.0
    * - ``response_data[1]/D``
-     - 303.4 / 299.7
-     - 49.8 / 49.8
+     - 303.4 / 299.3
+     - 49.8 / 49.9
    * - ``response_data[3]/D``
-     - 169.8 / 97.4
-     - 36.7 / 51.8
+     - 169.8 / 134.0
+     - 36.7 / 36.6
    * - ``count[0][0]/SI``
      - 1017.2 / 841.2
      - 21.7 / 79.0
    * - freeze flop D, SI
-     - untimed / 206.5, 998.3
-     - untimed / 63.7, 29.1
+     - untimed / 206.0, 998.3
+     - untimed / 63.5, 29.1
 
 The new scan hop (LOOKUP_DISABLE to the freeze flop's SI) holds 29.1 ps at
 FF. Every path through a used spare kept its margins (20 ps setup, 5 ps hold)

@@ -160,7 +160,7 @@ reason = "a metal-only ECO from release 1.2's spare cells; the spare flop that h
 # ECO TARGETS
 # Derived from the edit before its ECO run (flow/counter_freeze/edit.tsv, touched nets from
 # make counter-freeze-connect): no cell is added, removed, moved or resized. 43 nets are touched,
-# 15 new nets, 18 existing nets that gain a branch (5 of them also lose a pin) and 10 tie nets of
+# 15 new nets, 18 existing nets that gain a pin (10 of them also lose one) and 10 tie nets of
 # the used spare groups that lose pins, and every other net is held, so at most 43 are rerouted.
 # The first edit, with CTRL bit 3 through an AO22 at the response flop, touched 44.
 [[goal]]
