@@ -35,4 +35,5 @@ clock_power,e1306d6+8be6594,3,detailed route,23213,7500,206,5345,241.4 x 160.9,5
 signoff_clock_power,e1306d6+8be6594,3,sign-off,23213,7500,206,5345,241.4 x 160.9,54.56,87.2,0,15.0,0,0,0
 counter_freeze_cut_at_pin,e1306d6+8be6594+919fb17,3,metal ECO,23404,7501,206,5345,241.4 x 160.9,54.56,,,,,0,6
 counter_freeze_dead_vias,e1306d6+8be6594+919fb17,3,metal ECO,23404,7501,206,5345,241.4 x 160.9,54.56,,,,,0,1
+signoff_counter_freeze_ao22,e1306d6+8be6594+919fb17,3,sign-off,23404,7501,206,5345,241.4 x 160.9,54.56,86.7,0,15.0,0,0,0
 signoff_counter_freeze,e1306d6+8be6594+919fb17,3,sign-off,23404,7501,206,5345,241.4 x 160.9,54.56,86.7,0,15.0,0,0,0

@@ -39,7 +39,7 @@ uoc_counter_freeze,bench_ops_per_cycle,8
 uoc_counter_freeze,bench_stream_end_ns,3361.9
 uoc_counter_freeze,bench_stream_start_ns,524.2
 uoc_counter_freeze,cell_area_um2,5345.2
-uoc_counter_freeze,cell_power_mw,9.86853
+uoc_counter_freeze,cell_power_mw,9.86843
 uoc_counter_freeze,core_area_um2,38842.9
 uoc_counter_freeze,die_area_um2,40956.4
 uoc_counter_freeze,excepted_endpoints,1188
@@ -51,7 +51,7 @@ uoc_counter_freeze,power_mw,100.457
 uoc_counter_freeze,setup_slack_ns,0.086664
 uoc_counter_freeze,synth_cells,23404
 uoc_counter_freeze,timed_endpoints,35850
-uoc_counter_freeze,wire_length_um,438724
+uoc_counter_freeze,wire_length_um,438716
 uoc_defeature,bench_lookup_latency_cycles,5
 uoc_defeature,bench_ops_per_cycle,8
 uoc_defeature,bench_stream_end_ns,3361.9
