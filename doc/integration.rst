@@ -403,31 +403,33 @@ What is left, by ``make counter-freeze-spare-check``:
      - Free within 25 um of the APB registers
    * - Two-input gates
      - 1,536
-     - 11
-     - 1,525
-     - 245
+     - 12
+     - 1,524
+     - 228
    * - Inverters
      - 288
      - 1
      - 287
-     - 47
+     - 44
    * - AO22 (mux)
      - 96
-     - 2
-     - 94
+     - 1
+     - 95
      - 14
    * - Scan flops
      - 96
      - 1
      - 95
-     - 15
+     - 14
    * - Delay cells, buffers, AOI22
      - 192, 96, 96
      - 0
      - 192, 96, 96
-     - 32, 16, 16
+     - 30, 15, 15
 
-Release 1.1's ECO would now find 104 of its 108 two-input gates free within
+The last column counts the 15 groups within 25 um of the eight registers
+that the edit reconnects. Release 1.1's ECO would now find 103 of its 108
+two-input gates free within
 25 um of its registers, so a change of that size next to the APB registers
 must reach a little farther for its gates.
 

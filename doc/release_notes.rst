@@ -49,7 +49,7 @@ Known limits
 
 - Three short nets with no wire segment long enough for a tap, all on M1 to
   M3, were routed again whole rather than given a branch.
-- Release 1.1's ECO would now find 104 of its 108 two-input gates free within
+- Release 1.1's ECO would now find 103 of its 108 two-input gates free within
   25 um of its registers.
 - The sign-off command runs twelve bench runs, so the second seeds of the
   defeature and freeze tests run only in the project's bench (``make

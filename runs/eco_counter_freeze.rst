@@ -210,8 +210,8 @@ delay cell was used. The block's worst paths are release 1.2's: setup
 Sign-off
 --------
 
-``make counter-freeze-signoff R13_SIGNOFF_ARGS=--record`` (run
-``signoff_counter_freeze``, 21.3 minutes) gave ``SIGNOFF PASS
+``make counter-freeze-signoff R13_SIGNOFF_ARGS=--record`` on the revised edit
+(run ``signoff_counter_freeze``, 25.0 minutes with the scripts) gave ``SIGNOFF PASS
 uoc_counter_freeze: 30 passed; not applicable: antenna, levels, faults,
 record``. Lines from its report::
 
@@ -221,8 +221,8 @@ record``. Lines from its report::
    PASS  routing  6 of 6 items passed        PASS  drc      3 of 3, 0 violations
    PASS  lvs      7 of 7 items passed        PASS  slack    36 of 36 items passed
    PASS  goals    cells added, removed, resized, moved 0 (at most 0),
-                  nets_rerouted 44 (at most 44), clock power 2.4698 mW (at most 2.54),
-                  cell power 9.8685 mW (at most 10.38), setup func SS 86.7 ps,
+                  nets_rerouted 43 (at most 43), clock power 2.4698 mW (at most 2.54),
+                  cell power 9.8684 mW (at most 10.38), setup func SS 86.7 ps,
                   hold 29.6 ps at SS and 15.0 ps at FF in both modes (at least 10)
    PASS  ir       VDD 1.81 %, VSS 1.58 % (at most 3)
 
@@ -246,14 +246,14 @@ record``. Lines from its report::
      - 7,501, 35,850
    * - Wire length
      - 438,420 um
-     - 438,724 um
+     - 438,716 um
    * - Mutants (all, control)
      - 96.7%, 100%
      - 96.7%, 100%
 
 The project's scripts on the release 1.3 layout, in the same make run, all
 passed: clock report (latest ``clk`` pin 303.4 ps at SS against the specification's
-350 ps, flop mean 291.2 ps, skew 46.5 ps), hold cells 4.16%, scan
+350 ps, flop mean 291.2 ps, skew 46.4 ps), hold cells 4.16%, scan
 shift through 16 chains and 7,501 flops, the patched four-state reset check
 on the RTL and the routed netlist, idle over full-load power 5.4% (0.639 of
 11.925 mW), SLVT 0% and utilization 54.56%, the floorplan check with chain 4
