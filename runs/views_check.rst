@@ -379,3 +379,32 @@ difference is still the pessimism of the model at ``lkp_valid`` (35.0 ps flat,
 31.2 ps in the model at FF), which the core's timing may keep. The
 comparison of the handed-over SPEF with the router's extraction gave +7.1%
 capacitance and -41.0% resistance, as on release 1.1.
+
+Release 1.3
+-----------
+
+We built the views of the release 1.3 layout with ``make views views-check``,
+taking the parasitics from a sign-off run on the same DEF (``--only
+parasitics``, then the whole run ``signoff_counter_freeze``). The LEF and the
+pin order came out equal to the committed views, which are release 1.2's;
+the clock report differs from release 1.2's by the one new sink.
+
+On the first edit's layout the check failed at one port::
+
+   model above flat by at most 0.2 ps, below by at most 12.2 ps; standalone and project constraints within 0.2 ps
+   FAIL rst_n setup at SS: model 98.8 ps far below flat 111.0 ps
+
+That edit had put an AO22 after the OAI22 of ``response_data[3]``, so the
+path from ``rst_n`` through the read qualifier to that flop became the
+block's worst input path, and the model's setup at ``rst_n`` was 12.2 ps
+below flat timing, over the 10 ps bound. We did not find which part of the
+model gives the extra pessimism on that path. With the term moved into the
+OA211 (Counter freeze ECO of release 1.3) the check passes with its bounds
+unchanged::
+
+   model above flat by at most 0.2 ps, below by at most 7.7 ps; standalone and project constraints within 0.2 ps
+   views check: PASS
+
+``rst_n`` now reads 133.4 ps flat and 133.1 ps in the model for setup at SS
+(146.0 and 146.1 in release 1.2). The handed-over SPEF against the router's
+extraction gave +7.1% capacitance and -41.0% resistance, as on release 1.2.
