@@ -402,7 +402,11 @@ counter still loads it, frozen or not. Lookups, fills, hits, delivery, the
 pseudo-LRU and the defeature bits are not affected.
 
 An event is counted at the edge after the one at which it happens (Registers,
-below). With the freeze, an event that happens at an edge is counted if the
+below). A response and a hit happen at the edge that ends the cycle in which
+the response is presented, a line and its ops at the edge that transfers the
+line, a flush at an edge with ``lkp_flush`` high, and a fill and an eviction
+at the fill's write edge, the one that ends its COMPARE cycle. With the
+freeze, an event that happens at an edge is counted if the
 bit was clear before that edge, and is not counted if the bit was set before
 it. The edge that performs a write of CTRL still sees the old value of the
 bit, and the edges after it see the new one. So, for the edge that performs a
