@@ -3,8 +3,8 @@ Release 1.3
 
 Release 1.3 of the ``uoc`` block adds a counter freeze and a new ID revision
 to release 1.2 as a metal-only ECO, made from release 1.2's spare cells on its
-routed database. It is recorded from a clean clone in Release 1.3 from a
-clean checkout.
+routed database. It is the commit tagged ``v1.3`` (``08d8289``), recorded
+from a clean clone in Release 1.3 from a clean checkout.
 
 What changed
 ------------
