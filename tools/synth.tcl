@@ -7,21 +7,38 @@ file mkdir $reports
 set_thread_count 8
 
 # LIBRARIES
-# Slow corner, regular threshold. The first file sets the time unit (ps), and the macros' views come last.
+# Slow corner. The first file sets the time unit (ps), and the macros' views come last. Regular
+# threshold by default; SYNTH_VTS may add LVT and SLVT logic cells (the flops stay RVT, since
+# only those have scan twins in the flow), and gatesyn then mixes every threshold it is given.
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach name {
+set vts [expr {[info exists env(SYNTH_VTS)] && $env(SYNTH_VTS) ne "" ? $env(SYNTH_VTS) : "RVT"}]
+if {[lindex $vts 0] ne "RVT"} { error "SYNTH_VTS must name RVT first, for the flops: $vts" }
+set libs {
     asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
     asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
     asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
     asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
     asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-    fakeram_256x64.lib
-    fakeram7_64x256.lib
-} {
+}
+set cell_lefs [list $env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+foreach vt [lrange $vts 1 end] {
+    set lef_flavour [dict get {LVT L SLVT SL} $vt]
+    lappend libs asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    lappend cell_lefs $env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_${lef_flavour}_1x_220121a.lef
+}
+lappend libs fakeram_256x64.lib fakeram7_64x256.lib
+foreach name $libs {
     read_liberty $lib_dir/$name
 }
 read_lef $env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-read_lef $env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach lef $cell_lefs { read_lef $lef }
+
+# ESTIMATE
+# SYNTH_FIGURES may replace figures of the layout estimate, such as the price of leakage.
+if {[info exists env(SYNTH_FIGURES)] && $env(SYNTH_FIGURES) ne ""} {
+    set_layout_estimate -figures $env(SYNTH_FIGURES)
+}
 
 # CELLS
 # Every register must have a scan twin with the same clock edge, so the flops with a Q output,

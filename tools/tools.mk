@@ -2,7 +2,8 @@
 # The synthesis script reads its settings from the environment.
 SYNTHESIS = SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_REPORTS=$(2) SYNTH_STAGES=$(3) \
     SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_PARAMETERS="FILL_DEPTH=$(FILL_DEPTH)" \
-    SYNTH_CLOCK_GATING=$(CLOCK_GATING) SYNTH_CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) gatesyn tools/synth.tcl
+    SYNTH_CLOCK_GATING=$(CLOCK_GATING) SYNTH_CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) SYNTH_VTS="$(SYNTH_VTS)" \
+    SYNTH_FIGURES="$(SYNTH_FIGURES)" gatesyn tools/synth.tcl
 
 # ROUTER
 # Every stage is one script; eight threads at most, so runs repeat. The router's own options and
