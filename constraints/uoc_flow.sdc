@@ -2,7 +2,7 @@ source constraints/uoc_func.sdc
 
 # The flow leaves the scan enable free, so that placement and repair also see the shift paths.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$core -max 470 [get_ports scan_en]
+set_input_delay {*}$core -max $scan_ps [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # The apb_clk registers and their clock gates take scan_en against apb_clk, at 40% of its period as

@@ -1,5 +1,9 @@
+# SPEED GRADE
+# Period, port budgets and crossing bounds of the grade that UOC_GRADE names.
+source constraints/uoc_grades.tcl
+
 # CLOCKS
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -25,23 +29,23 @@ set apb [at_mean_arrival apb_clk]
 # NORTH: LOOKUP AND RESPONSE
 set north_in [get_ports {rst_n lkp_valid lkp_addr[*] lkp_flush}]
 set north_out [get_ports {lkp_ready rsp_valid rsp_hit}]
-set_input_delay {*}$core -max 530 $north_in
+set_input_delay {*}$core -max $north_in_ps $north_in
 set_input_delay {*}$core -min 0 $north_in
-set_output_delay {*}$core -max 590 $north_out
+set_output_delay {*}$core -max $north_out_ps $north_out
 set_output_delay {*}$core -min 0 $north_out
 
 # WEST: FILL
 set west_in [get_ports {fill_valid fill_addr[*] fill_last[*] fill_ops[*] fill_imm[*]}]
-set_input_delay {*}$core -max 470 $west_in
+set_input_delay {*}$core -max $west_ps $west_in
 set_input_delay {*}$core -min 0 $west_in
-set_output_delay {*}$core -max 470 [get_ports fill_ready]
+set_output_delay {*}$core -max $west_ps [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]
 
 # EAST: RENAME
 set east_out [get_ports {ren_valid ren_addr[*] ren_last[*] ren_ops[*] ren_imm[*]}]
-set_input_delay {*}$core -max 640 [get_ports ren_ready]
+set_input_delay {*}$core -max $east_in_ps [get_ports ren_ready]
 set_input_delay {*}$core -min 0 [get_ports ren_ready]
-set_output_delay {*}$core -max 640 $east_out
+set_output_delay {*}$core -max $east_out_ps $east_out
 set_output_delay {*}$core -min 0 $east_out
 
 # SOUTH: APB
@@ -59,9 +63,9 @@ set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
                           scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                               scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core -max 470 $core_scan
+set_input_delay {*}$core -max $scan_ps $core_scan
 set_input_delay {*}$core -min 0 $core_scan
-set_output_delay {*}$core -max 470 $core_scan_out
+set_output_delay {*}$core -max $scan_ps $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$apb -max 4000 [get_ports scan_in[15]]
 set_input_delay {*}$apb -min 0 [get_ports scan_in[15]]
@@ -82,18 +86,18 @@ set access [get_cells {u_apb_registers.access_word* u_apb_registers.access_write
 set response [get_cells {u_apb_registers.response_data* u_apb_registers.response_error*}]
 
 # Request into the clk side, through its synchronizer
-set_max_delay 1176 -ignore_clock_latency -from $request -to $request_first
+set_max_delay $crossing_ps -ignore_clock_latency -from $request -to $request_first
 # Request into the clk side, through its synchronizer
 set_false_path -hold -from $request -to $request_first
 # Acknowledge into the apb_clk side, through its synchronizer
-set_max_delay 1176 -ignore_clock_latency -from $acknowledge -to $acknowledge_first
+set_max_delay $crossing_ps -ignore_clock_latency -from $acknowledge -to $acknowledge_first
 # Acknowledge into the apb_clk side, through its synchronizer
 set_false_path -hold -from $acknowledge -to $acknowledge_first
 # Access fields, held by apb_clk while the request is high and read by clk after the synchronizer
-set_max_delay 1176 -ignore_clock_latency -from $access -to [get_clocks clk]
+set_max_delay $crossing_ps -ignore_clock_latency -from $access -to [get_clocks clk]
 # Access fields, held by apb_clk while the request is high and read by clk after the synchronizer
 set_false_path -hold -from $access -to [get_clocks clk]
 # Response, held by clk while the acknowledge is high and read by apb_clk after the synchronizer
-set_max_delay 1176 -ignore_clock_latency -from $response -to [get_clocks apb_clk]
+set_max_delay $crossing_ps -ignore_clock_latency -from $response -to [get_clocks apb_clk]
 # Response, held by clk while the acknowledge is high and read by apb_clk after the synchronizer
 set_false_path -hold -from $response -to [get_clocks apb_clk]

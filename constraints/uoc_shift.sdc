@@ -1,3 +1,7 @@
+# SPEED GRADE
+# Port budgets of the grade that UOC_GRADE names.
+source constraints/uoc_grades.tcl
+
 # CLOCKS
 # Both clocks shift at 10 ns.
 create_clock -name clk -period 10000 [get_ports clk]
@@ -45,21 +49,21 @@ set_output_delay {*}$apb -min 0 [get_ports scan_out[15]]
 # the chains shift.
 set north_in [get_ports {rst_n lkp_valid lkp_addr[*] lkp_flush}]
 set north_out [get_ports {lkp_ready rsp_valid rsp_hit}]
-set_input_delay {*}$core -max 530 $north_in
+set_input_delay {*}$core -max $north_in_ps $north_in
 set_input_delay {*}$core -min 0 $north_in
-set_output_delay {*}$core -max 590 $north_out
+set_output_delay {*}$core -max $north_out_ps $north_out
 set_output_delay {*}$core -min 0 $north_out
 
 set west_in [get_ports {fill_valid fill_addr[*] fill_last[*] fill_ops[*] fill_imm[*]}]
-set_input_delay {*}$core -max 470 $west_in
+set_input_delay {*}$core -max $west_ps $west_in
 set_input_delay {*}$core -min 0 $west_in
-set_output_delay {*}$core -max 470 [get_ports fill_ready]
+set_output_delay {*}$core -max $west_ps [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]
 
 set east_out [get_ports {ren_valid ren_addr[*] ren_last[*] ren_ops[*] ren_imm[*]}]
-set_input_delay {*}$core -max 640 [get_ports ren_ready]
+set_input_delay {*}$core -max $east_in_ps [get_ports ren_ready]
 set_input_delay {*}$core -min 0 [get_ports ren_ready]
-set_output_delay {*}$core -max 640 $east_out
+set_output_delay {*}$core -max $east_out_ps $east_out
 set_output_delay {*}$core -min 0 $east_out
 
 set apb_in [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
@@ -83,18 +87,18 @@ set access [get_cells {u_apb_registers.access_word* u_apb_registers.access_write
 set response [get_cells {u_apb_registers.response_data* u_apb_registers.response_error*}]
 
 # Request into the clk side, through its synchronizer
-set_max_delay 1176 -ignore_clock_latency -from $request -to $request_first
+set_max_delay $crossing_ps -ignore_clock_latency -from $request -to $request_first
 # Request into the clk side, through its synchronizer
 set_false_path -hold -from $request -to $request_first
 # Acknowledge into the apb_clk side, through its synchronizer
-set_max_delay 1176 -ignore_clock_latency -from $acknowledge -to $acknowledge_first
+set_max_delay $crossing_ps -ignore_clock_latency -from $acknowledge -to $acknowledge_first
 # Acknowledge into the apb_clk side, through its synchronizer
 set_false_path -hold -from $acknowledge -to $acknowledge_first
 # Access fields, held by apb_clk while the request is high and read by clk after the synchronizer
-set_max_delay 1176 -ignore_clock_latency -from $access -to [get_clocks clk]
+set_max_delay $crossing_ps -ignore_clock_latency -from $access -to [get_clocks clk]
 # Access fields, held by apb_clk while the request is high and read by clk after the synchronizer
 set_false_path -hold -from $access -to [get_clocks clk]
 # Response, held by clk while the acknowledge is high and read by apb_clk after the synchronizer
-set_max_delay 1176 -ignore_clock_latency -from $response -to [get_clocks apb_clk]
+set_max_delay $crossing_ps -ignore_clock_latency -from $response -to [get_clocks apb_clk]
 # Response, held by clk while the acknowledge is high and read by apb_clk after the synchronizer
 set_false_path -hold -from $response -to [get_clocks apb_clk]

@@ -10,6 +10,8 @@ import subprocess
 import sys
 import time
 
+import speed_grade
+
 parser = argparse.ArgumentParser(description="Standard-cell power of the idle run against the sustained workload, from the activity of a gate-level simulation.")
 parser.add_argument("--netlist", required=True, help="placed or routed netlist of the block")
 parser.add_argument("--def", dest="def_file", help="placement of that netlist, for wires estimated from it")
@@ -196,10 +198,11 @@ print(f"cell models: {len(used)} cells from the typical Liberty in {models_file}
 # block's pins over a window of each run, at the clock period of the SDC. The simulator is given
 # as a command that takes the file list and the plusargs.
 with open(args.sdc) as sdc:
-    period = re.search(r"create_clock\s+-name\s+clk\s+-period\s+([\d.]+)", sdc.read())
+    period = re.search(r"create_clock\s+-name\s+clk\s+-period\s+([\d.]+|\$\w+)", sdc.read())
 if not period:
     fail(f"{args.sdc} gives no period for clk")
-period_ns = float(period.group(1)) / 1000.0
+# A period named by the speed grade's table comes from the grade that UOC_GRADE names.
+period_ns = speed_grade.resolve(period.group(1), speed_grade.figures()) / 1000.0
 
 bench_files = ["tb/uoc_tb_pkg.sv", "tb/uoc_tb.sv", "tb/power_tb.sv"] + macro_models + [models_file, args.netlist]
 file_list = os.path.join(work, "bench.f")
@@ -285,7 +288,8 @@ def analysis(test):
     environment = dict(os.environ, POWER_LIBS=" ".join(cell_libraries + macro_libraries),
                        POWER_NETLIST=args.netlist, POWER_SDC=args.sdc, POWER_SCOPE=args.scope,
                        POWER_ACTIVITY=os.path.join(work, f"{test}.vcd"))
-    inputs = [args.netlist, args.sdc, environment["POWER_ACTIVITY"], "scripts/power_ratio.tcl", "flow/settings.tcl"]
+    inputs = [args.netlist, args.sdc, environment["POWER_ACTIVITY"], "scripts/power_ratio.tcl", "flow/settings.tcl",
+              speed_grade.TABLE]
     if args.def_file:
         environment["POWER_DEF"] = args.def_file
         inputs.append(args.def_file)
@@ -294,7 +298,7 @@ def analysis(test):
         inputs.append(args.spef)
 
     # Results are kept under the hash of their inputs, so that a run on other inputs leaves them.
-    analysis_key = digest(inputs, args.scope)
+    analysis_key = digest(inputs, args.scope + " " + speed_grade.grade_name())
     output = environment["POWER_OUTPUT"] = os.path.join(work, f"power_{test}_{analysis_key[:12]}")
     if os.path.exists(output + ".done"):
         return output, None

@@ -3,12 +3,15 @@ import csv
 import re
 import sys
 
+import speed_grade
+
 parser = argparse.ArgumentParser(description="Write a mode's constraints for a plain timing session, with the port "
                                              "budgets resolved to numbers from the routed block's clock arrivals.")
 parser.add_argument("sdc", help="the project's constraints of one mode")
 parser.add_argument("--arrivals", required=True, help="reference registers and their arrivals at one corner")
 parser.add_argument("--mode", required=True)
 parser.add_argument("--output", required=True)
+parser.add_argument("--grade", help="speed grade of constraints/uoc_grades.tcl (default: UOC_GRADE, else 850mhz)")
 args = parser.parse_args()
 
 
@@ -33,10 +36,11 @@ with open(args.sdc) as text:
 # A delay that counts from a reference register becomes one that counts from the clock edge at the
 # port. An input then arrives that much later, and an output is required that much later. OpenSTA
 # takes the late arrival of the reference for every -max delay and the early one for every -min.
-DELAY = re.compile(r"^(set_(input|output)_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[0-9.]+)\s+(.*)$")
+DELAY = re.compile(r"^(set_(input|output)_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[0-9.]+|\$\w+)\s+(.*)$")
 REFERENCE = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 CELLS = re.compile(r"^set\s+(\w+)\s+\[get_cells\s+(.*)\]\s*$")
 
+grade_figures = speed_grade.figures(args.grade)
 references = {}
 inner = set()
 body = []
@@ -44,6 +48,10 @@ arrival_note_written = False
 for number, line in enumerate(lines, 1):
     stripped = line.strip()
     if stripped == "source /opt/signoff/sdc.tcl":
+        continue
+    # The grade's figures are written out, so that the constraints stand alone.
+    if stripped == speed_grade.SOURCE_LINE:
+        body.extend(speed_grade.set_lines(args.grade))
         continue
 
     match = REFERENCE.match(stripped)
@@ -74,7 +82,8 @@ for number, line in enumerate(lines, 1):
         early = float(arrivals[clock]["early_ps"])
         late = float(arrivals[clock]["late_ps"])
         latency = late if side == "-max" else early
-        delay = float(value) + latency if direction == "input" else float(value) - latency
+        budget = speed_grade.resolve(value, grade_figures)
+        delay = budget + latency if direction == "input" else budget - latency
         body.append(f"{command} -clock {clock} {side} {delay:.1f} {rest}")
         continue
 
