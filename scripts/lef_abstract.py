@@ -43,6 +43,14 @@ for name, body in re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", tech, re.M
 if not order:
     fail(f"no routing layer in {args.tech}")
 
+# IMPLANT LAYERS
+# Every implant layer of the kit is blocked over the outline, whichever thresholds the layout
+# happens to hold, so that the abstract does not change with the cells' threshold mix.
+implants = [name for name, body in re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", tech, re.M | re.S)
+            if re.search(r"^\s*TYPE\s+IMPLANT\s*;", body, re.M)]
+if len(implants) != 6:
+    fail(f"{args.tech} gives {len(implants)} implant layers ({', '.join(implants)}), not the kit's six")
+
 # ROUTER'S ABSTRACT
 with open(args.abstract) as text:
     abstract = text.read()
@@ -83,7 +91,7 @@ if not obstruction:
     fail(f"{name} has no obstructions")
 used = re.findall(r"^\s*LAYER\s+(\S+)\s*;", obstruction.group(1), re.M)
 metals = [layer for layer in order if layer in used]
-others = [layer for layer in used if layer not in pitches]
+others = implants + [layer for layer in used if layer not in pitches and layer not in implants]
 if not metals:
     fail("no routing layer is blocked")
 top = metals[-1]
