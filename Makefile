@@ -9,6 +9,11 @@ CLOCK_GATING ?= 1
 CLOCK_GATE_BITS ?= 32
 RTL_FILES ?= rtl/uoc_pkg.sv $(filter-out rtl/uoc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_SDC := constraints/uoc_func.sdc
+# Speed grade of the constraints (constraints/uoc_grades.tcl); empty for the 850 MHz part.
+UOC_GRADE ?=
+export UOC_GRADE
+SYNTH_VTS ?= RVT
+SYNTH_FIGURES ?=
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(addprefix $(LIB_DIR)/,asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
     asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
@@ -25,6 +30,15 @@ include tools/tools.mk
 R12 := clock_power
 R12_BUILD := build/$(R12)
 R12_FLOW := flow/$(R12)
+
+# RELEASE 1.4
+# Release 1.3's function laid out again at 1.0 GHz in a build folder of its own, from release
+# 1.3's patched RTL. Its stages are release 1.2's, and flow/uoc_1ghz/settings.tcl, which the
+# release 1.2 settings source last when GRADE_SETTINGS names it, holds what the grade changes:
+# thresholds, margins and repair. A stage script in flow/uoc_1ghz stands before release 1.2's.
+R14 := uoc_1ghz
+R14_BUILD := build/$(R14)
+R14_FLOW := flow/$(R14)
 ifeq ($(BUILD),$(R12_BUILD))
 RTL_FILES := $(patsubst rtl/%,build/defeature/source/rtl/%,$(RTL_FILES))
 stage_script = $(or $(wildcard $(R12_FLOW)/$(1).tcl),flow/$(1).tcl)
@@ -34,6 +48,18 @@ export RELEASE_HOOKS := tools/clock_power_hooks.tcl
 DETAIL_FROM := $(if $(wildcard $(R12_FLOW)/spares.tcl),9_spares,9_stitch)
 CLOCK_MAX_INSERTION := 300
 HOLD_AREA_MAX_PERCENT := 7
+else ifeq ($(BUILD),$(R14_BUILD))
+RTL_FILES := $(patsubst rtl/%,$(R13_BUILD)/source/rtl/%,$(RTL_FILES))
+stage_script = $(or $(wildcard $(R14_FLOW)/$(1).tcl),$(wildcard $(R12_FLOW)/$(1).tcl),flow/$(1).tcl)
+STAGE_SETTINGS := $(R12_FLOW)/settings.tcl $(R12_FLOW)/settings_spares.tcl $(R14_FLOW)/settings.tcl
+R12_BACK_END := $(R12_FLOW)/settings_back.tcl tools/clock_power_hooks.tcl
+export RELEASE_HOOKS := tools/clock_power_hooks.tcl
+export GRADE_SETTINGS := $(R14_FLOW)/settings.tcl
+UOC_GRADE := 1ghz
+SYNTH_VTS := RVT LVT SLVT
+DETAIL_FROM := 9_spares
+CLOCK_MAX_INSERTION := 350
+HOLD_AREA_MAX_PERCENT := 10
 else
 CLOCK_MAX_INSERTION := 350
 HOLD_AREA_MAX_PERCENT := 10
@@ -58,12 +84,13 @@ define content_stamp
 endef
 
 STAMPS := $(BUILD)/stamps
-FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/uoc_func.sdc constraints/uoc_flow.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/uoc_func.sdc constraints/uoc_flow.sdc constraints/uoc_grades.tcl
 
 # SYNTHESIS
 synth: $(BUILD)/synth/uoc.v
-$(STAMPS)/synth.sum: FORCE $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
-	$(call content_stamp,FILL_DEPTH=$(FILL_DEPTH) CLOCK_GATING=$(CLOCK_GATING) CLOCK_GATE_BITS=$(CLOCK_GATE_BITS))
+$(STAMPS)/synth.sum: FORCE $(RTL_FILES) $(SYNTH_SDC) constraints/uoc_grades.tcl tools/synth.tcl tools/tools.mk
+	$(call content_stamp,FILL_DEPTH=$(FILL_DEPTH) CLOCK_GATING=$(CLOCK_GATING) CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) \
+	    GRADE=$(UOC_GRADE) VTS=$(SYNTH_VTS) FIGURES=$(SYNTH_FIGURES))
 $(BUILD)/synth/uoc.v: $(STAMPS)/synth.sum
 	@mkdir -p $(@D)
 	$(call SYNTHESIS,$@,$(BUILD)/synth/reports,$(BUILD)/synth/stages) > $(BUILD)/synth/synth.log 2>&1 \
@@ -82,7 +109,7 @@ else
 define stage
 $(1): $(BUILD)/$(2).odb
 $(STAMPS)/$(1).sum: FORCE $(call stage_script,$(1)) $(FLOW_COMMON) $(STAGE_SETTINGS) $(3)
-	$$(call content_stamp,$(1))
+	$$(call content_stamp,$(1) $(UOC_GRADE))
 $(BUILD)/$(2).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(BUILD)/logs
 	$(ROUTER) $(call stage_script,$(1)) > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
@@ -106,7 +133,7 @@ scan: scan_swap
 # PLACED TIMING
 timing: $(BUILD)/reports/timing_placed.rpt
 $(STAMPS)/timing.sum: FORCE flow/timing.tcl $(FLOW_COMMON) $(BUILD)/10_detail.odb
-	$(call content_stamp,timing)
+	$(call content_stamp,timing $(UOC_GRADE))
 $(BUILD)/reports/timing_placed.rpt: $(STAMPS)/timing.sum
 	$(ROUTER) flow/timing.tcl > $(BUILD)/logs/timing.log 2>&1 || { tail -20 $(BUILD)/logs/timing.log; exit 1; }
 	@head -4 $@
@@ -469,6 +496,7 @@ include flow/clock_power.mk
 include flow/counter_freeze.mk
 include flow/counter_freeze_eco.mk
 include flow/spares.mk
+include flow/uoc_1ghz.mk
 
 clean:
 	rm -rf $(BUILD)

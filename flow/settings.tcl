@@ -29,6 +29,7 @@ set site asap7sc7p5t
 # Repairs keep to cells that have a scan twin, as synthesis does.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *_ASAP7_75t_SL}
 set slvt_cells *_ASAP7_75t_SL
+set slvt_use last_pass       ;# or all: SLVT free to every repair, where dont_use leaves it out
 set flow_sdc constraints/uoc_flow.sdc
 set func_sdc constraints/uoc_func.sdc
 

@@ -164,12 +164,13 @@ repair_design
 
 # SETUP REPAIR
 # RVT and LVT first. SLVT is then freed for threshold swaps alone, on the paths of the ends that
-# still miss the margin.
+# still miss the margin, and barred again after them unless slvt_use is all (release 1.4, whose
+# settings leave SLVT free to every repair from the start).
 repair_timing -setup -setup_margin $setup_margin
 report_worst_slack -max
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
-set_dont_use $slvt_cells
+if {$slvt_use ne "all"} { set_dont_use $slvt_cells }
 report_worst_slack -max
 
 # LEGALIZE

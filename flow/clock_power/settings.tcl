@@ -11,3 +11,7 @@ set port_strip 2.16          ;# eight rows between the core edge and the nearest
 # PINS
 set clock_ports {clk apb_clk}
 set port_reach 5.0           ;# most from a pin to the centre of its port cell, Manhattan
+
+# SPEED GRADE
+# A grade's own settings come last, from the file that GRADE_SETTINGS names (release 1.4).
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }

@@ -18,3 +18,7 @@ set cts_setup_margin 60          ;# ps
 set hold_margin 12               ;# ps, after the tree
 set route_hold_margin 14         ;# ps, on global routes
 set routed_hold_margin 16        ;# ps, after detailed routing
+
+# SPEED GRADE
+# A grade's own settings come last, from the file that GRADE_SETTINGS names (release 1.4).
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }
