@@ -471,15 +471,28 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
 RELEASE_1_0_ARGS ?= $(SIGNOFF_ARGS)
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-signoff: gds committed-views eco
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(RELEASE_1_0_ARGS) || status=1; \
+# Release 1.4 at 1.0 GHz comes last, with R14_SIGNOFF_ARGS for its run alone. Every layout is built
+# first, one after another; the sign-off runs and scripts then go in two lanes side by side
+# (releases 1.0 to 1.2, and releases 1.3 and 1.4), each sign-off run on SIGNOFF_CORES cores, and
+# each lane's output is printed when both have ended.
+SIGNOFF_CORES ?= 7
+SIGNOFF_LANES := build/signoff/lanes
+signoff: gds committed-views eco clock-power counter-freeze uoc-1ghz
+	@mkdir -p $(SIGNOFF_LANES)
+	@{ status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(RELEASE_1_0_ARGS) || status=1; \
 	$(MAKE) back-end-checks signoff-scripts POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def \
 	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory clock-power-signoff R12_SIGNOFF_ARGS="$(R12_SIGNOFF_ARGS)" || status=1; \
-	$(MAKE) --no-print-directory counter-freeze-signoff R13_SIGNOFF_ARGS="$(R13_SIGNOFF_ARGS)" || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory clock-power-signoff R12_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(R12_SIGNOFF_ARGS)" || status=1; \
+	exit $$status; } > $(SIGNOFF_LANES)/releases_1_0_to_1_2.log 2>&1 & first=$$!; \
+	{ status=0; \
+	$(MAKE) --no-print-directory counter-freeze-signoff R13_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(R13_SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory uoc-1ghz-signoff R14_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(R14_SIGNOFF_ARGS)" || status=1; \
+	exit $$status; } > $(SIGNOFF_LANES)/releases_1_3_and_1_4.log 2>&1 & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; \
+	cat $(SIGNOFF_LANES)/releases_1_0_to_1_2.log $(SIGNOFF_LANES)/releases_1_3_and_1_4.log; \
+	grep -h "^SIGNOFF " $(SIGNOFF_LANES)/*.log; exit $$status
 
 # CONTINUOUS INTEGRATION
 # The model's tests, the sign-off command's function checks, the flow through placement with its

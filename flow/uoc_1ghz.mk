@@ -42,4 +42,34 @@ $(BUDGET_DIR)/budget.txt: $(R13_BUILD)/final.odb flow/uoc_1ghz/budget.tcl script
 uoc-1ghz-ci: counter-freeze-source
 	@$(R14_MAKE) synth
 	signoff run signoff/$(R14).toml --early $(R14_BUILD)/synth/uoc.v --out build/signoff/$(R14)_early
+
+# SIGN-OFF OF RELEASE 1.4
+# The sign-off command after the committed views are rebuilt, then every project script on the
+# 1.0 GHz layout, each run even where one fails: clock report and hold area at the specification's
+# limits, scan shift through every chain, the patched four-state reset check on RTL and netlist,
+# the power ratio at 1.0 GHz, the Vt mix, the floorplan check with its faults, the gate check on
+# the patched RTL and the spare check with release 1.1's change in reach.
+.PHONY: uoc-1ghz-signoff uoc-1ghz-scripts
+# The timing models that [[rebuilt]] holds are built from the sign-off extraction, so a run of the
+# parasitics check alone, in a folder of its own, comes first and gives them their SPEF.
+R14_PARASITICS_OUT := build/signoff/$(R14)_parasitics
+uoc-1ghz-signoff: uoc-1ghz
+	@$(R14_MAKE) committed-views
+	signoff run signoff/$(R14).toml --only parasitics --out $(R14_PARASITICS_OUT)
+	@$(R14_MAKE) VIEWS_SIGNOFF_OUT=$(R14_PARASITICS_OUT) \
+	    $(addprefix $(R14_BUILD)/views/,$(filter %.lib,$(PART_VIEWS)))
+	@status=0; \
+	signoff run signoff/$(R14).toml $(R14_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory uoc-1ghz-scripts || status=1; \
+	exit $$status
+
+uoc-1ghz-scripts: counter-freeze-source
+	@status=0; \
+	$(R14_MAKE) -k back-end-checks back-end-checks-fault scan-shift reset-check power-ratio vt-mix check-floorplan \
+	    check-floorplan-fault spare-check spare-check-fault \
+	    RTL_FILES="$(R13_RTL)" RESET_TB=$(R13_SOURCE)/tb/reset_check_tb.sv \
+	    POWER_NETLIST=$(R14_BUILD)/final.v POWER_DEF=$(R14_BUILD)/final.def \
+	    POWER_SPEF=$(R14_SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(R14_BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory -k counter-freeze-gate-check || status=1; \
+	exit $$status
 endif
