@@ -2,7 +2,7 @@
 # Release 1.3's function laid out again at 1,000 ps, as an inner make with BUILD=$(R14_BUILD), after
 # release 1.3's patched copy of the sources is made. The stages are release 1.2's; the grade's
 # settings stand in flow/uoc_1ghz/settings.tcl.
-.PHONY: uoc-1ghz uoc-1ghz-synth uoc-1ghz-place uoc-1ghz-budget uoc-1ghz-ci uoc-1ghz-early
+.PHONY: uoc-1ghz uoc-1ghz-synth uoc-1ghz-place uoc-1ghz-budget uoc-1ghz-ci
 R14_SIGNOFF_OUT := build/signoff/$(R14)
 R14_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ifneq ($(BUILD),$(R14_BUILD))
@@ -41,7 +41,7 @@ $(BUDGET_DIR)/budget.txt: $(R13_BUILD)/final.odb flow/uoc_1ghz/budget.tcl script
 # early run on that netlist.
 uoc-1ghz-ci: counter-freeze-source
 	@$(R14_MAKE) synth
-	signoff run signoff/$(R14).toml --early $(R14_BUILD)/synth/uoc.v --out build/signoff/$(R14)_early
+	signoff run signoff/$(R14).toml --early $(R14_BUILD)/synth/uoc.v --out build/ci/signoff-r14-early
 
 # SIGN-OFF OF RELEASE 1.4
 # The sign-off command after the committed views are rebuilt, then every project script on the

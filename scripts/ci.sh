@@ -57,6 +57,11 @@ step early signoff run signoff/uoc.toml --early build/uoc/10_detail.def --out bu
 step r12-flow make clock-power-ci
 step r12-early signoff run signoff/uoc_clock_power.toml --early build/clock_power/10_detail.def --out build/ci/signoff-r12-early
 
+# RELEASE 1.4 CONSTRAINTS
+# Synthesis at 1,000 ps and the sign-off command's early run on its netlist, which reads the 1.0 GHz
+# constraints of both modes. The 1.0 GHz layout is left to make signoff.
+step r14-early make uoc-1ghz-ci
+
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
