@@ -236,7 +236,7 @@ record``. Lines from its report::
      - +87.2 ps
      - +86.7 ps
    * - Hold at FF / SS
-     - +15.0 / +29.6 ps
+     - +15.0 / +30.0 ps
      - +15.0 / +29.6 ps
    * - Clock power, standard-cell power
      - 2.469, 9.866 mW

@@ -16,6 +16,23 @@ uoc,setup_slack_ns,0.065321
 uoc,synth_cells,23302
 uoc,timed_endpoints,36524
 uoc,wire_length_um,431155
+uoc_1ghz,bench_lookup_latency_cycles,5
+uoc_1ghz,bench_ops_per_cycle,8
+uoc_1ghz,bench_stream_end_ns,2863.8
+uoc_1ghz,bench_stream_start_ns,450.8
+uoc_1ghz,cell_area_um2,5235.21
+uoc_1ghz,core_area_um2,38842.9
+uoc_1ghz,die_area_um2,40956.4
+uoc_1ghz,excepted_endpoints,1188
+uoc_1ghz,exceptions,18
+uoc_1ghz,hold_slack_ns,0.012871
+uoc_1ghz,max_delays_ns,1
+uoc_1ghz,period_ns,1
+uoc_1ghz,power_mw,117.839
+uoc_1ghz,setup_slack_ns,0.061455
+uoc_1ghz,synth_cells,23054
+uoc_1ghz,timed_endpoints,35850
+uoc_1ghz,wire_length_um,436794
 uoc_clock_power,bench_lookup_latency_cycles,5
 uoc_clock_power,bench_ops_per_cycle,8
 uoc_clock_power,bench_stream_end_ns,3361.9

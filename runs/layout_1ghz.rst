@@ -1,0 +1,124 @@
+Layout of the 1.0 GHz grade
+===========================
+
+Release 1.4 is release 1.3's function laid out again from synthesis at
+1,000 ps (``make uoc-1ghz``, build ``build/uoc_1ghz``). The RTL is release
+1.3's patched copy, unchanged. The stages and settings are release 1.2's, and
+``flow/uoc_1ghz/settings.tcl`` adds what the grade changes: SLVT is free to
+synthesis and to every repair from the start, and the setup margin after the
+clock tree is 30 ps instead of 60 ps. The period and port budgets come from the
+grade table of the constraints.
+
+The synthesis report counts 23,074 cells and the sign-off command 23,054 for
+the same netlist. ``runs.csv`` gives the first on the synthesis row and the
+second on the layout and sign-off rows. Its ``synth_cells`` column holds the
+synthesized netlist's count, and ``layout_netlist_cells`` the count of the
+netlist that the layout holds, which differs only after an ECO.
+
+Runs
+----
+
+``uoc_1ghz_trial`` was a plumbing trial of the flow through placement, made
+before the budget report was written. It gave +99.88 ps placed with 17.7% SLVT
+and decided nothing, since its settings were not yet final.
+
+``uoc_1ghz_first`` is the first full run after the budget (``runs/budget_1ghz.rst``)
+and the one that release 1.4 signs off. It met every stage without an ECO
+round, since no violation was left after detailed routing.
+
+.. list-table:: Run uoc_1ghz_first, stage by stage (router's timing, SS setup, worst hold of SS and FF)
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Notes
+   * - Synthesis at 1,000 ps
+     - -20 ps (estimate)
+     -
+     - 23,074 cells: RVT 20,653, LVT 769, SLVT 1,632
+   * - Placement (scan flops, clock gates, OCV, uncertainty)
+     - +99.88 ps
+     - +12.63 ps
+     - within 5% of the period, so the run went on
+   * - Clock tree
+     - +37.35 ps
+     - +12.01 ps
+     - release 1.2's tree structure
+   * - Global route
+     - +19.91 ps
+     - +14.02 ps
+     - no overflow after rerouting (5,381 tracks over in the first routes)
+   * - Detailed route
+     - +43.12 ps
+     - +16.04 ps
+     - 0 violations, 0 antenna violations
+
+Against the budget
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 at 1.0 GHz (``budget_1ghz``)
+     - Release 1.4 (``uoc_1ghz_first``, ``signoff_1ghz_first``)
+   * - Setup, func at SS
+     - -93.8 ps (303 ends)
+     - +61.5 ps (sign-off), +43.1 ps (router)
+   * - Hold at FF
+     - +14.8 ps
+     - +12.9 ps (sign-off)
+   * - RVT / LVT / SLVT of placed cells
+     - 83.56 / 16.44 / 0.00%
+     - 74.42 / 10.58 / 15.00% (``make vt-mix``)
+   * - Hold cells (``make hold-area``)
+     - 4.16%
+     - 3.01% (157.7 of 5,235.2 um2)
+   * - Latest ``clk`` pin at SS, skew
+     - 303.4 ps, 46.4 ps
+     - 310.9 ps, 41.9 ps (``make clock-report``)
+   * - Standard-cell power, leakage
+     - 9.869 mW at 850 MHz
+     - 11.61 mW, leakage 2.65 mW at 1.0 GHz (sign-off)
+   * - Idle over full load (``make power-ratio``)
+     - 5.4%
+     - 6.0% (0.857 of 14.283 mW)
+
+Release 1.3's column takes its hold cells, clock and power from its own
+sign-off record and its Vt mix from ``make vt-mix`` on its layout, not from
+the budget run, which did not measure them.
+
+With SLVT mapped from synthesis every class of the budget closed. The
+dependence scan is still the worst at sign-off::
+
+   0.0615 u_data_read.line_ops[240] -> u_output_stage.head_line[811]
+   0.0665 u_data_read.line_ops[240] -> u_output_stage.head_line[827]
+   0.0688 u_data_read.line_ops[240] -> u_output_stage.store_line[2499]
+
+The sign-off report lists five paths a group, so the counter's and the tag
+write's slacks at sign-off are not read here, only that they are above
++61.5 ps. SLVT took 15.00% of the cells against the 25% limit. Leakage is
+2.65 mW at the sign-off command's power corner, and release 1.3's leakage was
+not read for comparison. The idle ratio rose from 5.4% to 6.0%, within the 15%
+limit, and hold cells went from 4.16% to 3.01% of cell area.
+
+Floorplan
+---------
+
+The outline, pins, pin order and M8 and M9 straps are release 1.3's, and the
+sign-off command's frozen check passed on them. The macros, root clock gates
+and port strip come from release 1.2's floorplan scripts, at the same places.
+All 96 spare groups are placed on release 1.2's grid by the same script, and
+the spare check passed (every group whole, tied and at its grid point, release
+1.1's change within 25 um). Legalization moved the cells of 78 groups by up to
+2.97 um from release 1.3's exact sites, so the groups are at their grid points
+but are not cell for cell in release 1.2's positions. This is listed as a
+weakness: a metal ECO written for release 1.3's spare sites would need its
+cell positions taken again from this layout.
+
+Not run
+-------
+
+No ECO stage ran, because routing left no violation. No second layout run was
+made, so the Vt settings were not tuned further for leakage.
