@@ -7,8 +7,9 @@ and the timing, clock and power budgets, and kept only faults that a case could
 show. Findings 1 to 13 came from that review. Findings 14 and 15 came from a
 second review of the revised plan, and both changed the interface. Findings
 16 to 22 came from the review of release 1.1, findings 23 to 30 from the
-review of the release 1.2 plan and findings 31 to 35 from the review of the
-release 1.3 plan, all below.
+review of the release 1.2 plan, findings 31 to 35 from the review of the
+release 1.3 plan and findings 36 to 38 from the review of the release 1.4
+plan, all below.
 
 Every fix stands in Micro-op cache plan or in Interface of the micro-op cache.
 Tests are testbench runs selected by the plusarg ``test`` and are described in
@@ -479,6 +480,77 @@ the release 1.3 plan review.
        locked files are unchanged.
      - ``make counter-freeze-scripts`` (reset check on the RTL and the
        routed netlist), mutant ``reset_kept``
+
+Release 1.4
+-----------
+
+The release 1.4 plan (Micro-op cache plan, Release 1.4: 1.0 GHz speed grade)
+was reviewed against the requirements, the 1.0 GHz part's limits and release
+1.3's design and run records. These are the
+findings of the release 1.4 plan review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 34 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 36
+     - The committed LEF blocks the LVTN, LVTP, RVTN and RVTP implant layers
+       over the outline, because the abstract copies every non-routing layer
+       that the layout occupies. The kit's SLVT cells draw SLVTN and SLVTP,
+       so the first SLVT cell in the 1.0 GHz layout adds two obstruction
+       layers. Its LEF then differs from the committed one, and every
+       ``[[rebuilt]]`` entry that holds the LEF fails.
+     - high
+     - The abstract blocks all six implant layers of the kit in every
+       release, whatever cells the layout holds, and stops when the
+       technology LEF gives another count. The committed LEF was written
+       again once, before the first 1.0 GHz layout, and gains only the SLVTN
+       and SLVTP obstructions over the outline.
+     - The abstract script on a technology LEF with five implant layers
+       (seen to fail). The ``[[rebuilt]]`` LEF entries of releases 1.0 to
+       1.3 on rebuilt views (sign-off command with ``--only rebuilt``). The
+       LEF of run ``uoc_1ghz_first`` equals the committed LEF byte for byte.
+   * - 37
+     - The budget took 176 ps off release 1.3's +86.7 ps without restating
+       the required times, and assumed RVT logic. At 1,176 ps the required
+       time is about 1,099 ps at a flop and 1,091 ps at a macro pin, so 923
+       and 915 ps at 1,000 ps, and the worst path stands near -89 ps, about
+       9% of the 1,010 ps counter path. Release 1.3 is already 16.4% LVT,
+       placed on the binding paths by repair, and the fill's tag write
+       arrives at 972 ps into a macro pin whose early clock must stay for the
+       macros' hold at FF.
+     - medium
+     - The plan restates the budget from these figures and adds the paths
+       into the tag macros and ``ren_ready`` to the clock gate enables as
+       classes. SLVT is planned from synthesis for the counter, the
+       dependence scan and the tag write, within the 25% share, with its
+       leakage counted in idle power and its hold at FF in hold cells. The
+       budget run on release 1.3's database comes before any layout run.
+     - Run ``budget_1ghz`` (``make uoc-1ghz-budget``): 303 failing ends at
+       SS, worst -93.8 ps, by class. The budget as restated in Micro-op
+       cache plan, Release 1.4: 1.0 GHz speed grade, Budget.
+   * - 38
+     - The ``ren_*`` output budget was scaled with the period to 545 ps,
+       although the specification gives these outputs 640 ps because rename
+       sits across the front end. The footprint and the core's floorplan do
+       not change, so that wire is as slow at 1.0 GHz, and 545 ps would take
+       95 ps from rename's side. The block uses about 252 ps on those outputs
+       (worst placed output slack 248.5 ps at 850 MHz).
+     - medium
+     - The ``ren_*`` outputs keep 640 ps in the locked limits. ``ren_ready``,
+       whose 640 ps was the plan's own choice, keeps its share of the cycle
+       (545 ps). At 640 ps its path to the output queue's clock gate enables
+       would fail by about 78 ps, from the +17.3 ps that run ``budget_1ghz``
+       measured at 545 ps.
+     - The locked 1.0 GHz limits (``ren_*`` 640 ps, ``ren_ready`` 545 ps).
+       Run ``budget_1ghz`` on release 1.3's layout: ``ren_ready`` to the
+       clock gate enables +17.3 ps, ``ren_*`` outputs +36.0 ps or more.
+       Sign-off run ``signoff_1ghz_first`` passed timing at these budgets.
 
 .. RUNS
 

@@ -1991,3 +1991,238 @@ worst input path (97.4 ps of setup at SS on the router's extraction, 169.8 in
 release 1.2), and the views check then found the timing model 12.2 ps below
 flat timing at ``rst_n``, over its 10 ps bound. The term now joins the OA211,
 which leaves 134.0 ps there and the model within 7.7 ps of flat timing.
+
+Release 1.4: 1.0 GHz speed grade
+--------------------------------
+
+The compute die gets a faster bin whose cores run at 1.0 GHz, at the same SS
+corner, OCV and uncertainties. Its micro-op cache is a second layout of
+release 1.3's function at level ``uoc_1ghz``. The RTL, model and testbench are
+release 1.3's patched copies, and ID stays 0x554F4302. The part must drop into
+release 1.3's footprint, so the core integrator swaps only the timing model,
+netlist, GDS and parasitics. The 850 MHz part stays built, signed off and
+handed off beside it.
+
+Clock and ports
+~~~~~~~~~~~~~~~
+
+The north and west budgets are the neighbours' logic on the same clock, so
+they keep their share of the cycle (530 x 1,000 / 1,176 = 451 ps, rounded
+up). The ``ren_*`` outputs keep 640 ps, because that budget is the wire across
+the front end to rename, which a faster part does not shorten. ``ren_ready``
+took the east figure at 850 MHz by our own choice, and keeps its share. Time
+left inside is counted as in Ports and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 850 MHz (release 1.3)
+     - 1.0 GHz (release 1.4)
+     - Left inside at 1.0 GHz
+   * - ``clk`` period
+     - 1,176 ps
+     - 1,000 ps
+     - 965 ps
+   * - North in (``lkp_valid``, ``lkp_addr``, ``lkp_flush``, ``rst_n``)
+     - 530 ps
+     - 451 ps
+     - 514 ps
+   * - North out (``lkp_ready``, ``rsp_valid``, ``rsp_hit``)
+     - 590 ps
+     - 502 ps
+     - 463 ps
+   * - West in and out (``fill_*``, ``fill_ready``)
+     - 470 ps
+     - 400 ps
+     - 565 ps
+   * - East out (``ren_*``)
+     - 640 ps
+     - 640 ps
+     - 325 ps
+   * - East in (``ren_ready``)
+     - 640 ps
+     - 545 ps
+     - 420 ps
+   * - APB, and scan in ``shift`` mode
+     - 4,000 ps (40% of 10 ns)
+     - 4,000 ps
+     - 5,965 ps
+   * - Scan ports on ``clk`` in ``func`` mode (40% of the period)
+     - 470 ps
+     - 400 ps
+     - 565 ps
+   * - Crossing bound (``set_max_delay``), one ``clk`` period
+     - 1,176 ps
+     - 1,000 ps
+     -
+   * - Macro power at full activity, 256x64 and 64x256 (estimates)
+     - 2.0 and 3.0 mW
+     - 2.36 and 3.53 mW
+     -
+
+Macro power scales with frequency, since a macro at full activity is accessed
+every cycle (2.0 x 1,000 / 850 = 2.36 mW, rounded up). The figures stay
+estimates, because the macros are abstract.
+
+Both grades come from one table, ``constraints/uoc_grades.tcl``, which gives
+the period, port budgets, scan budget and crossing bound of each. The func and
+shift constraints and the flow's own constraints read it by ``UOC_GRADE``, and
+the 1.0 GHz files only set the grade and source the 850 MHz ones, so the two
+sets cannot drift apart. Every exception of the 850 MHz set was checked again
+at 1,000 ps. The crossing bounds are one ``clk`` period and follow it to
+1,000 ps. The synchronizers' hold false paths lie between ``apb_clk`` (10 ns)
+and ``clk``, and their reason does not depend on the ``clk`` period. The
+sign-off command's exception and constraint checks passed at 1.0 GHz in the
+early run on the synthesized netlist and in run ``signoff_1ghz_first``.
+
+Targets that stay
+~~~~~~~~~~~~~~~~~
+
+Every other target is the specification's and is unchanged:
+
+- skew at most 80 ps and insertion delay at most 350 ps over flops and macro
+  clock pins
+- hold cells at most 10% of cell area
+- idle standard-cell power within 15% of full load, from measured activity
+- SLVT at most 25% of cells
+- static IR drop within 3% per rail
+- eight ops a cycle to rename, at most six cycles from lookup to the rename
+  port, and the dependence scan in one cycle
+- release 1.3's outline (247.86 x 165.24 um), pins, pin order, LEF and M8/M9
+  straps
+
+The sign-off configuration holds the outline, pins, pin order and the M8, V8
+and M9 shapes of release 1.3's routed DEF under ``[frozen]``. The LEF and pin
+order that the 1.0 GHz layout gives must equal the committed ones byte for
+byte. The LEF abstract therefore blocks all six implant layers of the kit in
+every release, whatever thresholds the layout holds (Design review of the
+plan, Release 1.4).
+
+Budget
+~~~~~~
+
+At 1,176 ps the required time was about 1,099 ps at a flop and 1,091 ps at a
+macro pin. The 77 and 85 ps between them and the period are uncertainty,
+setup, derate and the macros' early clock, which do not scale, so at 1,000 ps
+the required times are about 923 and 915 ps. Release 1.3 signed off at
++86.7 ps, so its worst path stands near +86.7 - 176 = -89 ps at 1.0 GHz before
+anything changes.
+
+Run ``budget_1ghz`` (``make uoc-1ghz-budget``) timed release 1.3's routed
+database with the 1.0 GHz constraints, func and shift, with the clock tree as
+built and the router's extraction. Functional setup at SS fails at 303 ends,
+worst -93.8 ps. Shift mode fails nowhere, and no hold end fails at SS or FF
+(worst +14.8 ps at FF, ``lkp_addr`` into the tag unit's skid registers). The
+classes are those of its report, with the ends within 100 ps of failing in
+brackets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 10 9 13 24
+
+   * - Class (start -> end)
+     - Ends
+     - Worst
+     - Depth
+     - RVT/LVT/SLVT %
+     - Fix
+   * - Counter increment (``event_delayed`` -> ``count[*][*]``)
+     - 24 (35)
+     - -93.8 ps
+     - 15-20
+     - 59/41/0
+     - SLVT from synthesis, sizing
+   * - Dependence scan (``line_ops`` -> ``head_line``)
+     - 226 (270)
+     - -92.9 ps
+     - 9-28
+     - 39/61/0
+     - SLVT from synthesis, sizing
+   * - Data read (``slot_half`` -> ``line_ops``)
+     - 5 (8)
+     - -33.3 ps
+     - 21-26
+     - 87/13/0
+     - LVT and sizing
+   * - Tag write (``fill_tag`` -> tag macro ``wd_in``)
+     - 40 (442)
+     - -23.5 ps
+     - 11-14
+     - 55/45/0
+     - SLVT from synthesis, sizing
+   * - Port ``fill_last`` -> ``entry_ops``
+     - 8 (664)
+     - -17.5 ps
+     - 8-13
+     - 85/15/0
+     - LVT and sizing
+   * - Fill ``read_pointer`` -> replacement
+     - 0 (7)
+     - +9.8 ps
+     - 15-17
+     - 21/79/0
+     - repair
+   * - Fill ``read_pointer`` -> tag macro ``wd_in``
+     - 0 (6)
+     - +15.9 ps
+     - 12-14
+     - 44/56/0
+     - repair
+   * - Port ``ren_ready`` -> clock gate enables
+     - 0 (102)
+     - +17.3 ps
+     - 5-9
+     - 0/100/0
+     - repair
+   * - Port ``fill_valid`` -> ``lkp_ready`` register
+     - 0 (1)
+     - +56.3 ps
+     - 12
+     - 9/91/0
+     - none
+
+The measured -93.8 ps is 4.8 ps worse than the estimate. Wire is 0 to 4% of
+the data path delay in every failing class, so these paths are gate delay,
+and placement alone cannot win the time back. The counter and the scan are
+already 41% and 61% LVT, placed there by release 1.3's repair, so much of
+LVT's gain is spent on them. They need about 9% less delay (93.8 ps of
+1,015 ps on the counter), and SLVT is the step left.
+
+Vt, sizing, placement and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan is implementation, with no RTL change unless a path report shows that
+a class cannot close in layout:
+
+- Synthesis runs at 1,000 ps with RVT, LVT and SLVT logic, so the counter, the
+  dependence scan and the tag write get SLVT from the start. Flops, clock
+  gates, clock buffers, port cells and spares keep their own thresholds.
+- The other classes close with LVT and sizing. SLVT is free to every repair
+  step as well, and ``make vt-mix`` holds it within the specification's 25%.
+- Placement is timing-driven, and repair works at 1,000 ps. We judge the
+  layout at placement (SS, scan flops, clock gates, OCV and uncertainty), and
+  go on to the tree only when the worst slack is within about 5% of the period
+  (50 ps) of zero.
+- Release 1.2's floorplan stays: macros, root clock gates and port strip at
+  the same places, by the same scripts, unless a path report shows a macro's
+  place to be the cause. Every spare group of release 1.2 is placed again on
+  its grid, so the faster part can take the same metal ECOs.
+- The clock tree keeps release 1.2's structure: LVT buffers, leaf clusters and
+  uncopied load-enable gates, with insertion near release 1.2's figure. The
+  macros keep their early clock, because it covers their input hold at FF.
+  Useful skew is allowed only inside the 80 ps window.
+- Setup repair after the tree keeps a 30 ps margin instead of release 1.2's
+  60 ps, since this grade cannot pay for that margin in leakage.
+- An ECO stage after routing takes whatever violations remain.
+
+SLVT costs leakage and hold. Its leakage is counted in idle power
+(``make power-ratio``, 15% of full load), and the faster paths' hold at FF in
+hold cells (``make hold-area``, 10% of cell area).
+
+The first layout run, ``uoc_1ghz_first`` (``make uoc-1ghz``), placed at
++99.88 ps and routed at +43.12 ps with no violation left, so no ECO stage and
+no RTL change were needed. It holds 15.00% SLVT, 3.01% hold cells and a 6.0%
+idle ratio. Sign-off run ``signoff_1ghz_first`` gave +61.5 ps setup and
++12.9 ps hold, and the record Layout of the 1.0 GHz grade gives the rest.
