@@ -8,9 +8,23 @@ block with 20 SRAM macros inside, signed off on its own. Its ports, ordering
 rules and registers are specified in Interface of the micro-op cache, and its
 floorplan and budgets in Micro-op cache plan. These notes give what the core
 around it must provide, for the layout of release 1.3, a metal-only ECO on
-release 1.2's layout signed off in run ``signoff_counter_freeze``. Figures
-that rest on the macros' abstract, typical-only views are estimates, and are
-marked so.
+release 1.2's layout signed off in run ``signoff_counter_freeze``. The same
+function also comes as a 1.0 GHz part, release 1.4, in the same footprint.
+Figures are the 850 MHz part's unless they are marked otherwise, and Speed
+grades gives where the 1.0 GHz part differs. Figures that rest on the macros'
+abstract, typical-only views are estimates, and are marked so.
+
+Release 1.4 changes, for the integrator:
+
+- A second part runs ``clk`` at 1.0 GHz (1,000 ps), with release 1.3's
+  function and ID. Its timing models, port budgets, power, clock insertion,
+  netlist, GDS and SPEF are its own (Speed grades).
+- The LEF abstract now blocks all six implant layers of the kit (LVTN, LVTP,
+  RVTN, RVTP, SLVTN and SLVTP) over the outline in every release. Before, it
+  blocked the LVT and RVT ones only, so ``views/uoc.lef`` gains the SLVTN and
+  SLVTP obstructions and nothing else. The pins, outline and metal
+  obstructions are unchanged, and every release's sign-off configuration
+  holds the committed LEF to the one rebuilt from its layout.
 
 Release 1.3 changes, for the integrator:
 
@@ -80,7 +94,9 @@ Outline and placement
        and the mesh on M8 and M9
    * - Obstructions
      - M1 to M9 over the whole outline, with a window one track pitch
-       around each signal pin, so no wire of the core crosses the block
+       around each signal pin, so no wire of the core crosses the block.
+       The six implant layers (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP) over
+       the whole outline
    * - Halo
      - None needed by the block. Cells of the core may abut the outline
 
@@ -433,13 +449,182 @@ two-input gates free within
 25 um of its registers, so a change of that size next to the APB registers
 must reach a little farther for its gates.
 
+Speed grades
+------------
+
+The block comes as two parts with the same function, registers and ID
+(0x554F4302), so software cannot tell them apart. Release 1.3 runs ``clk`` at
+850 MHz (1,176 ps), and release 1.4 at 1.0 GHz (1,000 ps) for the die's
+faster bin. Release 1.4 (level ``uoc_1ghz``) is release 1.3's RTL laid out
+again from synthesis at 1,000 ps inside release 1.3's footprint, in run
+``uoc_1ghz_first`` (Micro-op cache plan, Release 1.4: 1.0 GHz speed grade).
+Both parts are timed at the same SS corner with the same OCV and uncertainty,
+and for hold at FF.
+
+The core's floorplan does not depend on the part. Both parts have the same:
+
+- outline (247.86 by 165.24 um) and origin
+- pins, each on the same layer at the same centre, and pin order
+- supply, VDD and VSS on the M9 straps over the M8 mesh, with the same feed
+  points
+- LEF and pin order files, ``views/uoc.lef`` and ``views/uoc_pins.txt``
+
+The LEF and pin order built from the 1.0 GHz layout equal the committed
+files byte for byte. Release 1.4's sign-off configuration holds its pins, pin
+order, outline and M8, V8 and M9 shapes to release 1.3's routed layout, and
+that check passed in run ``signoff_1ghz_first``.
+
+Everything below M8 was laid out again, so the following belong to one part
+and must not be mixed:
+
+- the Liberty models, four for each part
+- the port budgets and the standalone constraints that give them
+- the clock insertion and the clock report
+- the netlist, the GDS and the SPEF
+- the scan chains, which placement stitched again, so scan patterns must come
+  from the part's own netlist
+- the spare cells' exact sites. Every group stands at its grid point, but
+  legalization moved the cells of 78 groups by up to 2.97 um from release
+  1.3's sites, so an ECO on the 1.0 GHz part takes its cell positions from
+  that part's DEF
+
+The 1.0 GHz part's port budgets keep the north and west budgets' share of
+the cycle, because they are the neighbours' logic on the same clock. The
+``ren_*`` outputs keep 640 ps, since that budget is the wire across the front
+end to rename, and ``ren_ready`` keeps its share of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - Edge
+     - Ports
+     - 1.0 GHz part
+     - 850 MHz part
+   * - North
+     - ``rst_n``, ``lkp_*`` in
+     - 451 ps
+     - 530 ps
+   * - North
+     - ``lkp_ready``, ``rsp_*`` out
+     - 502 ps
+     - 590 ps
+   * - West
+     - ``fill_*``, both ways
+     - 400 ps
+     - 470 ps
+   * - East
+     - ``ren_*`` out
+     - 640 ps
+     - 640 ps
+   * - East
+     - ``ren_ready`` in
+     - 545 ps
+     - 640 ps
+   * - South
+     - ``apb_*``, and ``scan_in``, ``scan_out`` in ``shift``
+     - 4 ns (40% of 10 ns)
+     - 4 ns (40% of 10 ns)
+
+In ``shift`` both clocks run at 10 ns and the other ports keep the figures
+above. The flow constraints time ``scan_en`` at 400 ps against ``clk`` in the
+1.0 GHz part, so the core must settle it within 400 ps of the ``clk`` edge
+there. No slack of ``scan_en`` on the 1.0 GHz layout is recorded. The
+crossing bounds inside the block are one ``clk`` period, 1,000 ps, and apply
+only where the netlist is read.
+
+The core's tree must balance the 1.0 GHz part to its own mean ``clk``
+arrival, 296.0 ps at SS, 4.8 ps later than the 850 MHz part's. The figures
+below are from its clock report, built from the ``uoc_1ghz_first`` layout
+(``make clock-report``, ``views/uoc_1ghz/uoc_clock.rpt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - ``clk``, 1.0 GHz part
+     - SS
+     - FF
+     - Limit
+     - Note
+   * - Flops, min / mean / max (ps)
+     - 269.0 / 296.0 / 310.9
+     - 153.6 / 175.8 / 184.8
+     -
+     - 7,419 flops
+   * - Macro clock pins, min / max (ps)
+     - 269.0 / 274.2
+     - 160.8 / 165.6
+     -
+     - 20 pins
+   * - Insertion, latest pin (ps)
+     - 310.9
+     - 184.8
+     - 350 at SS
+     -
+   * - Skew, flops and macro pins (ps)
+     - 41.9
+     - 31.2
+     - 80
+     -
+
+The macro clock pins are 21.8 to 27.0 ps ahead of the flop mean at SS and
+10.2 to 15.0 ps at FF. As in the 850 MHz part, hold at the macro inputs
+relies on that lead. ``apb_clk`` reaches its 82 flops at 115.6 to 117.1 ps at
+SS.
+
+Power and drop of the 1.0 GHz part, from run ``signoff_1ghz_first``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - 1.0 GHz part
+   * - Total power
+     - 117.84 mW (850 MHz part 100.457 mW, run ``signoff_counter_freeze``)
+   * - Macros
+     - 106.22 mW, an estimate
+   * - Standard cells
+     - 11.61 mW (clock 2.92, sequential 4.36, combinational 4.34 mW)
+   * - Leakage
+     - 2.65 mW
+   * - Static IR drop
+     - 1.99% (13.9 mV), an estimate, against 3%
+
+The drop analysis of the 1.0 GHz part assumes 2.36 mW per 256x64 macro and
+3.53 mW per 64x256 macro at full activity, the specification's figures
+scaled by 1000/850 and rounded up, with the same feed points as the 850 MHz
+part. The drop figure is the block's share only, as for the 850 MHz part.
+
 Views handed over
 -----------------
 
-``make views`` builds every view from the routed database into
-``build/uoc/views/``, and takes the parasitics and the budgets' reference
-registers from the sign-off run on the same layout. The LEF, the pin order and the clock report are also committed,
-and Hand-off views describes each file.
+``make views`` builds every view of both parts, each from its own routed
+database, and takes the parasitics and the budgets' reference registers from
+the sign-off run on the same layout. Each part's views are named alike, so
+they are told apart by their folder. The LEF and the pin order are one pair
+of files for both parts, and Hand-off views describes each file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Part
+     - Built into
+     - Committed
+   * - 850 MHz, release 1.3
+     - ``build/counter_freeze/views/``
+     - clock report ``views/uoc_clock.rpt``
+   * - 1.0 GHz, release 1.4
+     - ``build/uoc_1ghz/views/``
+     - clock report and the four Liberty models in ``views/uoc_1ghz/``
+   * - Both
+     -
+     - ``views/uoc.lef``, ``views/uoc_pins.txt``
+
+The sign-off configuration of each part holds its committed files to the
+ones rebuilt from its layout.
 
 .. list-table::
    :header-rows: 1
@@ -453,8 +638,8 @@ and Hand-off views describes each file.
        empty cells of the same name
      - ``uoc.gds``
    * - LEF
-     - Outline, pins as placed, VDD and VSS on the M9 straps, and
-       obstructions on M1 to M9 with windows at the pins
+     - Outline, pins as placed, VDD and VSS on the M9 straps, obstructions
+       on M1 to M9 with windows at the pins, and on the six implant layers
      - ``uoc.lef``
    * - Pin order
      - Every pin by edge, in order along the edge, with layer and centre
@@ -490,7 +675,9 @@ place of the functional ones. At the ports that were compared, the models lie
 within 0.2 ps above and 7.7 ps below flat timing in both modes (Hand-off
 views placed and timed, Release 1.2). Release 1.1's models were 2.3 ps
 optimistic in hold at ``lkp_addr[47]``, whose long net the port strip has
-removed.
+removed. The 1.0 GHz part's models are built the same way from its own
+layout and the sign-off command's extraction of it, and a chip session loads
+one part's set.
 
 Not checked, or estimates
 -------------------------
@@ -502,3 +689,6 @@ Not checked, or estimates
 - The Liberty models have no TT corner.
 - No top routed wires to the block's pins, and no drop analysis of the die's
   grid was run.
+- No views check of the 1.0 GHz part is recorded, so its models have not
+  been compared with flat timing. Its macro power and drop rest on the scaled
+  macro estimates.

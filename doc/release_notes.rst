@@ -1,3 +1,100 @@
+Release 1.4
+===========
+
+Release 1.4 of the ``uoc`` block is a second layout of release 1.3's function
+at 1,000 ps, for the compute die's 1.0 GHz bin. Its level is ``uoc_1ghz``,
+built by ``make uoc-1ghz`` into ``build/uoc_1ghz`` (run ``uoc_1ghz_first``),
+and it sits in release 1.3's footprint. The RTL is release 1.3's patched
+copy, so the registers and the ID (0x554F4302) are release 1.3's. Release 1.3
+stays the 850 MHz part and is handed off beside it.
+
+What changed
+------------
+
+- Synthesis maps the logic to RVT, LVT and SLVT at 1,000 ps, and repair may
+  use SLVT from the start. The routed layout is 74.42% RVT, 10.58% LVT and
+  15.00% SLVT (``make vt-mix``, limit 25%).
+- Everything below M8 is laid out again. The macros, root clock gates and
+  port strip stand where release 1.2's floorplan scripts put them, and the 96
+  spare groups on release 1.2's grid.
+- The port budgets are the 1.0 GHz ones: north in 451 ps and out 502 ps, west
+  400 ps, ``ren_*`` out 640 ps, ``ren_ready`` in 545 ps, APB and scan 40% of
+  10 ns.
+- The LEF abstract changed for every release (see below).
+
+What the integrator must do differently
+---------------------------------------
+
+The outline, pins, pin order, LEF and M8/M9 supply are release 1.3's, so the
+core's floorplan takes either part. For the 1.0 GHz part the core must load
+that part's own Liberty models, netlist, GDS and SPEF, time its ports against
+the 1.0 GHz budgets, and balance its tree to the part's flop mean of 296.0 ps
+at SS (latest ``clk`` pin 310.9 ps, skew 41.9 ps, ``make clock-report``).
+Scan patterns must come from that part's netlist. ``make views`` builds both
+parts, the 1.0 GHz one into ``build/uoc_1ghz/views``, and its clock report
+and Liberty models are committed in ``views/uoc_1ghz/``. Integrating the
+micro-op cache, Speed grades, lists every figure.
+
+LEF of every release
+--------------------
+
+The abstract now blocks all six implant layers of the kit (LVTN, LVTP, RVTN,
+RVTP, SLVTN and SLVTP) over the outline in every release, whatever cells the
+layout holds. Before, it blocked only the LVT and RVT ones that releases 1.0
+to 1.3 use, and the first SLVT cell would have changed it. ``views/uoc.lef``,
+the LEF of releases 1.0 to 1.3, was written again once and gains the SLVTN
+and SLVTP obstructions and nothing else. Every release's sign-off
+configuration holds the LEF to the one rebuilt from its layout, and the 1.0
+GHz layout gives the same file byte for byte.
+
+Targets
+-------
+
+Run ``signoff_1ghz_first``, the sign-off command with release 1.4's
+configuration on the ``uoc_1ghz_first`` layout, passed every check but two:
+the rebuilt views, since the 1.0 GHz Liberty models were not yet committed,
+and the record, which had no row yet. Its frozen check of pins, pin order,
+outline and M8/V8/M9 against release 1.3's layout passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (``signoff_1ghz_first``)
+     - Release 1.3 (``signoff_counter_freeze``)
+   * - Setup, func
+     - +61.5 ps at SS, +177.6 at TT, +218.9 at FF
+     - +86.7 ps at SS
+   * - Hold, func (shift the same)
+     - +12.9 ps at FF, +24.6 ps at SS
+     - +15.0 ps at FF
+   * - Power
+     - 117.84 mW, standard cells 11.61 mW, leakage 2.65 mW
+     - 100.457 mW, standard cells 9.868 mW
+   * - Static IR drop
+     - 1.99% (13.9 mV)
+     -
+   * - Clock latency mean at SS, skew
+     - 296.4 ps, 41.9 ps
+     -
+   * - Bench
+     - 8 ops a cycle, lookup latency 5 cycles
+     - 8 ops a cycle, 5 cycles
+
+Release 1.4's sign-off record is run ``signoff_1ghz``, which the README
+cites. These notes do not restate that run.
+
+Known limits
+------------
+
+- The cells of 78 spare groups sit up to 2.97 um from release 1.3's sites, so
+  an ECO written for release 1.3's spares needs its positions taken again
+  from the 1.0 GHz layout.
+- No views check of the 1.0 GHz part is recorded.
+- Macro power at 1.0 GHz is the specification's estimate scaled by 1000/850
+  (2.36 and 3.53 mW a macro), so its power and drop figures are estimates,
+  and the macros' views are abstract and typical-only, as before.
+
 Release 1.3
 ===========
 
