@@ -689,6 +689,6 @@ Not checked, or estimates
 - The Liberty models have no TT corner.
 - No top routed wires to the block's pins, and no drop analysis of the die's
   grid was run.
-- No views check of the 1.0 GHz part is recorded, so its models have not
-  been compared with flat timing. Its macro power and drop rest on the scaled
-  macro estimates.
+- The 1.0 GHz part's macro power and drop rest on the macro estimates scaled
+  to 1.0 GHz. Its views check passed at every port, the model at most 0.1 ps
+  above and 5.8 ps below flat timing.

@@ -54,7 +54,9 @@ Run ``signoff_1ghz_first``, the sign-off command with release 1.4's
 configuration on the ``uoc_1ghz_first`` layout, passed every check but two:
 the rebuilt views, since the 1.0 GHz Liberty models were not yet committed,
 and the record, which had no row yet. Its frozen check of pins, pin order,
-outline and M8/V8/M9 against release 1.3's layout passed.
+outline and M8/V8/M9 against release 1.3's layout passed. Once the models
+were committed, run ``signoff_1ghz`` on the same layout gave SIGNOFF PASS
+(30 passed, rebuilt among them) with the same figures, and recorded them.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +83,10 @@ outline and M8/V8/M9 against release 1.3's layout passed.
      - 8 ops a cycle, lookup latency 5 cycles
      - 8 ops a cycle, 5 cycles
 
-Release 1.4's sign-off record is run ``signoff_1ghz``, which the README
-cites. These notes do not restate that run.
+The views check (``make views-check VIEWS_FROM=build/uoc_1ghz``) placed and
+timed the 1.0 GHz part from its views at 1,000 ps and passed at every port,
+the model at most 0.1 ps above and 5.8 ps below flat timing, and the
+standalone and project constraints within 0.2 ps of each other.
 
 Known limits
 ------------
@@ -90,7 +94,6 @@ Known limits
 - The cells of 78 spare groups sit up to 2.97 um from release 1.3's sites, so
   an ECO written for release 1.3's spares needs its positions taken again
   from the 1.0 GHz layout.
-- No views check of the 1.0 GHz part is recorded.
 - Macro power at 1.0 GHz is the specification's estimate scaled by 1000/850
   (2.36 and 3.53 mW a macro), so its power and drop figures are estimates,
   and the macros' views are abstract and typical-only, as before.

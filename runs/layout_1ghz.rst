@@ -117,6 +117,21 @@ but are not cell for cell in release 1.2's positions. This is listed as a
 weakness: a metal ECO written for release 1.3's spare sites would need its
 cell positions taken again from this layout.
 
+Sign-off and views
+------------------
+
+Run ``signoff_1ghz_first`` passed every check but the rebuilt views, whose
+Liberty models were not yet committed, and the record. ``make views-update
+VIEWS_FROM=build/uoc_1ghz`` then built the part's views from that run's
+extraction, found the LEF and pin order equal to the committed ones, and
+copied the clock report and the four models to ``views/uoc_1ghz/``. Run
+``signoff_1ghz`` on the same layout gave ``SIGNOFF PASS uoc_1ghz: 30 passed``
+and recorded its figures. ``make uoc-1ghz-scripts`` passed every script and
+fault target. ``make views-check VIEWS_FROM=build/uoc_1ghz`` passed::
+
+   model above flat by at most 0.1 ps, below by at most 5.8 ps; standalone and project constraints within 0.2 ps
+   views check: PASS
+
 Not run
 -------
 
