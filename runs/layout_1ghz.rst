@@ -61,7 +61,7 @@ Against the budget
    :header-rows: 1
 
    * - Figure
-     - Release 1.3 at 1.0 GHz (``budget_1ghz``)
+     - Release 1.3 (timing from ``budget_1ghz`` at 1.0 GHz)
      - Release 1.4 (``uoc_1ghz_first``, ``signoff_1ghz_first``)
    * - Setup, func at SS
      - -93.8 ps (303 ends)
