@@ -6,7 +6,9 @@ at 1,000 ps, for the compute die's 1.0 GHz bin. Its level is ``uoc_1ghz``,
 built by ``make uoc-1ghz`` into ``build/uoc_1ghz`` (run ``uoc_1ghz_first``),
 and it sits in release 1.3's footprint. The RTL is release 1.3's patched
 copy, so the registers and the ID (0x554F4302) are release 1.3's. Release 1.3
-stays the 850 MHz part and is handed off beside it.
+stays the 850 MHz part and is handed off beside it. Release 1.4 is tagged
+``v1.4`` and was recorded from a clean clone in Release 1.4 from a clean
+checkout, where all five releases gave SIGNOFF PASS with the release bars.
 
 What changed
 ------------
