@@ -74,3 +74,51 @@ What failed or went unchecked
   machine was replaced before its log's last line was looked at. The views
   check was therefore run again, with the rest of the release, on the
   replacement machine (below).
+
+Repeat on the replacement machine
+---------------------------------
+
+The machine that ran the record above was replaced, with its build folders,
+before the views check's exit status was read. The tagged commit ``v1.4``
+(``bd2069f``), whose changes after ``1ed03a4`` are documents only, was cloned
+on the replacement machine into an empty folder beside the lock and the same
+three commands were run with an empty ``HOME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - ``v1.4`` on the replacement machine
+   * - ``make signoff SIGNOFF_ARGS=--release``
+     - Exit status 2 in 57.6 minutes (3,453 s), from release 1.2's clock
+       report alone (latest ``clk`` pin 303.2 ps against its 300 ps aim)
+   * - Sign-off verdicts
+     - SIGNOFF PASS for all five releases: ``uoc`` 30 passed,
+       ``uoc_defeature``, ``uoc_clock_power``, ``uoc_counter_freeze`` and
+       ``uoc_1ghz`` 31 passed each (the 1.0 GHz part's parasitics-only run
+       before it reports PARTIAL, as it runs one check by design)
+   * - Project scripts
+     - Every script passed on every layout but release 1.2's clock report on
+       its aim, and every fault target failed as it should
+   * - ``make views``
+     - Exit status 0 in 42 s
+   * - ``make views-check``
+     - Exit status 0 in 7.6 minutes (453 s); "views check: PASS" for both
+       parts at every port: 850 MHz model within 0.2 ps above and 7.7 ps
+       below flat timing, 1.0 GHz model within 0.1 ps above and 5.8 ps below
+   * - Tracked files after the run
+     - None changed (``git status`` empty)
+
+The development builds went with the old machine, so the DEF files of this
+run could not be compared with them byte for byte. The rebuilt-view entries
+of every release (LEF, pin order, clock reports and the 1.0 GHz Liberty
+models) matched the committed views, which were written from the development
+builds. The MD5 sums of this run's ``final.def`` files, for later runs to
+compare against::
+
+   80e3b61700bcc825f661f275eda24876  build/uoc/final.def
+   91e75f466845387940b27869e852311f  build/defeature/final.def
+   d6506dc44e1d54df6a1c3c8922e53257  build/clock_power/final.def
+   c62d27f917aec76ed0f1bb396cc8431a  build/counter_freeze/final.def
+   ef06afdf6a9628c918fab38c465f2c2f  build/uoc_1ghz/final.def
