@@ -19,23 +19,36 @@ uoc-1ghz: counter-freeze-source
 
 # BUDGET
 # Release 1.3's routed database timed with the 1.0 GHz constraints, func and shift, at SS and FF,
-# and the failing and near ends sorted into classes. The report is the grade's budget.
+# and the failing and near ends sorted into classes. The report is the grade's budget. The same
+# recipe times release 1.4's own routed database (uoc-1ghz-classes), so that each class of the
+# budget can be read after the layout with the same rules.
 BUDGET_DIR := build/$(R14)_budget
+CLASSES_DIR := build/$(R14)_classes
 BUDGET_NEAR_PS := 100
-uoc-1ghz-budget: $(BUDGET_DIR)/budget.txt
-$(BUDGET_DIR)/budget.txt: $(R13_BUILD)/final.odb flow/uoc_1ghz/budget.tcl scripts/budget.py \
-    constraints/uoc_func.sdc constraints/uoc_shift.sdc constraints/uoc_grades.tcl
+# $(call budget_run,database folder,make target)
+define budget_run
 	@mkdir -p $(@D)
 	@for mode in func shift; do \
-	    BUDGET_MODE=$$mode BUDGET_OUT=$(@D) BUDGET_NEAR=$(BUDGET_NEAR_PS) BUDGET_DATABASE=$(R13_BUILD) \
-	    BUILD_DIR=$(R13_BUILD) UOC_GRADE=1ghz $(subst -threads 8,-threads 4,$(ROUTER)) flow/uoc_1ghz/budget.tcl \
+	    BUDGET_MODE=$$mode BUDGET_OUT=$(@D) BUDGET_NEAR=$(BUDGET_NEAR_PS) BUDGET_DATABASE=$(1) \
+	    BUILD_DIR=$(1) UOC_GRADE=1ghz $(subst -threads 8,-threads 4,$(ROUTER)) flow/uoc_1ghz/budget.tcl \
 	        > $(@D)/budget_$$mode.log 2>&1 || { tail -20 $(@D)/budget_$$mode.log; exit 1; }; \
 	done
 	python3 scripts/budget.py $(@D)/paths_func_ss_max.rpt $(@D)/paths_func_ss_min.rpt \
 	    $(@D)/paths_func_ff_min.rpt $(@D)/paths_shift_ss_max.rpt $(@D)/paths_shift_ss_min.rpt \
 	    $(@D)/paths_shift_ff_min.rpt --summary $(@D)/summary_func.txt --summary $(@D)/summary_shift.txt \
-	    --near $(BUDGET_NEAR_PS) --output $@
+	    --near $(BUDGET_NEAR_PS) --target $(2) --output $@
 	@cat $@ | head -40
+endef
+BUDGET_INPUTS := flow/uoc_1ghz/budget.tcl scripts/budget.py constraints/uoc_func.sdc constraints/uoc_shift.sdc \
+    constraints/uoc_grades.tcl
+uoc-1ghz-budget: $(BUDGET_DIR)/budget.txt
+$(BUDGET_DIR)/budget.txt: $(R13_BUILD)/final.odb $(BUDGET_INPUTS)
+	$(call budget_run,$(R13_BUILD),uoc-1ghz-budget)
+
+.PHONY: uoc-1ghz-classes
+uoc-1ghz-classes: $(CLASSES_DIR)/budget.txt
+$(CLASSES_DIR)/budget.txt: $(R14_BUILD)/final.odb $(BUDGET_INPUTS)
+	$(call budget_run,$(R14_BUILD),uoc-1ghz-classes)
 
 # Release 1.4's part of continuous integration: synthesis at 1,000 ps and the sign-off command's
 # early run on that netlist.

@@ -96,10 +96,53 @@ dependence scan is still the worst at sign-off::
    0.0665 u_data_read.line_ops[240] -> u_output_stage.head_line[827]
    0.0688 u_data_read.line_ops[240] -> u_output_stage.store_line[2499]
 
-The sign-off report lists five paths a group, so the counter's and the tag
-write's slacks at sign-off are not read here, only that they are above
-+61.5 ps. SLVT took 15.00% of the cells against the 25% limit. Leakage is
-2.65 mW at the sign-off command's power corner, and release 1.3's leakage was
+Each class of the budget was read again on the routed layout by ``make
+uoc-1ghz-classes``, which runs the budget's recipe, rules and 100 ps margin on
+``build/uoc_1ghz`` instead of release 1.3's database. Its whole report is
+``runs/layout_1ghz_classes.txt``, which that target writes into
+``build/uoc_1ghz_classes``. No end fails in either mode at SS or FF. The
+slacks are from the router's extraction, as the budget's were, so the worst
+is the router's +43.1 ps and not the sign-off command's +61.5 ps:
+
+.. list-table:: Budget classes before (``budget_1ghz``, release 1.3's layout) and after (``uoc-1ghz-classes``, layout ``uoc_1ghz_first``), func setup at SS
+   :header-rows: 1
+
+   * - Class
+     - Before: ends failing, worst
+     - After: ends within 100 ps, worst
+     - After: RVT/LVT/SLVT of the path cells
+   * - Dependence scan (``data_read`` to ``output_stage``)
+     - 226, -92.9 ps
+     - 166, +43.1 ps
+     - 10/4/86%
+   * - Counter increment (``apb_registers`` to its counters)
+     - 24, -93.8 ps
+     - 7, +76.2 ps
+     - 0/2/98%
+   * - Tag write data into the tag macro pins
+     - 40, -23.5 ps
+     - 8, +92.7 ps
+     - 19/3/78%
+   * - ``fill_last`` port into the fill path
+     - 8, -17.5 ps
+     - 1, +83.5 ps
+     - 60/10/30%
+   * - Slot half to line ops in the data read unit
+     - 5, -33.3 ps
+     - none within 100 ps
+     -
+   * - ``ren_ready`` to the output queue's clock gate enables
+     - 0, +17.3 ps
+     - 93, +68.9 ps
+     - 0/4/96%
+   * - ``fill_valid`` to the ``lkp_ready`` register
+     - 0, +56.3 ps
+     - none within 100 ps
+     -
+
+The closest hold ends are the fill ports into the fill path at FF, +12.1 ps
+at the router's extraction, against +12.9 ps at sign-off. SLVT took 15.00%
+of the cells against the 25% limit. Leakage is 2.65 mW at the sign-off command's power corner, and release 1.3's leakage was
 not read for comparison. The idle ratio rose from 5.4% to 6.0%, within the 15%
 limit, and hold cells went from 4.16% to 3.01% of cell area.
 
