@@ -39,6 +39,14 @@ R12_FLOW := flow/$(R12)
 R14 := uoc_1ghz
 R14_BUILD := build/$(R14)
 R14_FLOW := flow/$(R14)
+# RELEASE 1.5
+# Release 1.3's function at 850 MHz laid out again in a smaller outline, from release 1.3's patched
+# RTL. Its stages are release 1.2's, and flow/uoc_compact/settings.tcl, which the release 1.2
+# settings and spare settings source last when GRADE_SETTINGS names it, holds every figure that
+# the compact part changes.
+RC := uoc_compact
+RC_BUILD := build/$(RC)
+RC_FLOW := flow/$(RC)
 ifeq ($(BUILD),$(R12_BUILD))
 RTL_FILES := $(patsubst rtl/%,build/defeature/source/rtl/%,$(RTL_FILES))
 stage_script = $(or $(wildcard $(R12_FLOW)/$(1).tcl),flow/$(1).tcl)
@@ -57,6 +65,16 @@ export RELEASE_HOOKS := tools/clock_power_hooks.tcl
 export GRADE_SETTINGS := $(R14_FLOW)/settings.tcl
 UOC_GRADE := 1ghz
 SYNTH_VTS := RVT LVT SLVT
+DETAIL_FROM := 9_spares
+CLOCK_MAX_INSERTION := 350
+HOLD_AREA_MAX_PERCENT := 10
+else ifeq ($(BUILD),$(RC_BUILD))
+RTL_FILES := $(patsubst rtl/%,$(R13_BUILD)/source/rtl/%,$(RTL_FILES))
+stage_script = $(or $(wildcard $(R12_FLOW)/$(1).tcl),flow/$(1).tcl)
+STAGE_SETTINGS := $(R12_FLOW)/settings.tcl $(R12_FLOW)/settings_spares.tcl $(RC_FLOW)/settings.tcl
+R12_BACK_END := $(R12_FLOW)/settings_back.tcl tools/clock_power_hooks.tcl
+export RELEASE_HOOKS := tools/clock_power_hooks.tcl
+export GRADE_SETTINGS := $(RC_FLOW)/settings.tcl
 DETAIL_FROM := 9_spares
 CLOCK_MAX_INSERTION := 350
 HOLD_AREA_MAX_PERCENT := 10
@@ -510,6 +528,7 @@ include flow/counter_freeze.mk
 include flow/counter_freeze_eco.mk
 include flow/spares.mk
 include flow/uoc_1ghz.mk
+include flow/uoc_compact.mk
 
 clean:
 	rm -rf $(BUILD)

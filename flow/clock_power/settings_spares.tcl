@@ -28,3 +28,8 @@ set spare_tolerance 5.0          ;# um
 
 # COVERAGE
 set spare_reach 25.0             ;# um, Manhattan, from a group's centre to a changed register
+
+# PART
+# A part's own settings come last here as well, so that its spare grid and group stand over these
+# defaults (the compact part, release 1.5).
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }
