@@ -17,6 +17,39 @@ uoc-compact-place: counter-freeze-source
 uoc-compact: counter-freeze-source
 	@$(RC_MAKE) gds
 
+# Release 1.5's part of continuous integration: the flow through detailed placement with the
+# floorplan check and its faults, equivalence of the placed netlist, and the sign-off command's
+# early run on the placed database.
+.PHONY: uoc-compact-ci uoc-compact-signoff uoc-compact-scripts
+uoc-compact-ci: counter-freeze-source
+	@$(RC_MAKE) timing check-floorplan check-floorplan-fault equiv
+	signoff run signoff/$(RC).toml --early $(RC_BUILD)/10_detail.def --out build/ci/signoff-compact-early
+
+# SIGN-OFF OF RELEASE 1.5
+# The parasitics check alone first, in a folder of its own, since the timing models that
+# [[rebuilt]] holds are built from its extraction. Then the whole sign-off run and every project
+# script on the compact layout, each run even where one fails.
+RC_PARASITICS_OUT := build/signoff/$(RC)_parasitics
+uoc-compact-signoff: uoc-compact
+	@$(RC_MAKE) committed-views
+	signoff run signoff/$(RC).toml --only parasitics --out $(RC_PARASITICS_OUT)
+	@$(RC_MAKE) VIEWS_SIGNOFF_OUT=$(RC_PARASITICS_OUT) \
+	    $(addprefix $(RC_BUILD)/views/,$(filter %.lib,$(PART_VIEWS)))
+	@status=0; \
+	signoff run signoff/$(RC).toml $(RC_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory uoc-compact-scripts || status=1; \
+	exit $$status
+
+uoc-compact-scripts: counter-freeze-source
+	@status=0; \
+	$(RC_MAKE) -k back-end-checks back-end-checks-fault scan-shift reset-check power-ratio vt-mix check-floorplan \
+	    check-floorplan-fault spare-check spare-check-fault \
+	    RTL_FILES="$(R13_RTL)" RESET_TB=$(R13_SOURCE)/tb/reset_check_tb.sv \
+	    POWER_NETLIST=$(RC_BUILD)/final.v POWER_DEF=$(RC_BUILD)/final.def \
+	    POWER_SPEF=$(RC_SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(RC_BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory -k counter-freeze-gate-check || status=1; \
+	exit $$status
+
 # FLOORPLAN TRIAL
 # The flow through the clock tree, then a global route alone on its database: the congestion
 # report and map, timing on the global routes at SS and FF, and pictures of the placement and of
