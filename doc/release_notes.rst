@@ -73,7 +73,8 @@ were committed, run ``signoff_1ghz`` on the same layout gave SIGNOFF PASS
      - +12.9 ps at FF, +24.6 ps at SS
      - +15.0 ps at FF
    * - Power
-     - 117.84 mW, standard cells 11.61 mW, leakage 2.65 mW
+     - 117.84 mW at TT, standard cells 11.61 mW, leakage 2.65 mW (macros
+       2.58 mW, standard cells 0.069 mW)
      - 100.457 mW, standard cells 9.868 mW
    * - Static IR drop
      - 1.99% (13.9 mV)

@@ -78,9 +78,9 @@ Against the budget
    * - Latest ``clk`` pin at SS, skew
      - 303.4 ps, 46.4 ps
      - 310.9 ps, 41.9 ps (``make clock-report``)
-   * - Standard-cell power, leakage
-     - 9.869 mW at 850 MHz
-     - 11.61 mW, leakage 2.65 mW at 1.0 GHz (sign-off)
+   * - Standard-cell power at TT, of it leakage
+     - 9.868 mW, 0.013 mW at 850 MHz
+     - 11.61 mW, 0.069 mW at 1.0 GHz (sign-off)
    * - Idle over full load (``make power-ratio``)
      - 5.4%
      - 6.0% (0.857 of 14.283 mW)
@@ -142,9 +142,52 @@ is the router's +43.1 ps and not the sign-off command's +61.5 ps:
 
 The closest hold ends are the fill ports into the fill path at FF, +12.1 ps
 at the router's extraction, against +12.9 ps at sign-off. SLVT took 15.00%
-of the cells against the 25% limit. Leakage is 2.65 mW at the sign-off command's power corner, and release 1.3's leakage was
-not read for comparison. The idle ratio rose from 5.4% to 6.0%, within the 15%
-limit, and hold cells went from 4.16% to 3.01% of cell area.
+of the cells against the 25% limit, and the standard cells' leakage rose from
+0.013 to 0.069 mW (Leakage, below). The idle ratio rose from 5.4% to 6.0%,
+within the 15% limit, and hold cells went from 4.16% to 3.01% of cell area.
+
+Leakage
+-------
+
+The sign-off command's power check runs the sustained workload at TT (mode
+func, the kit's TT Liberty and the TT extraction), and its leakage figure
+counts the 20 macros as well as the standard cells. Each macro's Liberty
+gives 128.9 uW of leakage, a typical-only estimate, so 2.578 mW of the
+1.0 GHz part's 2.65 mW is the macros' and is the same in both parts. The
+standard cells' share is the sum over the check's instance table
+(``power/instances.tsv`` of each run) without the 20 macros:
+
+.. list-table:: Leakage of both parts from the sign-off power check
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (850 MHz)
+     - Release 1.4 (1.0 GHz)
+   * - Total leakage
+     - 2.591 mW
+     - 2.647 mW
+   * - 20 macros
+     - 2.578 mW
+     - 2.578 mW
+   * - Standard cells
+     - 0.013 mW
+     - 0.069 mW
+   * - Corner
+     - TT, func
+     - TT, func
+   * - Run
+     - ``uoc_counter_freeze`` of ``make signoff`` in the release 1.4
+       record, ``v1.4`` on the replacement machine
+     - ``uoc_1ghz`` of the same ``make signoff``
+
+Both runs report the same total power as runs ``signoff_counter_freeze``
+(100.457 mW) and ``signoff_1ghz`` (117.839 mW). The earlier records gave
+2.65 mW as the 1.0 GHz part's leakage beside the standard-cell power without
+its corner, which read as the standard cells' own figure. The standard
+cells' leakage rose about five-fold with the SLVT cells and is still 0.6% of
+their power. The power ratio's TT figures (0.072 mW in its workload window
+and 0.077 mW idle, ``make power-ratio``) are also the standard cells alone,
+and move with the states that each window leaves in the cells.
 
 Floorplan
 ---------
