@@ -52,18 +52,18 @@ uoc-compact-scripts: counter-freeze-source
 
 # FLOORPLAN TRIAL
 # The flow through the clock tree, then a global route alone on its database: the congestion
-# report and map, timing on the global routes at SS and FF, and pictures of the placement and of
-# the congestion. Detailed routing follows in the route stage only once the trial shows no
+# report and a map of it from the route guides, timing on the global routes at SS and FF, and the
+# placement picture. Detailed routing follows in the route stage only once the trial shows no
 # overflow.
 uoc-compact-trial: counter-freeze-source
 	@$(RC_MAKE) cts picture $(RC_BUILD)/reports/trial/global_route.rpt
 else
-$(BUILD)/reports/trial/global_route.rpt: $(BUILD)/11_cts.odb $(RC_FLOW)/trial_route.tcl $(BACK_END) $(R12_BACK_END) \
+$(BUILD)/reports/trial/global_route.rpt: $(BUILD)/11_cts.odb $(RC_FLOW)/trial_route.tcl scripts/congestion_map.py $(BACK_END) $(R12_BACK_END) \
     $(STAGE_SETTINGS)
 	@mkdir -p $(@D)
 	TRIAL_DIR=$(@D) $(ROUTER) $(RC_FLOW)/trial_route.tcl > $(BUILD)/logs/trial_route.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/trial_route.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen TRIAL_DIR=$(@D) openroad -no_init -no_splash -exit $(RC_FLOW)/trial_picture.tcl \
-	    > $(BUILD)/logs/trial_picture.log 2>&1 || { tail -20 $(BUILD)/logs/trial_picture.log; exit 1; }
+	python3 scripts/congestion_map.py --guides $(@D)/route.guide --def $(BUILD)/11_cts.def \
+	    --map $(@D)/congestion.png --output $(@D)/congestion_map.txt
 	@head -30 $@
 endif

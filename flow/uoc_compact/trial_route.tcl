@@ -11,7 +11,7 @@ set trial $::env(TRIAL_DIR)
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $trial/congestion.rpt -allow_congestion -verbose
-write_db $trial/global_route.odb
+write_guides $trial/route.guide
 
 # TIMING ON THE GLOBAL ROUTES
 estimate_parasitics -global_routing
