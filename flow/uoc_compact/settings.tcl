@@ -15,3 +15,9 @@ set die_height 151.74        ;# 147.42 + 2 x 2.16
 # MACROS
 # Port strips of four rows: release 1.2's eight were 64 to 90% empty.
 set port_strip 1.08
+
+# TIMING REPAIR
+# On the first compact layout, sign-off read hold at the west inputs 8.8 ps below the routed flow's
+# own figure (fill_ops[411] into the fill buffer at FF, 7.3 ps against 16.1 ps), so the last hold
+# patch aims 6 ps higher than release 1.2's.
+set routed_hold_margin 22        ;# ps, after detailed routing
