@@ -18,12 +18,10 @@ uoc-compact: counter-freeze-source
 	@$(RC_MAKE) gds
 
 # Release 1.5's part of continuous integration: the flow through detailed placement with the
-# floorplan check and its faults, equivalence of the placed netlist, and the sign-off command's
-# early run on the placed database.
+# floorplan check and its faults, and equivalence of the placed netlist.
 .PHONY: uoc-compact-ci uoc-compact-signoff uoc-compact-scripts
 uoc-compact-ci: counter-freeze-source
 	@$(RC_MAKE) timing check-floorplan check-floorplan-fault equiv
-	signoff run signoff/$(RC).toml --early $(RC_BUILD)/10_detail.def --out build/ci/signoff-compact-early
 
 # SIGN-OFF OF RELEASE 1.5
 # The parasitics check alone first, in a folder of its own, since the timing models that

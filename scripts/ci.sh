@@ -62,6 +62,12 @@ step r12-early signoff run signoff/uoc_clock_power.toml --early build/clock_powe
 # constraints of both modes. The 1.0 GHz layout is left to make signoff.
 step r14-early make uoc-1ghz-ci
 
+# RELEASE 1.5 THROUGH PLACEMENT
+# The compact part's flow with its floorplan check and faults, equivalence of its placed netlist,
+# and the early check on its placed database.
+step rc-flow make uoc-compact-ci
+step rc-early signoff run signoff/uoc_compact.toml --early build/uoc_compact/10_detail.def --out build/ci/signoff-compact-early
+
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
