@@ -489,13 +489,14 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
 RELEASE_1_0_ARGS ?= $(SIGNOFF_ARGS)
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-# Release 1.4 at 1.0 GHz comes last, with R14_SIGNOFF_ARGS for its run alone. Every layout is built
-# first, one after another; the sign-off runs and scripts then go in two lanes side by side
-# (releases 1.0 to 1.2, and releases 1.3 and 1.4), each sign-off run on SIGNOFF_CORES cores, and
-# each lane's output is printed when both have ended.
-SIGNOFF_CORES ?= 7
+# Release 1.4 at 1.0 GHz follows, with R14_SIGNOFF_ARGS for its run alone, and the compact part of
+# release 1.5 last, with RC_SIGNOFF_ARGS. Every layout is built first, one after another; the
+# sign-off runs and scripts then go in three lanes side by side (releases 1.0 to 1.2, releases 1.3
+# and 1.4, and release 1.5), each sign-off run on SIGNOFF_CORES cores, and each lane's output is
+# printed when all have ended.
+SIGNOFF_CORES ?= 5
 SIGNOFF_LANES := build/signoff/lanes
-signoff: gds committed-views eco clock-power counter-freeze uoc-1ghz
+signoff: gds committed-views eco clock-power counter-freeze uoc-1ghz uoc-compact
 	@mkdir -p $(SIGNOFF_LANES)
 	@{ status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(RELEASE_1_0_ARGS) || status=1; \
@@ -508,8 +509,11 @@ signoff: gds committed-views eco clock-power counter-freeze uoc-1ghz
 	$(MAKE) --no-print-directory counter-freeze-signoff R13_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(R13_SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory uoc-1ghz-signoff R14_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(R14_SIGNOFF_ARGS)" || status=1; \
 	exit $$status; } > $(SIGNOFF_LANES)/releases_1_3_and_1_4.log 2>&1 & second=$$!; \
-	status=0; wait $$first || status=1; wait $$second || status=1; \
-	cat $(SIGNOFF_LANES)/releases_1_0_to_1_2.log $(SIGNOFF_LANES)/releases_1_3_and_1_4.log; \
+	$(MAKE) --no-print-directory uoc-compact-signoff RC_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(RC_SIGNOFF_ARGS)" \
+	    > $(SIGNOFF_LANES)/release_1_5.log 2>&1 & third=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
+	cat $(SIGNOFF_LANES)/releases_1_0_to_1_2.log $(SIGNOFF_LANES)/releases_1_3_and_1_4.log \
+	    $(SIGNOFF_LANES)/release_1_5.log; \
 	grep -h "^SIGNOFF " $(SIGNOFF_LANES)/*.log; exit $$status
 
 # CONTINUOUS INTEGRATION

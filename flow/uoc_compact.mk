@@ -26,7 +26,8 @@ uoc-compact-ci: counter-freeze-source
 # SIGN-OFF OF RELEASE 1.5
 # The parasitics check alone first, in a folder of its own, since the timing models that
 # [[rebuilt]] holds are built from its extraction. Then the whole sign-off run and every project
-# script on the compact layout, each run even where one fails.
+# script on the compact layout, each run even where one fails. The gate check of release 1.3's
+# RTL writes to a folder of its own, since make signoff runs release 1.3's beside it.
 RC_PARASITICS_OUT := build/signoff/$(RC)_parasitics
 uoc-compact-signoff: uoc-compact
 	@$(RC_MAKE) committed-views
@@ -45,7 +46,7 @@ uoc-compact-scripts: counter-freeze-source
 	    RTL_FILES="$(R13_RTL)" RESET_TB=$(R13_SOURCE)/tb/reset_check_tb.sv \
 	    POWER_NETLIST=$(RC_BUILD)/final.v POWER_DEF=$(RC_BUILD)/final.def \
 	    POWER_SPEF=$(RC_SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(RC_BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory -k counter-freeze-gate-check || status=1; \
+	$(MAKE) --no-print-directory -k counter-freeze-gate-check GATE_DIR=$(RC_BUILD)/gatechk || status=1; \
 	exit $$status
 
 # FLOORPLAN TRIAL
