@@ -242,7 +242,8 @@ check-floorplan: $(BUILD)/10_detail.def
 
 # The check must fail on a placed design with a macro turned on its side and a pin moved to the
 # wrong edge. In release 1.2 it must also fail, for the strip's own reason, on a copy with a port
-# buffer moved away from its pin and on one with a macro moved into the strip.
+# buffer moved away from its pin and on one with a macro moved into the strip. The compact part's
+# placed design must fail on its utilization when judged by release 1.2's settings alone.
 check-floorplan-fault: $(BUILD)/10_detail.def
 	python3 scripts/damage_def.py $(BUILD)/10_detail.def $(BUILD)/damaged.def
 	! $(FLOORPLAN_CHECK) --def $(BUILD)/damaged.def
@@ -253,6 +254,12 @@ ifneq ($(STAGE_SETTINGS),)
 	python3 scripts/damage_def.py $(BUILD)/10_detail.def $(BUILD)/damaged_strip.def --strip macro
 	$(FLOORPLAN_CHECK) --def $(BUILD)/damaged_strip.def > $(BUILD)/damaged_strip.log; test $$? -eq 1 \
 	    && grep "^FAIL: north strip .* 1 macros or halos inside" $(BUILD)/damaged_strip.log
+endif
+ifeq ($(BUILD),$(RC_BUILD))
+	python3 scripts/check_floorplan.py $(addprefix --settings ,flow/settings.tcl $(R12_FLOW)/settings.tcl \
+	    $(R12_FLOW)/settings_spares.tcl) --chains $(BUILD)/reports/scan_chains.txt --def $(BUILD)/10_detail.def \
+	    > $(BUILD)/release_1_2_window.log; test $$? -eq 1 \
+	    && grep "^FAIL: utilization .* window 50 to 60%" $(BUILD)/release_1_2_window.log
 endif
 
 # EQUIVALENCE

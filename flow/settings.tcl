@@ -38,6 +38,10 @@ set core_utilization 0.52    ;# cells with their scan twins, taps and macros ove
 set core_aspect 1.5          ;# width over height
 set core_margin_x 3.24       ;# die edge to core on the west and east, 60 sites
 set core_margin_y 2.16       ;# on the north and south, 8 rows
+# The outline comes from a starting utilization (utilization) or from an upper bound on the die
+# in um2 (area). The placed design, repair buffers included, must lie in its window in percent.
+set outline_rule {utilization 0.52}
+set placed_utilization {50 60}
 
 # MACROS
 set op_macro fakeram_256x64

@@ -154,17 +154,28 @@ def main():
     aspect = core_width / core_height
     check.expect(abs(aspect - float(settings["core_aspect"])) < 0.01,
                  "core %.2f x %.2f um, aspect %.3f" % (core_width, core_height, aspect))
-    check.expect(float(settings["core_utilization"]) == 0.52, "the flow sizes the core for 52% utilization")
+    rule = settings["outline_rule"].split()
+    if rule[0] == "utilization" and len(rule) == 2:
+        check.expect(float(settings["core_utilization"]) == float(rule[1]),
+                     "the flow sizes the core for %g%% utilization, the outline rule's %g%%"
+                     % (100 * float(settings["core_utilization"]), 100 * float(rule[1])))
+    elif rule[0] == "area" and len(rule) == 2:
+        die_area = (die_right - die_left) * (die_top - die_bottom)
+        check.expect(die_area <= float(rule[1]), "die %.0f um2, at most %s um2" % (die_area, rule[1]))
+    else:
+        check.expect(False, "outline rule '%s' is neither utilization nor area" % settings["outline_rule"])
 
     # UTILIZATION
-    # The placed design carries the repair buffers on top of the floorplan's cells, so it may lie
-    # up to eight points above the 52% that sized the core, and never below 50%.
+    # Each level has its own window in its settings, since the repair buffers come on top of the
+    # floorplan's cells.
+    low, high = (float(value) for value in settings["placed_utilization"].split())
     area = 0.0
     for master, *_ in design.components.values():
         width, height = sizes.get(master, (0.0, 0.0))
         area += width * height
     utilization = 100 * area / (core_width * core_height)
-    check.expect(50 <= utilization <= 60, "utilization %.1f%% of the core" % utilization)
+    check.expect(low <= utilization <= high, "utilization %.1f%% of the core, window %g to %g%%"
+                 % (utilization, low, high))
     check.expect(design.unplaced == 0, "%d components without a place" % design.unplaced)
 
     # MACROS

@@ -21,3 +21,10 @@ set port_strip 1.08
 # own figure (fill_ops[411] into the fill buffer at FF, 7.3 ps against 16.1 ps), so the last hold
 # patch aims 6 ps higher than release 1.2's.
 set routed_hold_margin 22        ;# ps, after detailed routing
+
+# FLOORPLAN CHECK
+# The window sits two points under the 62% start, as 50% does under 52% for releases 1.0 to 1.4,
+# and stops at the 65% that the part may reach once routed, since the clock tree and hold repair
+# only add cells after placement.
+set outline_rule {area 34700}
+set placed_utilization {60 65}
