@@ -13,6 +13,12 @@ ifeq ($(DETAIL_FROM),9_spares)
 $(STAMPS)/spares.sum: flow/clock_power/settings_spares.tcl
 endif
 
+# The compact part's grid and group come last, from its own settings.
+ifeq ($(BUILD),$(RC_BUILD))
+SPARE_SETTINGS += $(RC_FLOW)/settings.tcl
+$(STAMPS)/spares.sum: $(RC_FLOW)/settings.tcl
+endif
+
 spare-check: $(SPARE_DEF)
 	$(SPARE_CHECK) --def $<
 

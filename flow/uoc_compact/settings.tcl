@@ -28,3 +28,25 @@ set routed_hold_margin 22        ;# ps, after detailed routing
 # only add cells after placement.
 set outline_rule {area 34700}
 set placed_utilization {60 65}
+
+# SPARE GROUPS
+# Derived again for the compact core by scripts/spare_grid.py. Release 1.1's change must find its
+# spares within 25 um of its registers wherever they stand in the APB band or in the data
+# register's part of the middle band, with all registers of one set in one place at worst.
+# Five of each two-input gate, so that 5 groups hold the 92 gates of the APB registers and 6 hold
+# the 108 of the whole change. Eight delay cells, so that the 2 groups in reach of the east edge
+# hold a hold cell for each of the 16 mark flops.
+set spare_group {
+    nand2 NAND2x1_ASAP7_75t_R 5 gate2
+    nor2 NOR2x1_ASAP7_75t_R 5 gate2
+    and2 AND2x2_ASAP7_75t_R 5 gate2
+    or2 OR2x2_ASAP7_75t_R 5 gate2
+    inv INVx1_ASAP7_75t_R 3 inverter
+    buf BUFx2_ASAP7_75t_R 1 buffer
+    delay HB1xp67_ASAP7_75t_R 8 delay
+    aoi22 AOI22x1_ASAP7_75t_R 1 aoi22
+    mux AO22x1_ASAP7_75t_R 1 mux
+    flop SDFHx1_ASAP7_75t_R 1 flop
+}
+set spare_pitch 13.5         ;# um, 16 by 10 points with a grid row in the APB band, 90 groups
+set spare_width 3.51         ;# um, the 37 cells of a group in four rows
