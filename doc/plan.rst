@@ -2226,3 +2226,327 @@ The first layout run, ``uoc_1ghz_first`` (``make uoc-1ghz``), placed at
 no RTL change were needed. It holds 15.00% SLVT, 3.01% hold cells and a 6.0%
 idle ratio. Sign-off run ``signoff_1ghz_first`` gave +61.5 ps setup and
 +12.9 ps hold, and the record Layout of the 1.0 GHz grade gives the rest.
+
+Release 1.5: compact part
+-------------------------
+
+The compute die carries 16 cores, each with its own micro-op cache, so the
+block's area is paid sixteen times. The cost-reduced die therefore takes a
+compact part, which is release 1.3's function at 850 MHz laid out again in a
+smaller outline of the same 1.5:1 shape, at level ``uoc_compact``. The RTL,
+model and testbench are release 1.3's patched copies, the ID stays
+0x554F4302, and the constraints are the 850 MHz grade's. The limits are every
+850 MHz limit of ``uoc`` and a die of at most 34,700 um2 (84.7% of release
+1.3's 40,956 um2). Releases 1.0 to 1.4 stay built, signed off and handed off
+as they are, their LEF, pin order and ``final.def`` included.
+
+The specification's starting utilization of 52% is the rule of releases 1.0
+to 1.4, and it stays their rule. The compact part is a derivative whose
+outline comes from its own area goal, so it starts near 62%. The floorplan
+check reads each level's utilization window from that level's own settings
+instead of holding every level to 52%.
+
+Outline
+~~~~~~~
+
+The height of the present floorplan is its limit, because the two op rows and
+the tag pair stand on top of each other. Each op row takes its port strip, an
+outer halo, the macro and an inner halo. With port strips of four rows the
+stack is::
+
+   one op row                     1.08 + 1.08 + 42.0 + 1.08  =  45.24 um
+   two op rows                    2 x 45.24                  =  90.48 um
+   tag pair with its halos        46.8 + 2 x 1.08            =  48.96 um
+   rows above and below the pair  2 x 4.0                    =   8.00 um
+   core height                                               = 147.44 um
+
+The rows above and below the tag pair hold the compare, the tag
+read-modify-write, the bank muxes at the slot channels' mouths and the hold
+buffers on the tag write data. With release 1.2's strips of eight rows the
+same core height would leave them 2.9 um each (Design review of the plan,
+Release 1.5). Four strip rows are enough, because the port cells need at most
+two rows and the development run ``stripdev`` left release 1.2's eight rows 64
+to 90% empty.
+
+The height is snapped to 546 rows of 0.27 um, and the width is 1.5 times that,
+rounded up to 4,096 sites of 0.054 um. The core margins stay at release 1.3's
+3.24 and 2.16 um::
+
+   core   221.184 x 147.42 um   32,606.9 um2
+   die    227.664 x 151.74 um   34,545.7 um2   84.3% of 40,956 um2, ratio 1.500
+
+The four slot pairs take 188.24 um of the width, which leaves 32.94 um for the
+fill column and the output queue (53.14 um in release 1.3). A smaller outline
+than this needs another macro arrangement, so the 34,700 um2 goal is a
+ceiling, not an aim.
+
+The start utilization is counted as the floorplan stage counts it: every flop
+with its scan twin, the stage's estimate of taps and end caps, and the macros,
+over the core. The netlist is the synthesis of release 1.3's patched RTL in
+run ``uoc_compact``, the same file as release 1.3's own resynthesis (23,404
+cells, 7,501 flops, 20 macros). Its areas were summed from the cells' LEF
+sizes by a short script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure (um2)
+     - Release 1.3 core
+     - Compact core
+   * - Standard cells with scan twins
+     - 4,322.1
+     - 4,322.1
+   * - Taps and end caps, the stage's estimate
+     - 121.7
+     - 111.4
+   * - Macros
+     - 15,752.5
+     - 15,752.5
+   * - Core
+     - 38,842.9
+     - 32,606.9
+   * - Start utilization
+     - 52.0%
+     - 61.9%
+
+Utilization counts the whole core, but cells stand only in the rows outside
+the macros, their halos, the channels and the gaps between the backs of the
+pairs. Those take 22,663.5 um2 in both outlines (15,752.5 um2 of macros and
+6,910.9 um2 of halos, channels and gaps), so the compact part's saving comes
+out of the rows alone. The row area below was measured on the macro stage's
+DEF of each outline, and the placed and routed cell areas on the layouts' DEFs
+with the Vt-mix script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.3
+     - Compact
+   * - Row area outside macros, halos, channels and gaps
+     - 16,179.4 um2 (41.7%)
+     - 9,943.5 um2 (30.5%)
+   * - Cells and taps over the row area, start
+     - 27.5%
+     - 44.6%
+   * - Cells and taps over the row area, placed
+     - 31.6%
+     - 50.0%
+   * - Cells and taps over the row area, routed
+     - 33.6%
+     - 53.9%
+   * - Core utilization, placed
+     - 53.7%
+     - 63.5%
+   * - Core utilization, routed
+     - 54.6%
+     - 64.8%
+
+Release 1.3's placed figures are those of release 1.2's detailed placement
+(run ``clock_power``), whose cells it keeps, and its routed figures come from
+run ``counter_freeze``. The compact figures come from run ``uoc_compact``,
+placed with 4,887.3 um2 of cells and 80.0 um2 of taps and end caps (the
+4,967.3 um2 of the placed timing report) and routed with 5,281.6 and 80.0 um2.
+The tap stage placed 472 taps and 1,092 end caps (80.0 um2), less than the
+floorplan stage's estimate of 111.4 um2.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement of release 1.2 stays, scaled to the outline (Placement of
+macros and units, and Release 1.2: port strip). The positions are those of the
+macro stage in run ``uoc_compact``:
+
+- Slot pairs 0 to 3 form the north row at y = 105.408 um and 4 to 7 the south
+  row at 4.320 um, one strip and one halo inside the core edge. Each pair
+  faces across its 12 um routing-only channel.
+- The tag pair (y = 52.464 to 99.264 um) and the immediate pair sit in the
+  west half of the middle band. Between the tag pair's halos and those of the
+  op rows there are 3.98 um of rows above and below it, against 9.65 um in
+  release 1.3.
+- The data register and the dependence scan sit in the east half of the middle
+  band, where the slot buses converge.
+- The fill buffer and recognizers form the west column, 14.8 um wide, and the
+  output queue the east column, 18.1 um wide (23.9 and 29.2 um in release
+  1.3). The macro script splits the 32.94 um in the same shares as before.
+- Port strips of four rows (1.08 um) run along the north and south edges, and
+  the root clock gates stay together near the centre.
+
+The macros are found by query and placed by the present scripts. Every compact
+figure is an override in the compact part's own settings, read after release
+1.2's settings and after the spare settings, and every default is today's
+value. Releases 1.0 to 1.4 must therefore rebuild byte-identical ``final.def``
+files, and their MD5 sums are compared against those recorded in Release 1.4
+from a clean checkout before the compact part lands.
+
+Pins
+~~~~
+
+Every pin keeps its edge, its place in the order along that edge and its share
+of the edge, and ``clk`` stays mid-north (x = 113.820 um on the 227.664 um
+edge). The pin stage places each pin at its share of the edge, so every pitch
+shrinks with the edge. We compared the pins of the two routed DEFs (release
+1.3 from run ``counter_freeze``, compact from run ``uoc_compact``) with a short
+script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 24 22 28
+
+   * - Edge
+     - Signal pins
+     - Edge length (um)
+     - Mean pitch (um)
+     - Largest move (um)
+   * - North
+     - 55
+     - 247.86 to 227.66
+     - in groups
+     - 11.5 (``rsp_hit``)
+   * - South
+     - 116
+     - 247.86 to 227.66
+     - in groups
+     - 19.6 (``scan_out[14]``)
+   * - West
+     - 629
+     - 165.24 to 151.74
+     - 0.253 to 0.232
+     - 13.2 (``fill_last[0]``)
+   * - East
+     - 837
+     - 165.24 to 151.74
+     - 0.190 to 0.174
+     - 13.2 (``ren_ops[2]``)
+
+Sorted along each edge, the 1,637 signal pins come in the same order in both
+layouts, and no pin's share of its edge differs by more than 0.04%, which is
+the track grid. Release 1.3's pitch cannot be kept, because 629 pins at
+release 1.3's 0.2525 um span 158.6 um, more than the compact west edge.
+
+A pin that moves 13 um along its edge costs its neighbour about 13 um of M4 or
+M5 wire, about 2 ps, against budgets that are the neighbours' shares of the
+cycle. The largest moves are at the east end of the south edge, where the APB
+and scan ports have 40% of 10 ns. The port budgets therefore stay. The
+cost-reduced die's front end is floorplanned around the compact part, so the
+decoders, fetch and rename take its pin file, and the integration notes give
+the new positions.
+
+Power mesh
+~~~~~~~~~~
+
+The M8 and M9 mesh keeps its 20 um pitch, its 1.6 um straps and its first
+strap 2.0 um in from the core edge, as the M5 to M7 straps keep theirs. The
+compact core holds 11 M9 straps a rail (12 in release 1.3). Feed points stand
+every 40 um along each M9 strap, centred on its length, which gives four on
+each strap and 44 a rail (60 in release 1.3). ``scripts/feed_points.py`` lists
+them from the routed DEF for the sign-off configuration.
+
+The macros draw the same 42 mW at full activity (18 x 2 mW and 2 x 3 mW,
+estimates) from less area and through fewer feed points, so the drop rises
+from release 1.3's 1.81% on VDD and 1.58% on VSS (run
+``signoff_counter_freeze``). The limit stays at 3% per rail, and the compact
+part's drop is taken from its own sign-off run.
+
+Spare cells
+~~~~~~~~~~~
+
+On the compact core, release 1.2's grid of 15 um keeps 56 groups of its 126
+points (1,512 cells, 137.2 um2, run ``uoc_compact``), because the macros and
+halos take 70 points. The APB registers, which 92 of the 108 two-input gates
+of release 1.1's change serve, lie in the band of rows between the south row
+and the immediate pair, and that band shrinks from 12.05 to 6.38 um between
+the halos. The pitch and group are therefore derived again for the compact
+core, by the method of Release 1.2: spare cells, Derivation from release 1.1.
+They are chosen so that every cell of release 1.1's change, as
+``make spare-demand`` counts it, finds a spare of its own class in a group
+whose centre lies within 25 um (Manhattan) of a register that the cell feeds,
+wherever placement puts those registers within their bands. The compact pitch
+and group are overrides in the compact part's own settings, read after the
+spare defaults, so releases 1.2 to 1.4 keep their 96 groups.
+``make spare-check`` holds the grid, the groups and the matching on the
+compact layout.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is release 1.2's (Release 1.2: clock power and hold margin, Clock
+tree):
+
+- LVT clock buffers, with flops and clock gates in RVT.
+- Leaf clusters of 64 sinks.
+- The 200 load-enable gates uncopied, each driving leaf buffers for its flops,
+  and the root gates together near the centre.
+- The macros on a tree of their own, about 30 ps ahead of the flop mean, which
+  covers their input hold at FF.
+
+Insertion must stay within 350 ps and skew within 80 ps over flops and macro
+clock pins. The trunk from the north edge to the centre is shorter on the
+smaller die, which should shorten the insertion.
+
+What stays
+~~~~~~~~~~
+
+- Release 1.3's function, RTL, model, testbench and ID, and the 850 MHz
+  constraints and port budgets.
+- Every 850 MHz limit: setup and hold in both modes, skew 80 ps, insertion
+  350 ps, hold cells within 10% of cell area, idle power within 15% of full
+  load, SLVT at most 25% of cells (used only where a path report shows the
+  need), IR drop within 3% per rail, eight ops a cycle and at most six cycles
+  from lookup to the rename port.
+- Release 1.2's stages, with only the settings changed.
+- Upright macros (R0 and MY), the 12 um channels, the 1.08 um halos, the
+  2.16 um gaps between the backs of pairs, the core margins, and signals on
+  M1 to M7.
+- Port cells in their strips, within 5 um of their pins.
+- Releases 1.0 to 1.4, their views and their ``final.def`` files.
+
+First layout
+~~~~~~~~~~~~
+
+The floorplan trial (``make uoc-compact-trial``) ran the flow through the
+clock tree and a global route alone on its database, and ``make uoc-compact``
+went on through detailed routing and GDS. The figures are those of run
+``uoc_compact``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Stage
+     - Figure
+     - Value
+   * - Synthesis
+     - Cells and registers
+     - 23,404 and 7,501, with 20 macros
+   * - Detailed placement
+     - Worst setup at SS, worst hold
+     - +102.0 ps, +10.1 ps
+   * - Detailed placement
+     - Core utilization
+     - 63.5%
+   * - Global route after the clock tree
+     - Worst setup at SS
+     - +70.1 ps
+   * - Global route after the clock tree
+     - Overflow at the end, usage
+     - none, 14.67%
+   * - Global route after the clock tree
+     - Tightest area
+     - 117% at (69.5, 46.7) to (71.8, 49.0) um
+   * - Global route after the clock tree
+     - Die above 100%
+     - 0.7%
+   * - Detailed route
+     - Violations
+     - 0
+   * - Detailed route
+     - Worst setup and hold, router's extraction
+     - +83.3 ps, +22.0 ps
+
+The tightest area lies in the rows between the south op row and the tag pair,
+above slot 5's west macro, in the band that the height stack sized. The
+sign-off run, the IR drop, a spare grid of the compact part's own and the
+views check are not part of these figures.
