@@ -8,8 +8,8 @@ show. Findings 1 to 13 came from that review. Findings 14 and 15 came from a
 second review of the revised plan, and both changed the interface. Findings
 16 to 22 came from the review of release 1.1, findings 23 to 30 from the
 review of the release 1.2 plan, findings 31 to 35 from the review of the
-release 1.3 plan and findings 36 to 38 from the review of the release 1.4
-plan, all below.
+release 1.3 plan, findings 36 to 38 from the review of the release 1.4 plan
+and findings 39 to 43 from the review of the release 1.5 plan, all below.
 
 Every fix stands in Micro-op cache plan or in Interface of the micro-op cache.
 Tests are testbench runs selected by the plusarg ``test`` and are described in
@@ -551,6 +551,97 @@ findings of the release 1.4 plan review.
        Run ``budget_1ghz`` on release 1.3's layout: ``ren_ready`` to the
        clock gate enables +17.3 ps, ``ren_*`` outputs +36.0 ps or more.
        Sign-off run ``signoff_1ghz_first`` passed timing at these budgets.
+
+Release 1.5
+-----------
+
+The release 1.5 plan (Micro-op cache plan, Release 1.5: compact part) was
+reviewed against the requirements, the compact part's limits and the present
+floorplan, spare, pin and grid scripts. These are the findings of the release
+1.5 plan review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 34 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 39
+     - The height stack of the compact core left out the outer halo of each
+       op row. The macro script stacks an op row as port strip 2.16 um, halo
+       1.08 um, macro 42.0 um and inner halo 1.08 um, so the planned 147.44 um
+       core left 2.9 um of rows (10 rows) above and below the tag pair,
+       against 9.65 um in release 1.3, for the compare, the tag
+       read-modify-write, four bank muxes and the tag write hold buffers.
+       Keeping 4 um there would need a 149.6 um core and a die of about
+       35,530 um2, over the goal.
+     - high
+     - The compact part's port strips take four rows (1.08 um), since
+       release 1.2's eight rows were 64 to 90% empty, which gives the 4 um
+       back inside 147.44 um. The plan's stack counts both halos of each op
+       row.
+     - The floorplan trial of the compact part in the run records
+       (``make uoc-compact-trial``) and the layout run ``uoc_compact``
+       (``make uoc-compact``), with 3.98 um of rows above and below the tag
+       pair.
+   * - 40
+     - On the compact core release 1.2's 15 um spare grid has 126 points, and
+       the macros and halos take 70 of them, which leaves 56 groups instead
+       of 96. The band between the south row and the immediate pair shrinks
+       from 12.05 to 6.38 um, so at most 5 groups (80 two-input gates) lie
+       within 25 um of the APB registers, against the 92 that release 1.1's
+       change needs there.
+     - medium
+     - The pitch and group are derived again for the compact core from
+       release 1.1's change, as overrides in the compact part's own settings,
+       which are read after the spare defaults. The spare check holds the
+       change within 25 um of its registers.
+     - ``make spare-check`` and ``spare-check-fault`` on the compact layout
+       (``make uoc-compact-scripts``)
+   * - 41
+     - The specification sets the outline from 52% utilization, the floorplan
+       check held every level to 52% and a placed window of 50 to 60%, and
+       the compact part places near 64%, so CI and ``make signoff`` would
+       fail on every landing. The plan's row density also left out the halos
+       (54% of the real row area, not 48%).
+     - medium
+     - The plan states that 52% is the rule of releases 1.0 to 1.4 and that
+       the compact part's outline comes from its own area goal. The floorplan
+       check reads each level's outline rule and placed window from that
+       level's settings. The density is restated on the row area outside the
+       macros, halos, channels and gaps.
+     - The floorplan check on the compact layout with its own window, and its
+       compact fault (``make check-floorplan-fault BUILD=build/uoc_compact``)
+   * - 42
+     - The shorter edges move every pin. Spread over 151.74 um instead of
+       165.24 um, the 629 west pins move by up to 13.2 um (``fill_valid``),
+       and their pitch falls from 0.253 to 0.232 um. The old pitch cannot be
+       kept, since 629 pins at 0.253 um need more than the edge. The east and
+       north edges move alike, so a neighbour laid out for the 850 MHz part
+       does not abut.
+     - medium
+     - The cost-reduced die's front end takes the compact pin file. The plan
+       and the integration notes give the new positions and the cost of a
+       13 um move (about 2 ps of wire), and the port budgets stay as the
+       neighbours' shares of the cycle.
+     - The compact part's section of Integrating the micro-op cache, and
+       ``make views-check`` on the compact part
+   * - 43
+     - The grid, spare, spare-settings and floorplan-check scripts are read by
+       releases 1.0 to 1.4 as well. Those must rebuild to byte-identical
+       ``final.def`` files, hold M8, V8 and M9 frozen and, in release 1.3,
+       edit release 1.2's exact spare names, so a changed default rebuilds
+       them differently and fails ``make signoff`` for all five.
+     - medium
+     - Every compact figure is an override in the compact part's own
+       settings, and its default reproduces today's value. Releases 1.0 to
+       1.4 are rebuilt and their ``final.def`` MD5 sums compared before the
+       compact part lands.
+     - The rebuild of releases 1.0 to 1.4, with each ``final.def`` MD5 sum
+       compared against the record Release 1.4 from a clean checkout
 
 .. RUNS
 
