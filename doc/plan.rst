@@ -2463,7 +2463,19 @@ core, by the method of Release 1.2: spare cells, Derivation from release 1.1.
 They are chosen so that every cell of release 1.1's change, as
 ``make spare-demand`` counts it, finds a spare of its own class in a group
 whose centre lies within 25 um (Manhattan) of a register that the cell feeds,
-wherever placement puts those registers within their bands. The compact pitch
+wherever placement puts those registers within their bands.
+``scripts/spare_grid.py`` applies that rule with every register of a set
+gathered at the worst free spot of its band. At 15 um the APB band reaches 2
+groups where 6 are needed. The pitch that passes without putting a group in a
+port strip is 13.5 um (16 by 10 points, one grid row in the APB band), with
+groups of 37 cells in a 3.51 um footprint: five of each two-input gate, so that
+5 groups hold the APB registers' 92 gates and 6 the whole change's 108, and
+eight delay cells, so that the 2 groups in reach of the data register hold one
+for each of the 16 mark flops. The first layout with it placed 90 groups,
+3,330 cells and 283.4 um2. At the worst spots the delay cells of the mark
+flops and the two-input gates of the whole change are met with no group to
+spare. Pitches of 9, 11.25 and 12 um put groups into the port strips, and 10,
+13 and 14 um leave the APB band short. The compact pitch
 and group are overrides in the compact part's own settings, read after the
 spare defaults, so releases 1.2 to 1.4 keep their 96 groups.
 ``make spare-check`` holds the grid, the groups and the matching on the
