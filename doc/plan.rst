@@ -2472,9 +2472,8 @@ groups of 37 cells in a 3.51 um footprint: five of each two-input gate, so that
 5 groups hold the APB registers' 92 gates and 6 the whole change's 108, and
 eight delay cells, so that the 2 groups in reach of the data register hold one
 for each of the 16 mark flops. The first layout with it placed 90 groups,
-3,330 cells and 283.4 um2. At the worst spots the delay cells of the mark
-flops and the two-input gates of the whole change are met with no group to
-spare. Pitches of 9, 11.25 and 12 um put groups into the port strips, and 10,
+3,330 cells and 283.4 um2. At the worst spots the mark flops' delay cells are met exactly, and both
+register sets together reach exactly the 6 groups they need. Pitches of 9, 11.25 and 12 um put groups into the port strips, and 10,
 13 and 14 um leave the APB band short. The compact pitch
 and group are overrides in the compact part's own settings, read after the
 spare defaults, so releases 1.2 to 1.4 keep their 96 groups.
