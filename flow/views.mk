@@ -8,21 +8,30 @@ VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
 VIEWS_SIGNOFF_OUT ?= build/signoff/$(DESIGN)$(if $(filter $(BUILD),$(ECO_BUILD)),_$(ECO))$(if $(filter $(BUILD),$(R12_BUILD)),_$(R12))$(if \
-    $(filter $(BUILD),$(R13_BUILD)),_$(R13))$(if $(filter $(BUILD),$(R14_BUILD)),_1ghz)
+    $(filter $(BUILD),$(R13_BUILD)),_$(R13))$(if $(filter $(BUILD),$(R14_BUILD)),_1ghz)$(if \
+    $(filter $(BUILD),$(RC_BUILD)),_compact)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(DESIGN)_clock.rpt
 # The 1.0 GHz part shares the LEF and pin order with the 850 MHz part, and keeps its clock report
 # and timing models in a folder of its own.
 PART_VIEWS := $(DESIGN)_clock.rpt $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_shift_$(corner).lib)
 PART_FOLDER := views/$(R14)
+# The compact part has an outline and pins of its own, so its LEF and pin order stand beside its
+# clock report and timing models in views/uoc_compact. It never writes the shared pair.
+COMPACT_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(PART_VIEWS)
+COMPACT_FOLDER := views/$(RC)
 
 # Views are written with four threads, so that they repeat exactly beside other runs.
 VIEWS_ROUTER = $(subst -threads 8,-threads 4,$(ROUTER))
 
+# The compact part's views write nothing into its layout folder, so their logs stand in the
+# views' work folder.
+VIEWS_LOGS := $(if $(filter $(BUILD),$(RC_BUILD)),$(VIEWS_WORK)/logs,$(BUILD)/logs)
+
 define views_run
-	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(BUILD)/logs
-	VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) $(2) $(VIEWS_ROUTER) flow/views/$(1).tcl > $(BUILD)/logs/views_$(1)$(3).log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/views_$(1)$(3).log; exit 1; }
+	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(VIEWS_LOGS)
+	VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) $(2) $(VIEWS_ROUTER) flow/views/$(1).tcl > $(VIEWS_LOGS)/views_$(1)$(3).log 2>&1 \
+	    || { tail -20 $(VIEWS_LOGS)/views_$(1)$(3).log; exit 1; }
 endef
 
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_pins.txt \
@@ -32,14 +41,15 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_p
     $(VIEWS)/$(DESIGN)_clock.rpt
 block-views: $(VIEW_FILES)
 
-# The views of a release come from its layout. make views builds both parts that are handed off:
-# the 850 MHz part from the release 1.3 layout and the 1.0 GHz part from the release 1.4 layout.
-# VIEWS_FROM names one layout instead: build/uoc_1ghz, build/counter_freeze, build/clock_power for
-# release 1.2, build/defeature for release 1.1 or build/uoc for release 1.0.
+# The views of a release come from its layout. make views builds the three parts that are handed
+# off: the 850 MHz part from the release 1.3 layout, the 1.0 GHz part from the release 1.4 layout
+# and the compact part from the release 1.5 layout. VIEWS_FROM names one layout instead:
+# build/uoc_compact, build/uoc_1ghz, build/counter_freeze, build/clock_power for release 1.2,
+# build/defeature for release 1.1 or build/uoc for release 1.0.
 ifdef VIEWS_FROM
 VIEWS_PARTS := $(VIEWS_FROM)
 else
-VIEWS_PARTS := $(R13_BUILD) $(R14_BUILD)
+VIEWS_PARTS := $(R13_BUILD) $(R14_BUILD) $(RC_BUILD)
 endif
 ifneq ($(filter $(BUILD),$(VIEWS_PARTS)),)
 views views-update views-check views-fault: %: block-%
@@ -57,6 +67,10 @@ block-views-update: block-views
 	cmp $(VIEWS)/$(DESIGN)_pins.txt views/$(DESIGN)_pins.txt
 	@mkdir -p $(PART_FOLDER)
 	cp $(addprefix $(VIEWS)/,$(PART_VIEWS)) $(PART_FOLDER)/
+else ifeq ($(BUILD),$(RC_BUILD))
+block-views-update: block-views
+	@mkdir -p $(COMPACT_FOLDER)
+	cp $(addprefix $(VIEWS)/,$(COMPACT_VIEWS)) $(COMPACT_FOLDER)/
 else
 block-views-update: block-views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
@@ -154,7 +168,19 @@ $(VIEWS)/$(DESIGN)_shift_%.sdc: constraints/uoc_shift.sdc $(VIEWS_WORK)/clock_%.
 $(VIEWS_WORK)/clock_tree.tsv: $(BUILD)/final.odb flow/views/clock_tree.tcl
 	$(call views_run,clock_tree)
 
-$(VIEWS_WORK)/clock_arrivals.rpt: $(BUILD)/reports/clock_arrivals.tsv scripts/clock_report.py
+# The compact part's arrivals are taken again in the views' work folder by the same script, so
+# that its views read nothing of the layout folder but final.*.
+ifeq ($(BUILD),$(RC_BUILD))
+VIEWS_ARRIVALS := $(VIEWS_WORK)/clock_arrivals.tsv
+$(VIEWS_ARRIVALS): $(BUILD)/final.odb scripts/clock_arrivals.tcl $(FLOW_COMMON) $(BACK_END)
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	CLOCK_STAGE=final CLOCK_PARASITICS=extracted CLOCK_ARRIVALS=$@ $(VIEWS_ROUTER) scripts/clock_arrivals.tcl \
+	    > $(VIEWS_LOGS)/views_clock_arrivals.log 2>&1 || { tail -20 $(VIEWS_LOGS)/views_clock_arrivals.log; exit 1; }
+else
+VIEWS_ARRIVALS := $(BUILD)/reports/clock_arrivals.tsv
+endif
+
+$(VIEWS_WORK)/clock_arrivals.rpt: $(VIEWS_ARRIVALS) scripts/clock_report.py
 	@mkdir -p $(@D)
 	rm -f $@
 	-python3 scripts/clock_report.py $< $(addprefix --macro-lib ,$(MACRO_LIBS)) --output $@ > /dev/null
