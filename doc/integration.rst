@@ -9,10 +9,22 @@ rules and registers are specified in Interface of the micro-op cache, and its
 floorplan and budgets in Micro-op cache plan. These notes give what the core
 around it must provide, for the layout of release 1.3, a metal-only ECO on
 release 1.2's layout signed off in run ``signoff_counter_freeze``. The same
-function also comes as a 1.0 GHz part, release 1.4, in the same footprint.
-Figures are the 850 MHz part's unless they are marked otherwise, and Speed
-grades gives where the 1.0 GHz part differs. Figures that rest on the macros'
-abstract, typical-only views are estimates, and are marked so.
+function also comes as a 1.0 GHz part, release 1.4, in the same footprint, and
+as a compact 850 MHz part, release 1.5, in a smaller outline. Figures are the
+850 MHz part's unless they are marked otherwise. Speed grades gives where the
+1.0 GHz part differs, and Compact part where the compact part does. Figures
+that rest on the macros' abstract, typical-only views are estimates, and are
+marked so.
+
+Release 1.5 changes, for the integrator:
+
+- A third part, the compact part, has release 1.3's function, ID and port
+  budgets in a 227.664 by 151.74 um outline (Compact part).
+- Its pins keep their edges, layers and order, at a smaller pitch, so every
+  pin moves along its edge. Its LEF and pin order are its own files, in
+  ``views/uoc_compact/``, and they keep the cell name ``uoc``.
+- ``views/uoc.lef`` and ``views/uoc_pins.txt`` are unchanged and still serve
+  the 850 MHz and 1.0 GHz parts.
 
 Release 1.4 changes, for the integrator:
 
@@ -597,14 +609,160 @@ The drop analysis of the 1.0 GHz part assumes 2.36 mW per 256x64 macro and
 scaled by 1000/850 and rounded up, with the same feed points as the 850 MHz
 part. The drop figure is the block's share only, as for the 850 MHz part.
 
+Compact part
+------------
+
+The compact part, release 1.5 (level ``uoc_compact``), is release 1.3's
+function at 850 MHz laid out again from synthesis in a smaller outline for the
+cost-reduced die (Micro-op cache plan, Release 1.5: compact part). Its RTL,
+registers, ID (0x554F4302), constraints and port budgets are release 1.3's.
+Everything physical is its own: outline, pin positions, supply straps, clock
+tree, netlist, GDS, SPEF and timing models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - 850 MHz and 1.0 GHz parts
+     - Compact part
+   * - Outline
+     - 247.86 by 165.24 um, 40,956 um2
+     - 227.664 by 151.74 um, 34,546 um2 (84.3%)
+   * - Origin, orientation, layers
+     - Lower left corner, R0 only, signals on M1 to M7
+     - The same
+   * - M9 straps
+     - 12 a rail, 161 um long
+     - 11 a rail, 147.4 um long
+   * - Feed points of the drop analysis
+     - 60 a rail
+     - 44 a rail
+
+Every pin keeps its edge, its layer and its place in the order along the
+edge. Each edge's pins are spread over the same share of the shorter edge, so
+every span shrinks by the ratio of the edges (0.918) and each pin moves
+towards the origin along its edge. ``clk`` stays mid-north, at x = 113.82 um.
+The pin order ``views/uoc_compact/uoc_pins.txt`` gives every position. The
+pitch and the moves below were measured on pin centres along the edge, from
+the routed DEFs of release 1.3 and of the compact layout that ``make
+uoc-compact`` built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 30 22 28
+
+   * - Edge
+     - Pins
+     - Span along the edge (um)
+     - Mean pitch (um)
+     - Largest move (um)
+   * - North
+     - 55
+     - 24.8 to 141.3, now 22.8 to 129.8
+     - 2.157, now 1.981
+     - 11.5 (``rsp_hit``)
+   * - West
+     - 629
+     - 3.3 to 161.9, now 3.0 to 148.7
+     - 0.253, now 0.232
+     - 13.2 (``fill_valid``)
+   * - East
+     - 837
+     - 3.3 to 161.9, now 3.0 to 148.7
+     - 0.190, now 0.174
+     - 13.2 (``ren_ops[0]``)
+   * - South
+     - 116
+     - 7.5 to 240.4, now 6.8 to 220.8
+     - 2.026, now 1.861
+     - 19.6 (``scan_out[14]``)
+
+The mean pitch counts both layers of an edge together. Along one layer the
+west pins now stand 0.464 um apart (0.505 before) and the east pins 0.349 um
+(0.380 before). The north and south pins stand in groups, so their pitch
+within a group is smaller than the mean.
+
+The port budgets stay as the 850 MHz part's (Port budgets). They are the
+neighbours' logic and wire shares of the cycle, and 13 um of M4 or M5 wire is
+about 2 ps, well inside every neighbour's share. The south edge moves most,
+up to 19.6 um at the east end, where the budgets are 4 ns. A neighbour laid
+out against the 850 MHz part's pins does not abut the compact part, so the
+cost-reduced die's decoders, fetch and rename take the compact pin file.
+
+The compact LEF keeps the macro name ``uoc``, because the core's netlist
+instantiates ``uoc``, and every pin keeps its name. The three parts' LEFs and
+Liberty models therefore all define the same cell. A die takes one part's
+views, and a chip library must never hold the compact LEF beside
+``views/uoc.lef``.
+
+VDD and VSS are 11 M9 straps each, 1.6 um wide and 147.4 um long (y = 2.151
+to 149.589 um), north to south, on the same 20 um pitch and offset rule as the
+850 MHz part (VDD centres at x = 7.84 + 20k um, VSS at x = 5.24 + 20k um,
+k = 0 to 10). The drop analysis feeds current every 40 um along each strap, at
+y = 15.87, 55.87, 95.87 and 135.87 um, 44 points a rail, as the part's
+sign-off configuration lists them under ``[power]``. The die's next grid layer
+must connect to every strap.
+
+The core's tree must balance the compact part to its own mean ``clk``
+arrival, 307.8 ps at SS, 16.6 ps later than the 850 MHz part's. The figures
+below are from its clock report (``views/uoc_compact/uoc_clock.rpt``), built
+by ``make views`` from the compact layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - ``clk``, compact part
+     - SS
+     - FF
+     - Limit
+     - Note
+   * - Flops, min / mean / max (ps)
+     - 284.6 / 307.8 / 320.5
+     - 163.8 / 181.5 / 190.6
+     -
+     - 7,419 flops
+   * - Macro clock pins, min / max (ps)
+     - 272.9 / 279.4
+     - 165.0 / 172.0
+     -
+     - 20 pins
+   * - Insertion, latest pin (ps)
+     - 320.5
+     - 190.6
+     - 350 at SS
+     -
+   * - Skew, flops and macro pins (ps)
+     - 47.6
+     - 26.8
+     - 80
+     -
+
+The macro clock pins are 28.4 to 34.9 ps ahead of the flop mean at SS and 9.5
+to 16.5 ps at FF, and hold at the macro inputs relies on that lead, as in the
+other parts. ``apb_clk`` reaches its 82 flops at 122.1 to 123.7 ps at SS.
+
+Power and static drop of the compact part come from its whole sign-off run,
+``make uoc-compact-signoff`` (figures ``power_mw``, ``macro_power_mw`` and
+``ir_drop_pct`` of the run's report). No whole sign-off run of the present
+compact layout is recorded yet, so neither is given here. The plan expects
+about 2.3% per rail against 3%, since the same macro power (42 mW at full
+activity, an estimate) is fed over a smaller area.
+
+The scan chains and spare cells were placed and stitched again, so scan
+patterns and the sites of an ECO come from the compact part's own netlist and
+DEF.
+
 Views handed over
 -----------------
 
-``make views`` builds every view of both parts, each from its own routed
-database, and takes the parasitics and the budgets' reference registers from
-the sign-off run on the same layout. Each part's views are named alike, so
-they are told apart by their folder. The LEF and the pin order are one pair
-of files for both parts, and Hand-off views describes each file.
+``make views`` builds every view of the three parts, each from its own
+routed database, and takes the parasitics and the budgets' reference
+registers from the sign-off run on the same layout. Each part's views are
+named alike, so they are told apart by their folder. The LEF and the pin
+order are one pair of files for the 850 MHz and 1.0 GHz parts, the compact
+part has its own, and Hand-off views describes each file.
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +777,11 @@ of files for both parts, and Hand-off views describes each file.
    * - 1.0 GHz, release 1.4
      - ``build/uoc_1ghz/views/``
      - clock report and the four Liberty models in ``views/uoc_1ghz/``
-   * - Both
+   * - Compact, release 1.5
+     - ``build/uoc_compact/views/``
+     - LEF, pin order, clock report and the four Liberty models in
+       ``views/uoc_compact/``
+   * - 850 MHz and 1.0 GHz
      -
      - ``views/uoc.lef``, ``views/uoc_pins.txt``
 
@@ -677,7 +839,10 @@ views placed and timed, Release 1.2). Release 1.1's models were 2.3 ps
 optimistic in hold at ``lkp_addr[47]``, whose long net the port strip has
 removed. The 1.0 GHz part's models are built the same way from its own
 layout and the sign-off command's extraction of it, and a chip session loads
-one part's set.
+one part's set. The compact part's views check passed at every port, the model
+at most 0.1 ps above and 0.7 ps below flat timing in both modes, on views
+built from the extraction of a parasitics-only sign-off run
+(``uoc_compact_parasitics``) of the compact layout.
 
 Not checked, or estimates
 -------------------------
@@ -689,6 +854,8 @@ Not checked, or estimates
 - The Liberty models have no TT corner.
 - No top routed wires to the block's pins, and no drop analysis of the die's
   grid was run.
+- The compact part's power and drop are not given, since no whole sign-off
+  run of its present layout is recorded.
 - The 1.0 GHz part's macro power and drop rest on the macro estimates scaled
   to 1.0 GHz. Its views check passed at every port, the model at most 0.1 ps
   above and 5.8 ps below flat timing.
