@@ -743,12 +743,34 @@ The macro clock pins are 28.4 to 34.9 ps ahead of the flop mean at SS and 9.5
 to 16.5 ps at FF, and hold at the macro inputs relies on that lead, as in the
 other parts. ``apb_clk`` reaches its 82 flops at 122.1 to 123.7 ps at SS.
 
-Power and static drop of the compact part come from its whole sign-off run,
-``make uoc-compact-signoff`` (figures ``power_mw``, ``macro_power_mw`` and
-``ir_drop_pct`` of the run's report). No whole sign-off run of the present
-compact layout is recorded yet, so neither is given here. The plan expects
-about 2.3% per rail against 3%, since the same macro power (42 mW at full
-activity, an estimate) is fed over a smaller area.
+Power and drop of the compact part come from sign-off run ``uoc_compact``
+(``make uoc-compact-signoff``) on the present compact layout. That run failed
+on slew at ten hold buffers (0.337 ns against 0.32 ns at SS), so these
+figures are of a layout that is not yet signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Compact part
+   * - Total power
+     - 100.41 mW (850 MHz part 100.457 mW, run ``signoff_counter_freeze``)
+   * - Macros
+     - 90.61 mW, an estimate
+   * - Standard cells
+     - 9.79 mW (clock 2.44, sequential 3.78, combinational 3.58 mW)
+   * - Leakage
+     - 2.59 mW
+   * - Static IR drop, VDD
+     - 2.82% (19.8 mV), an estimate, against 3%, worst at the op macro of
+       slot 6, half 0
+   * - Static IR drop, VSS
+     - 2.31% (16.2 mV), an estimate, against 3%, worst at the op macro of
+       slot 5, half 0
+
+The VDD drop is above the plan's expected 2.3% and the 850 MHz part's 2.29%,
+within the 3% limit. It is the block's share only, as for the other parts.
 
 The scan chains and spare cells were placed and stitched again, so scan
 patterns and the sites of an ECO come from the compact part's own netlist and
@@ -854,8 +876,8 @@ Not checked, or estimates
 - The Liberty models have no TT corner.
 - No top routed wires to the block's pins, and no drop analysis of the die's
   grid was run.
-- The compact part's power and drop are not given, since no whole sign-off
-  run of its present layout is recorded.
+- The compact part's power and drop come from a sign-off run that failed on
+  slew, so that layout is not signed off.
 - The 1.0 GHz part's macro power and drop rest on the macro estimates scaled
   to 1.0 GHz. Its views check passed at every port, the model at most 0.1 ps
   above and 5.8 ps below flat timing.
