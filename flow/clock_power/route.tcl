@@ -22,6 +22,10 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 repair_timing -hold -hold_margin $route_hold_margin
 
+# A delay cell that hold repair puts at the head of a long net drives it weakly. Where a part's
+# settings ask for it, slew is repaired on the global routes before the cells are legalized.
+if {$route_repair_slew} { repair_design }
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -21,6 +21,9 @@ set port_strip 1.08
 # own figure (fill_ops[411] into the fill buffer at FF, 7.3 ps against 16.1 ps), so the last hold
 # patch aims 6 ps higher than release 1.2's.
 set routed_hold_margin 22        ;# ps, after detailed routing
+# With 90 spare groups the hold cells on slot 4's write data stood in the rows under the tag pair
+# and drove both halves' pins 40 um away, over the slew limit at SS (0.344 ns against 0.32 ns).
+set route_repair_slew 1
 
 # FLOORPLAN CHECK
 # The window sits two points under the 62% start, as 50% does under 52% for releases 1.0 to 1.4,
