@@ -44,3 +44,10 @@ uoc_1ghz_trial,e1306d6+8be6594+919fb17,3,detailed placement,23074,23074,,,,,,99.
 uoc_1ghz_first,e1306d6+8be6594+919fb17,3,detailed route,23054,23054,7501,206,5235,241.4 x 160.9,54.28,43.1,0,16.0,0,0,0
 signoff_1ghz_first,e1306d6+8be6594+919fb17,3,sign-off,23054,23054,7501,206,5235,241.4 x 160.9,54.28,61.5,0,12.9,0,0,0
 signoff_1ghz,e1306d6+8be6594+919fb17,3,sign-off,23054,23054,7501,206,5235,241.4 x 160.9,54.28,61.5,0,12.9,0,0,0
+compact_trial,e1306d6+8be6594+919fb17,3,global route,23404,23404,7501,206,,221.2 x 147.4,,70.1,0,5.8,0,0,
+compact_first,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,5218.1,221.2 x 147.4,64.56,83.3,0,16.1,0,0,0
+signoff_compact_first,e1306d6+8be6594+919fb17,3,sign-off,23404,23404,7501,206,5218.1,221.2 x 147.4,64.56,92.3,0,7.3,0,0,0
+compact_hold,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,5281.6,221.2 x 147.4,64.75,83.3,0,22.0,0,0,0
+compact_spares,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,5414.6,221.2 x 147.4,65.16,61.3,0,19.9,0,0,0
+uoc_compact,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,5421.7,221.2 x 147.4,65.18,31.9,0,20.5,0,0,0
+signoff_compact,e1306d6+8be6594+919fb17,3,sign-off,23404,23404,7501,206,5421.7,221.2 x 147.4,65.18,75.5,0,18.5,0,0,0
