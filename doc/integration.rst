@@ -599,8 +599,8 @@ Power and drop of the 1.0 GHz part, from run ``signoff_1ghz_first``:
      - 106.22 mW, an estimate
    * - Standard cells
      - 11.61 mW (clock 2.92, sequential 4.36, combinational 4.34 mW)
-   * - Leakage
-     - 2.65 mW
+   * - Leakage at TT, in the figures above
+     - 2.65 mW (macros 2.58 mW, standard cells 0.069 mW)
    * - Static IR drop
      - 1.99% (13.9 mV), an estimate, against 3%
 
@@ -705,7 +705,7 @@ sign-off configuration lists them under ``[power]``. The die's next grid layer
 must connect to every strap.
 
 The core's tree must balance the compact part to its own mean ``clk``
-arrival, 307.8 ps at SS, 16.6 ps later than the 850 MHz part's. The figures
+arrival, 308.7 ps at SS, 17.5 ps later than the 850 MHz part's. The figures
 below are from its clock report (``views/uoc_compact/uoc_clock.rpt``), built
 by ``make views`` from the compact layout.
 
@@ -719,34 +719,33 @@ by ``make views`` from the compact layout.
      - Limit
      - Note
    * - Flops, min / mean / max (ps)
-     - 284.6 / 307.8 / 320.5
-     - 163.8 / 181.5 / 190.6
+     - 283.9 / 308.7 / 322.6
+     - 163.3 / 182.1 / 191.5
      -
      - 7,419 flops
    * - Macro clock pins, min / max (ps)
-     - 272.9 / 279.4
-     - 165.0 / 172.0
+     - 272.7 / 279.3
+     - 164.9 / 172.3
      -
      - 20 pins
    * - Insertion, latest pin (ps)
-     - 320.5
-     - 190.6
+     - 322.6
+     - 191.5
      - 350 at SS
      -
    * - Skew, flops and macro pins (ps)
-     - 47.6
-     - 26.8
+     - 49.9
+     - 28.2
      - 80
      -
 
-The macro clock pins are 28.4 to 34.9 ps ahead of the flop mean at SS and 9.5
-to 16.5 ps at FF, and hold at the macro inputs relies on that lead, as in the
-other parts. ``apb_clk`` reaches its 82 flops at 122.1 to 123.7 ps at SS.
+The macro clock pins are 29.4 to 36.0 ps ahead of the flop mean at SS and 9.8
+to 17.2 ps at FF, and hold at the macro inputs relies on that lead, as in the
+other parts. ``apb_clk`` reaches its 82 flops at 122.2 to 123.9 ps at SS.
 
 Power and drop of the compact part come from sign-off run ``uoc_compact``
-(``make uoc-compact-signoff``) on the present compact layout. That run failed
-on slew at ten hold buffers (0.337 ns against 0.32 ns at SS), so these
-figures are of a layout that is not yet signed off.
+(``make uoc-compact-signoff``), which gave SIGNOFF PASS on the compact layout,
+at TT for power.
 
 .. list-table::
    :header-rows: 1
@@ -760,17 +759,16 @@ figures are of a layout that is not yet signed off.
      - 90.61 mW, an estimate
    * - Standard cells
      - 9.79 mW (clock 2.44, sequential 3.78, combinational 3.58 mW)
-   * - Leakage
-     - 2.59 mW
+   * - Leakage at TT, in the figures above
+     - 2.59 mW (macros 2.58 mW, standard cells 0.015 mW)
    * - Static IR drop, VDD
-     - 2.82% (19.8 mV), an estimate, against 3%, worst at the op macro of
-       slot 6, half 0
+     - 2.82% (19.8 mV), an estimate, against 3%
    * - Static IR drop, VSS
-     - 2.31% (16.2 mV), an estimate, against 3%, worst at the op macro of
-       slot 5, half 0
+     - 2.31% (16.2 mV), an estimate, against 3%
 
-The VDD drop is above the plan's expected 2.3% and the 850 MHz part's 2.29%,
-within the 3% limit. It is the block's share only, as for the other parts.
+The VDD drop is above the plan's expected 2.3% and the 850 MHz part's 1.81%
+(run ``signoff_counter_freeze``), within the 3% limit. It is the block's
+share only, as for the other parts.
 
 The scan chains and spare cells were placed and stitched again, so scan
 patterns and the sites of an ECO come from the compact part's own netlist and
