@@ -1,3 +1,80 @@
+Release 1.5
+===========
+
+Release 1.5 of the ``uoc`` block is a compact part for the cost-reduced die:
+release 1.3's function at 850 MHz, laid out again from synthesis in a 1.5:1
+outline of 227.664 by 151.74 um (34,546 um2, 84.3% of release 1.3's
+40,956 um2). Its level is ``uoc_compact``, built by ``make uoc-compact`` into
+``build/uoc_compact`` (run ``uoc_compact``). The RTL is release 1.3's patched
+copy, so the registers and the ID (0x554F4302) are release 1.3's, and the
+constraints and port budgets are the 850 MHz ones. Releases 1.3 and 1.4 stay
+the 850 MHz and 1.0 GHz parts, and are handed off beside it.
+
+What changed
+------------
+
+- The outline comes from the height of the macro stack, not from 52%
+  utilization, which stays the rule of releases 1.0 to 1.4. The placed
+  utilization is 63.9% and the routed 65.18%.
+- Port strips of four rows instead of eight, fill and queue columns of 14.8
+  and 18.1 um, and 3.98 um of rows above and below the tag pair.
+- 90 spare groups of 37 cells on a 13.5 um grid, derived again from release
+  1.1's change (``scripts/spare_grid.py``).
+- The last hold patch aims at 22 ps, and slew is repaired after hold repair
+  on the global routes.
+- The floorplan check holds each level to the outline rule and placed window
+  in that level's settings.
+
+What the integrator must do differently
+---------------------------------------
+
+The compact part has its own footprint, pin positions, LEF, pin order,
+netlist, GDS, SPEF, timing models and clock report, in ``views/uoc_compact``
+and ``build/uoc_compact/views``. The LEF keeps the macro name ``uoc``, so a
+die takes one part's views. Every pin keeps its edge, order and share of the
+edge, and moves by up to 13.2 um on the west and east edges, 11.5 um on the
+north edge and 19.6 um on the south edge. The port budgets stay. The core's
+tree must balance the part to its flop mean of 308.7 ps at SS (latest pin
+322.6 ps, skew 49.9 ps). The M9 straps are 11 a rail on the same pitch and
+offset rule, with 44 feed points a rail. Integrating the micro-op cache,
+Compact part, lists every figure.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (``uoc_compact``)
+     - Release 1.3 (``signoff_counter_freeze``)
+   * - Die
+     - 34,546 um2
+     - 40,956 um2
+   * - Setup, func
+     - +75.5 ps at SS
+     - +86.7 ps at SS
+   * - Hold, func (shift the same)
+     - +18.5 ps at FF, +42.5 ps at SS
+     - +15.0 ps at FF
+   * - Power at TT
+     - 100.41 mW, standard cells 9.79 mW, leakage 2.59 mW (macros 2.58 mW)
+     - 100.457 mW, standard cells 9.868 mW
+   * - Static IR drop
+     - 2.82% VDD, 2.31% VSS
+     - 1.81% VDD, 1.58% VSS
+   * - Hold cells, idle power, SLVT
+     - 4.75%, 5.4%, 0%
+     - 4.16%, 5.4%, 0%
+
+Known limits
+------------
+
+- The views check is 4.2 ps optimistic at ``fill_valid`` setup at SS, over
+  its 2 ps bound, and passes at every other port.
+- At the worst placement of release 1.1's registers the spare grid has no
+  group to spare.
+
 Release 1.4
 ===========
 
