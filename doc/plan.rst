@@ -2333,22 +2333,23 @@ with the Vt-mix script:
      - 44.6%
    * - Cells and taps over the row area, placed
      - 31.6%
-     - 50.0%
+     - 51.3%
    * - Cells and taps over the row area, routed
      - 33.6%
-     - 53.9%
+     - 55.3%
    * - Core utilization, placed
      - 53.7%
-     - 63.5%
+     - 63.9%
    * - Core utilization, routed
      - 54.6%
-     - 64.8%
+     - 65.2%
 
 Release 1.3's placed figures are those of release 1.2's detailed placement
 (run ``clock_power``), whose cells it keeps, and its routed figures come from
 run ``counter_freeze``. The compact figures come from run ``uoc_compact``,
-placed with 4,887.3 um2 of cells and 80.0 um2 of taps and end caps (the
-4,967.3 um2 of the placed timing report) and routed with 5,281.6 and 80.0 um2.
+placed with 5,016.9 um2 of cells and 80.0 um2 of taps and end caps (the
+5,096.9 um2 of the placed timing report, the 90 spare groups included) and
+routed with 5,421.7 and 80.0 um2.
 The tap stage placed 472 taps and 1,092 end caps (80.0 um2), less than the
 floorplan stage's estimate of 111.4 um2.
 
@@ -2454,7 +2455,7 @@ Spare cells
 ~~~~~~~~~~~
 
 On the compact core, release 1.2's grid of 15 um keeps 56 groups of its 126
-points (1,512 cells, 137.2 um2, run ``uoc_compact``), because the macros and
+points (1,512 cells, 137.2 um2, run ``compact_trial``), because the macros and
 halos take 70 points. The APB registers, which 92 of the 108 two-input gates
 of release 1.1's change serve, lie in the band of rows between the south row
 and the immediate pair, and that band shrinks from 12.05 to 6.38 um between
@@ -2514,50 +2515,11 @@ What stays
 - Port cells in their strips, within 5 um of their pins.
 - Releases 1.0 to 1.4, their views and their ``final.def`` files.
 
-First layout
-~~~~~~~~~~~~
+Layout runs
+~~~~~~~~~~~
 
-The floorplan trial (``make uoc-compact-trial``) ran the flow through the
-clock tree and a global route alone on its database, and ``make uoc-compact``
-went on through detailed routing and GDS. The figures are those of run
-``uoc_compact``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - Stage
-     - Figure
-     - Value
-   * - Synthesis
-     - Cells and registers
-     - 23,404 and 7,501, with 20 macros
-   * - Detailed placement
-     - Worst setup at SS, worst hold
-     - +102.0 ps, +10.1 ps
-   * - Detailed placement
-     - Core utilization
-     - 63.5%
-   * - Global route after the clock tree
-     - Worst setup at SS
-     - +70.1 ps
-   * - Global route after the clock tree
-     - Overflow at the end, usage
-     - none, 14.67%
-   * - Global route after the clock tree
-     - Tightest area
-     - 117% at (69.5, 46.7) to (71.8, 49.0) um
-   * - Global route after the clock tree
-     - Die above 100%
-     - 0.7%
-   * - Detailed route
-     - Violations
-     - 0
-   * - Detailed route
-     - Worst setup and hold, router's extraction
-     - +83.3 ps, +22.0 ps
-
-The tightest area lies in the rows between the south op row and the tag pair,
-above slot 5's west macro, in the band that the height stack sized. The
-sign-off run, the IR drop, a spare grid of the compact part's own and the
-views check are not part of these figures.
+The floorplan trial (``make uoc-compact-trial``, run ``compact_trial``) ran
+the flow through the clock tree and a global route alone, and is recorded in
+Floorplan trial of the compact part (``runs/compact_floorplan.rst``). The full
+runs that followed, and the targets measured on the signed-off layout of run
+``uoc_compact``, are in Layout of the compact part (``runs/layout_compact.rst``).
