@@ -859,10 +859,11 @@ views placed and timed, Release 1.2). Release 1.1's models were 2.3 ps
 optimistic in hold at ``lkp_addr[47]``, whose long net the port strip has
 removed. The 1.0 GHz part's models are built the same way from its own
 layout and the sign-off command's extraction of it, and a chip session loads
-one part's set. The compact part's views check passed at every port, the model
-at most 0.1 ps above and 0.7 ps below flat timing in both modes, on views
-built from the extraction of a parasitics-only sign-off run
-(``uoc_compact_parasitics``) of the compact layout.
+one part's set. The compact part's views check fails at one port: its models
+are 4.2 ps optimistic in setup at SS at ``fill_valid`` (bound 2.0 ps), in
+both modes, and every other port lies within 0.1 ps above and 6.6 ps below
+flat timing (Release 1.5 from a clean checkout). The core should take 4.2 ps
+off that port's setup slack from the compact model.
 
 Not checked, or estimates
 -------------------------
@@ -874,8 +875,6 @@ Not checked, or estimates
 - The Liberty models have no TT corner.
 - No top routed wires to the block's pins, and no drop analysis of the die's
   grid was run.
-- The compact part's power and drop come from a sign-off run that failed on
-  slew, so that layout is not signed off.
 - The 1.0 GHz part's macro power and drop rest on the macro estimates scaled
   to 1.0 GHz. Its views check passed at every port, the model at most 0.1 ps
   above and 5.8 ps below flat timing.

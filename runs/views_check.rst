@@ -408,3 +408,23 @@ unchanged::
 ``rst_n`` now reads 133.4 ps flat and 133.1 ps in the model for setup at SS
 (146.0 and 146.1 in release 1.2). The handed-over SPEF against the router's
 extraction gave +7.1% capacitance and -41.0% resistance, as on release 1.2.
+
+Compact part, release 1.5
+-------------------------
+
+``make views views-check`` on the compact part (release 1.5), from a clean
+checkout in Release 1.5 from a clean checkout, taking the parasitics from its
+sign-off run ``uoc_compact``::
+
+   model above flat by at most 4.2 ps, below by at most 6.6 ps; standalone and project constraints within 0.1 ps
+   FAIL fill_valid setup at SS: model 159.5 ps above flat 155.3 ps
+   views check: FAIL
+
+The shift mode, compared by hand on the same slack files, fails on the same
+port by 4.1 ps. Every other port of both modes lies within 0.1 ps above and
+6.6 ps below flat timing, and the GDS check passed. The model's setup table
+for ``fill_valid`` gives 179.6 ps at the block's 19.7 ps clock slew, where
+flat timing implies 183.8 ps. At a clock slew of 0 the table gives 185.1 ps,
+so the model departs in its slope over the clock's slew, and the cause in the
+model writer was not found. The check stays failing and is listed in the
+README's open items.
