@@ -583,8 +583,8 @@ floorplan, spare, pin and grid scripts. These are the findings of the release
        release 1.2's eight rows were 64 to 90% empty, which gives the 4 um
        back inside 147.44 um. The plan's stack counts both halos of each op
        row.
-     - The floorplan trial of the compact part in the run records
-       (``make uoc-compact-trial``) and the layout run ``uoc_compact``
+     - The floorplan trial of the compact part (``make uoc-compact-trial``,
+       run ``compact_trial``) and the layout run ``uoc_compact``
        (``make uoc-compact``), with 3.98 um of rows above and below the tag
        pair.
    * - 40
@@ -628,7 +628,9 @@ floorplan, spare, pin and grid scripts. These are the findings of the release
        13 um move (about 2 ps of wire), and the port budgets stay as the
        neighbours' shares of the cycle.
      - The compact part's section of Integrating the micro-op cache, and
-       ``make views-check`` on the compact part
+       ``make views-check`` on the compact part, which places the block by
+       its new pins and fails only at ``fill_valid``, on the timing model's
+       accuracy (README, open items)
    * - 43
      - The grid, spare, spare-settings and floorplan-check scripts are read by
        releases 1.0 to 1.4 as well. Those must rebuild to byte-identical
@@ -641,7 +643,8 @@ floorplan, spare, pin and grid scripts. These are the findings of the release
        1.4 are rebuilt and their ``final.def`` MD5 sums compared before the
        compact part lands.
      - The rebuild of releases 1.0 to 1.4, with each ``final.def`` MD5 sum
-       compared against the record Release 1.4 from a clean checkout
+       compared against the record Release 1.4 from a clean checkout, in
+       Layout of the compact part and in Release 1.5 from a clean checkout
 
 .. RUNS
 
