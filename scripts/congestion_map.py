@@ -76,6 +76,16 @@ def regions(macros, die):
     return parts, (row_left, row_right)
 
 
+def colours(value):
+    """RGB bytes for usage values: blue at 0 through green and yellow to red at 1, white above."""
+    red = np.clip(2 * value, 0, 1)
+    green = np.clip(2 - 2 * value, 0, 1) * np.clip(2 * value, 0, 1)
+    blue = np.clip(1 - 2 * value, 0, 1)
+    image = np.stack([red, np.clip(green + (value < 0.5) * 2 * value, 0, 1), blue], axis=-1)
+    image[value > 1.0] = 1.0
+    return (255 * image).astype(np.uint8)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--guides", required=True)
@@ -164,16 +174,11 @@ def main():
 
     # PICTURE
     # Usage of the worst layer per tile, blue at 0 through green and yellow to red at 100%, white
-    # above. Macro outlines in grey.
+    # above. Macro outlines in grey. A strip under the map carries the colour scale.
     if args.map:
         scale = 6
         value = np.clip(worst_layer, 0.0, 1.2)[::-1]
-        red = np.clip(2 * value, 0, 1)
-        green = np.clip(2 - 2 * value, 0, 1) * np.clip(2 * value, 0, 1) + (value <= 0.5) * 0
-        blue = np.clip(1 - 2 * value, 0, 1)
-        image = np.stack([red, np.clip(green + (value < 0.5) * 2 * value, 0, 1), blue], axis=-1)
-        image[value > 1.0] = 1.0
-        image = (255 * image).astype(np.uint8).repeat(scale, axis=0).repeat(scale, axis=1)
+        image = colours(value).repeat(scale, axis=0).repeat(scale, axis=1)
         for _, _, x0, y0, x1, y1 in macros:
             left, right = int(x0 / tile * scale), int(x1 / tile * scale)
             top, bottom = int((die[3] - y1) / tile * scale), int((die[3] - y0) / tile * scale)
@@ -181,11 +186,35 @@ def main():
             right = min(right, image.shape[1] - 1)
             image[top:bottom + 1, [left, right]] = 128
             image[[top, bottom], left:right + 1] = 128
+
+        # COLOUR SCALE
+        height, width = image.shape[:2]
+        strip = np.full((64, width, 3), 255, dtype=np.uint8)
+        bar_left, bar_width, bar_top, bar_height = 20, 400, 22, 14
+        ramp = colours(np.linspace(0.0, 1.0, bar_width)[np.newaxis, :])
+        strip[bar_top:bar_top + bar_height, bar_left:bar_left + bar_width] = ramp
+        over_left = bar_left + bar_width + 30
+        strip[bar_top:bar_top + bar_height, over_left:over_left + 24] = 0
+        strip[bar_top + 1:bar_top + bar_height - 1, over_left + 1:over_left + 23] = 255
+        outline_left = over_left + 64
+        strip[bar_top + bar_height // 2 - 1:bar_top + bar_height // 2 + 1, outline_left:outline_left + 24] = 128
+        for step in range(5):
+            x = bar_left + min(step * bar_width // 4, bar_width - 1)
+            strip[bar_top + bar_height:bar_top + bar_height + 4, x] = 0
+        image = np.concatenate([image, strip])
+        labels = [(bar_left, 16, "Routing demand over tracks on the worst layer, per %.2f um tile, in percent" % tile)]
+        for step in range(5):
+            labels.append((bar_left + step * bar_width // 4 - 4 * len(str(25 * step)), 52, str(25 * step)))
+        labels += [(over_left - 4, 52, "> 100"), (outline_left - 20, 52, "macro outline")]
+
         ppm = args.map + ".ppm"
         with open(ppm, "wb") as handle:
             handle.write(b"P6 %d %d 255\n" % (image.shape[1], image.shape[0]))
             handle.write(image.tobytes())
-        subprocess.run(["convert", ppm, args.map], check=True)
+        command = ["convert", ppm, "-font", "DejaVu-Sans", "-pointsize", "12", "-fill", "black"]
+        for x, y, label in labels:
+            command += ["-annotate", "+%d+%d" % (x, height + y), label]
+        subprocess.run(command + [args.map], check=True)
         subprocess.run(["rm", "-f", ppm], check=True)
 
 
