@@ -8,7 +8,9 @@ outline of 227.664 by 151.74 um (34,546 um2, 84.3% of release 1.3's
 ``build/uoc_compact`` (run ``uoc_compact``). The RTL is release 1.3's patched
 copy, so the registers and the ID (0x554F4302) are release 1.3's, and the
 constraints and port budgets are the 850 MHz ones. Releases 1.3 and 1.4 stay
-the 850 MHz and 1.0 GHz parts, and are handed off beside it.
+the 850 MHz and 1.0 GHz parts, and are handed off beside it. Release 1.5 is
+tagged ``v1.5``, and its layouts were recorded from a clean clone in Release
+1.5 from a clean checkout.
 
 What changed
 ------------
@@ -24,6 +26,15 @@ What changed
   on the global routes.
 - The floorplan check holds each level to the outline rule and placed window
   in that level's settings.
+- The flow is release 1.2's. Every compact figure is a setting of the part's
+  own (``flow/uoc_compact/settings.tcl``), whose default in the shared scripts
+  leaves releases 1.0 to 1.4 as they were.
+
+The floorplan trial through global route had no overflow and +102 ps of
+placed setup (Floorplan trial of the compact part), and the fourth full run
+gave SIGNOFF PASS (Layout of the compact part). ``doc/routed_compact.png`` is
+the routed layout of run ``uoc_compact`` (``make final-picture
+BUILD=build/uoc_compact``).
 
 What the integrator must do differently
 ---------------------------------------
@@ -60,6 +71,9 @@ Targets
    * - Power at TT
      - 100.41 mW, standard cells 9.79 mW, leakage 2.59 mW (macros 2.58 mW)
      - 100.457 mW, standard cells 9.868 mW
+   * - Clock network at full load, TT, at sign-off
+     - 2.441 mW
+     - 2.470 mW
    * - Static IR drop
      - 2.82% VDD, 2.31% VSS
      - 1.81% VDD, 1.58% VSS
@@ -98,7 +112,8 @@ What changed
   spare groups on release 1.2's grid.
 - The port budgets are the 1.0 GHz ones: north in 451 ps and out 502 ps, west
   400 ps, ``ren_*`` out 640 ps, ``ren_ready`` in 545 ps, APB and scan 40% of
-  10 ns.
+  10 ns. The 850 MHz and 1.0 GHz constraints come from one grade table
+  (``constraints/uoc_grades.tcl``).
 - The LEF abstract changed for every release (see below).
 
 What the integrator must do differently
@@ -159,6 +174,9 @@ were committed, run ``signoff_1ghz`` on the same layout gave SIGNOFF PASS
    * - Clock latency mean at SS, skew
      - 296.4 ps, 41.9 ps
      -
+   * - Clock network at full load, TT
+     - 2.915 mW at 1.0 GHz (run ``signoff_1ghz``)
+     - 2.470 mW
    * - Bench
      - 8 ops a cycle, lookup latency 5 cycles
      - 8 ops a cycle, 5 cycles
@@ -167,6 +185,9 @@ The views check (``make views-check VIEWS_FROM=build/uoc_1ghz``) placed and
 timed the 1.0 GHz part from its views at 1,000 ps and passed at every port,
 the model at most 0.1 ps above and 5.8 ps below flat timing, and the
 standalone and project constraints within 0.2 ps of each other.
+``doc/routed_1ghz.png`` is the routed 1.0 GHz part, drawn from the layout of
+the release 1.4 record (``make final-picture BUILD=build/uoc_1ghz -o
+build/uoc_1ghz/final.def``).
 
 Known limits
 ------------
@@ -177,6 +198,10 @@ Known limits
 - Macro power at 1.0 GHz is the specification's estimate scaled by 1000/850
   (2.36 and 3.53 mW a macro), so its power and drop figures are estimates,
   and the macros' views are abstract and typical-only, as before.
+- CI checks the 1.0 GHz constraints only by synthesis at 1,000 ps and the
+  sign-off command's early run on that netlist. The 1.0 GHz layout, its
+  sign-off run, its scripts and its views check are too long for CI and run in
+  ``make signoff`` and ``make views-check``.
 
 Release 1.3
 ===========
@@ -203,6 +228,15 @@ What changed
   base layers and every shape from V5 up are release 1.2's, as the sign-off
   command's frozen check holds.
 - The freeze flop joins scan chain 4 after LOOKUP_DISABLE (495 flops).
+- The changes to the RTL, testbench and model are patches in
+  ``eco/counter_freeze/``, which make applies to a copy after release 1.1's
+  in ``eco/defeature/``. ``make counter-freeze`` builds the patched copy in
+  ``build/counter_freeze/source/`` and the release in ``build/counter_freeze``.
+
+``doc/routed.png`` is the routed layout (``make final-picture
+BUILD=build/counter_freeze``), and ``doc/eco_counter_freeze.png`` (``make
+counter-freeze-picture``) shows the nets that the ECO touched over the APB
+registers.
 
 What the integrator must do differently
 ---------------------------------------
@@ -222,7 +256,9 @@ pin order, outline, clock tree and every shape from V5 up frozen, with no
 cell added, removed, moved or resized and 43 nets rerouted (bound 43), and
 keeps release 1.2's goals: setup +86.7 ps, hold +15.0 ps at FF, clock power
 2.470 mW and standard-cell power 9.869 mW. The project's scripts pass on it.
-The README's table gives each figure.
+Release 1.2's 300 ps aim for the latest clock pin is not carried over, and
+release 1.3 is held to the specification's 350 ps (303.4 ps). The README's
+table gives each figure.
 
 Known limits
 ------------
@@ -242,7 +278,9 @@ Release 1.2 of the ``uoc`` block is the commit tagged ``v1.2`` (``51f5546``),
 recorded from a clean clone in Release 1.2 from a clean checkout. It lays out
 release 1.1's function again from synthesis, on release 1.1's outline, pins,
 pin order and M8/M9 supply mesh, to cut clock power and insertion delay and to
-raise hold margin, and it leaves spare cells for metal-only changes.
+raise hold margin, and it leaves spare cells for metal-only changes. ``make
+clock-power`` builds it from release 1.1's patched copy in
+``build/clock_power``.
 
 What changed
 ------------
@@ -287,8 +325,73 @@ The release 1.2 layout gave SIGNOFF PASS from its own configuration (run
 and M8/M9 straps frozen and the release's aims as goals. One aim is missed,
 and release 1.2 is not signed off on it: the latest ``clk`` pin is 303.2 ps
 against the aim of 300 ps, after five attempts (Clock power and hold
-recovery, release 1.2). The specification's limit of 350 ps is met. The
-README's table gives each figure.
+recovery, release 1.2). The specification's limit of 350 ps is met. ``make
+clock-report`` fails on that aim alone, so ``make signoff`` ends with a
+failure on it while every other check passes, and the miss stands in
+``signoff/pending`` with the attempts made.
+
+.. list-table:: Targets and results of release 1.2 (run ``signoff_clock_power`` and the project's scripts on its layout)
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Target
+     - Limit
+     - Release 1.2
+   * - Ops delivered per cycle, hit stream of full lines
+     - 8
+     - 8.000
+   * - Lookup to rename port, no back-pressure
+     - at most 6 cycles
+     - 5
+   * - Setup slack at SS, both modes
+     - at least 0 (aim 50 ps)
+     - +87.2 ps
+   * - Hold slack at FF and SS
+     - at least 0 (aim 10 ps)
+     - +15.0 ps (+30.0 ps at SS)
+   * - Clock skew across flops and macro clock pins, SS
+     - at most 80 ps
+     - 46.2 ps (27.1 ps at FF)
+   * - Insertion delay, latest flop or macro clock pin at SS
+     - at most 350 ps (aim 300 ps)
+     - 303.2 ps (flop mean 291.2 ps), aim missed
+   * - Clock network power at full load, TT (``make clock-power-compare``)
+     - aim 85% of release 1.1's
+     - 2.961 mW (82.6%)
+   * - Hold cells, share of cell area
+     - at most 10% (aim 7%)
+     - 4.16%
+   * - Idle over full-load standard-cell power
+     - at most 15%
+     - 5.4% (0.639 of 11.922 mW)
+   * - SLVT share of cells
+     - at most 25%
+     - 0%
+   * - Static IR drop per rail
+     - at most 3%
+     - 1.81% (VDD), 1.58% (VSS)
+   * - Cells after synthesis
+     - ceiling 96,000 (estimate 48,000)
+     - 23,213
+   * - Outline, die
+     - 1.5:1 from 52% utilization, at most 40,957 um2
+     - 247.86 by 165.24 um (40,956 um2)
+   * - Utilization, routed (cells, taps and macros over the core)
+     - 52% starting
+     - 54.56%, spare cells included
+   * - Coverage, mutants
+     - 90% lines and branches, 85% and 70% of mutants
+     - 100%, 100%, 97% and 100%
+   * - Spare cells, port cells
+     - release 1.1's ECO within 25 um; port cells in the strip within 5 um
+     - 96 groups, covered; 4.0 um at most
+   * - DRC, LVS, routing, equivalence, frozen layout, rebuilt views
+     - clean, proven, equal
+     - pass
+
+Insertion is held against the latest clock pin, which is how it is handed to
+the integrator. The tree is recorded in Clock power and hold recovery,
+release 1.2.
 
 Known limits
 ------------
@@ -315,10 +418,10 @@ What changed
   (Interface of the micro-op cache, Defeature bits).
 - The RTL, testbench and model of release 1.0 are unchanged in the
   repository. Release 1.1's changes to them are patches in ``eco/defeature/``
-  that make applies to a copy, and ``make eco`` edits, places and routes the
-  change on the release 1.0 database (run record Defeature ECO of release
-  1.1). It adds 59 cells, removes 27 and reroutes 174 nets, and moves no
-  start cell.
+  that make applies to a copy in ``build/defeature/source/``, and ``make
+  eco`` edits, places and routes the change on the release 1.0 database into
+  ``build/defeature`` (run record Defeature ECO of release 1.1). It adds 59
+  cells, removes 27 and reroutes 174 nets, and moves no start cell.
 - The SPEF views are now the sign-off run's own extraction, and Liberty
   models of shift mode stand beside the functional ones at SS and FF.
 
@@ -337,7 +440,66 @@ Targets
 The ECO layout meets every target, with SIGNOFF PASS from its own sign-off
 configuration (run ``signoff_defeature``), which also holds the release 1.0
 database frozen but for the ECO's own edits, and the project's scripts
-passing on it. The README's table gives each figure.
+passing on it.
+
+.. list-table:: Targets and results of release 1.1 (run ``signoff_defeature`` and the project's scripts on its layout)
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Target
+     - Limit
+     - Release 1.1
+   * - Ops delivered per cycle, hit stream of full lines
+     - 8
+     - 8.000
+   * - Lookup to rename port, no back-pressure
+     - at most 6 cycles
+     - 5
+   * - Setup slack at SS, both modes
+     - at least 0
+     - +65.2 ps
+   * - Hold slack at FF and SS
+     - at least 0
+     - +4.1 ps
+   * - Clock skew across flops and macro clock pins, SS
+     - at most 80 ps
+     - 52.9 ps (31.0 ps at FF)
+   * - Insertion delay, latest flop or macro clock pin at SS
+     - at most 350 ps
+     - 338.6 ps (flop mean 324.6 ps)
+   * - Clock network power at full load, TT (``make clock-power-compare``)
+     - none
+     - 3.585 mW
+   * - Hold cells, share of cell area
+     - at most 10%
+     - 5.11%
+   * - Idle over full-load standard-cell power
+     - at most 15%
+     - 6.1% (0.767 of 12.528 mW)
+   * - SLVT share of cells
+     - at most 25%
+     - 0%
+   * - Static IR drop per rail
+     - at most 3%
+     - 2.29% (VDD), 2.00% (VSS)
+   * - Cells after synthesis
+     - ceiling 96,000 (estimate 48,000)
+     - 23,213
+   * - Outline, die
+     - 1.5:1 from 52% utilization, at most 40,957 um2
+     - 247.86 by 165.24 um (40,956 um2)
+   * - Utilization, routed (cells, taps and macros over the core)
+     - 52% starting
+     - 54.32%
+   * - Coverage, mutants
+     - 90% lines and branches, 85% and 70% of mutants
+     - 100%, 100%, 97% and 100%
+   * - Spare cells, port cells
+     - none (release 1.2 sets them)
+     - none; port cells up to 81 um from their pins
+   * - DRC, LVS, routing, equivalence, frozen layout, rebuilt views
+     - clean, proven, equal
+     - pass
 
 Known limits
 ------------
@@ -365,8 +527,11 @@ dependence scan on the way to rename. It is one flat hard block on ASAP7 at
 What is handed over
 -------------------
 
-``make views`` builds the views from the routed database, and the integration
-notes (Integrating the micro-op cache) say how to place the block.
+``make synth``, ``make detail`` and ``make gds`` build the block in
+``build/uoc`` (netlist in ``build/uoc/synth/``, ``final.def`` and
+``final.gds``). ``make views`` builds the views from the routed database, and
+the integration notes (Integrating the micro-op cache) say how to place the
+block.
 
 - GDS of the routed block with the standard cells merged. The macros are
   empty cells named ``fakeram_256x64`` and ``fakeram7_64x256``.
@@ -385,10 +550,67 @@ Targets
 
 Every target of the specification is met on the release layout (run
 ``signoff_clock_final``), with SIGNOFF PASS from the sign-off command and the
-project's own scripts passing. The README's table gives each figure:
-8 ops a cycle, 5 cycles from lookup to rename, +65.3 ps setup and +4.0 ps
-hold, 52.2 ps skew, 337.9 ps insertion at the latest clock pin, 5.11% hold
-cells, 6.1% idle power, no SLVT cells and 2.29% IR drop.
+project's own scripts passing.
+
+.. list-table:: Targets and results of release 1.0 (run ``signoff_clock_final`` and the project's scripts on its layout)
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Target
+     - Limit
+     - Release 1.0
+   * - Ops delivered per cycle, hit stream of full lines
+     - 8
+     - 8.000
+   * - Lookup to rename port, no back-pressure
+     - at most 6 cycles
+     - 5
+   * - Setup slack at SS, both modes
+     - at least 0
+     - +65.3 ps
+   * - Hold slack at FF and SS
+     - at least 0
+     - +4.0 ps
+   * - Clock skew across flops and macro clock pins, SS
+     - at most 80 ps
+     - 52.2 ps (31.0 ps at FF)
+   * - Insertion delay, latest flop or macro clock pin at SS
+     - at most 350 ps
+     - 337.9 ps (flop mean 324.5 ps)
+   * - Hold cells, share of cell area
+     - at most 10%
+     - 5.11%
+   * - Idle over full-load standard-cell power
+     - at most 15%
+     - 6.1%
+   * - SLVT share of cells
+     - at most 25%
+     - 0%
+   * - Static IR drop per rail
+     - at most 3%
+     - 2.29% (VDD), 2.00% (VSS)
+   * - Cells after synthesis
+     - ceiling 96,000 (estimate 48,000)
+     - 23,302
+   * - Outline, die
+     - 1.5:1 from 52% utilization, at most 40,957 um2
+     - 247.86 by 165.24 um (40,956 um2)
+   * - Utilization, routed (cells, taps and macros over the core)
+     - 52% starting
+     - 54.31%
+   * - Coverage, mutants
+     - 90% lines and branches, 85% and 70% of mutants
+     - 100%, 100%, 97% and 100%
+   * - Spare cells
+     - none (release 1.2 sets them)
+     - none
+   * - DRC, LVS, routing, equivalence, rebuilt views
+     - clean, proven, equal
+     - pass
+
+Insertion is held against the latest clock pin, which is how it is handed to
+the integrator. The tree is recorded in Insertion delay at the latest clock
+pin.
 
 Known limits
 ------------
@@ -401,7 +623,7 @@ Known limits
   router's extraction, which gives about 7% more net capacitance than
   sign-off's.
 - ``scan_en`` is timed only by the flow constraints, since both sign-off
-  modes hold it constant. Its integration rule is in the plan, Scan enable.
+  modes hold it constant (``make scan-enable-report``). Its integration rule is in the plan, Scan enable.
 - One mutant survives (``rsp_hit`` held at 0 while ``rsp_valid`` is low,
   where the interface leaves it free).
 - The equivalence proof takes the RTL's unknown values as don't-care. They

@@ -248,6 +248,13 @@ floorplan check with the strip, spare check with release 1.1's ECO covered
 (108 two-input gates, 11 inverters, 2 flops, 20 delay cells), clock power
 comparison, and the clock report, which fails on the 300 ps aim alone.
 
+Utilization here and in the runs table (``utilization_pct``) counts standard
+cells, taps and macros over the core area, as the Vt-mix script does and as
+the plan sizes the core. On the release 1.2 layout that is 5,345.2, 94.9 and
+15,752.5 um2 over 38,842.9 um2, spare cells included (5,251.8 um2 of cells on
+release 1.1's ECO layout, 5,248.0 on release 1.0's), and the sign-off
+command's own figure (``utilisation_pct``) agrees with it.
+
 Not done or not checked
 -----------------------
 

@@ -110,6 +110,9 @@ three commands were run with an empty ``HOME``.
    * - Tracked files after the run
      - None changed (``git status`` empty)
 
+CI (``.ci/run``) took 16.8 minutes for its 19 steps on ``1ed03a4``, and
+10.6 minutes on ``v1.4`` on the replacement machine.
+
 The development builds went with the old machine, so the DEF files of this
 run could not be compared with them byte for byte. The rebuilt-view entries
 of every release (LEF, pin order, clock reports and the 1.0 GHz Liberty

@@ -16,7 +16,7 @@ release 1.4 at 1,000 ps and the compact part of release 1.5, both from release
 1.3's patched RTL. It then signs off the releases in three lanes side by side
 (releases 1.0 to 1.2, releases 1.3 and 1.4, and release 1.5), each sign-off
 run on five cores, with each release's own configuration, committed views and
-scripts. The build folder was the clone's own. The commits after ``10f5534``
+scripts. The machine had 15 cores. The build folder was the clone's own. The commits after ``10f5534``
 change only documents, run records and tool notes.
 
 Result
@@ -120,5 +120,37 @@ Not checked
 
 - The GDS files were not compared byte for byte with the development
   builds, since they carry the date of their writing.
-- CI ran separately, on a clean clone of the final commit (README, Building
-  and testing).
+- CI ran separately, on a clean clone of ``abcdb86`` (below).
+
+Continuous integration
+----------------------
+
+``.ci/run`` calls ``make ci``, whose steps each print PASS or FAIL, and the
+last line counts them. On a clean clone of ``abcdb86`` with an empty
+``HOME`` it passed all 21 steps in 11.9 minutes (714 s), release 1.5's two
+compact steps taking 94 s of it. The steps cover each release as follows:
+
+- Release 1.0: the reference model's tests, the sign-off command's function
+  checks (testbench, coverage and mutants), the testbench's pointer check on
+  the RTL and its failure on two damaged copies, the flow through detailed
+  placement with the floorplan check and its failure on a damaged design,
+  equivalence of the placed netlist to the RTL and its failure on a changed
+  gate, and the sign-off command's early check of the constraints and taps
+  on the placed design.
+- Release 1.1: the patches applied to a copy and the mutants of the new
+  logic. Its model tests and function checks moved out of CI, since release
+  1.3's copy holds release 1.1's function and runs its tests.
+- Release 1.2: the gate check on both RTL sets with its failure on four
+  damaged copies, the release 1.2 flow through detailed placement with the
+  floorplan check, the port strip and their failures, equivalence of the
+  placed netlist, and the early check with the release 1.2 configuration.
+- Release 1.3: both patch sets applied, the patched model's tests, every
+  bench run, the mutants of the freeze logic, the gate check on the patched
+  RTL and the sign-off command's function checks with the release 1.3
+  configuration.
+- Release 1.4: synthesis of the patched RTL at 1,000 ps and the sign-off
+  command's early check of the 1.0 GHz constraints on that netlist.
+- Release 1.5: the compact flow through detailed placement with its
+  floorplan check and the check's failures on damaged designs, equivalence of
+  its placed netlist to the RTL, and the early check on its placed database
+  (``make uoc-compact-ci``).
