@@ -26,4 +26,6 @@ read_spef $views/${design}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_WORK)/model_$mode.sdc
 set name [dict get [dict create func ${design}_$corner shift ${design}_shift_$corner] $mode]
-write_timing_model -library_name $name $views/$name.lib
+# The model is written raw into the work folder. Its setup checks take the part's committed margins
+# on the way to the views.
+write_timing_model -library_name $name $::env(VIEWS_WORK)/raw_$name.lib
