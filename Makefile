@@ -170,7 +170,7 @@ $(BUILD)/reports/placed.png: $(BUILD)/10_detail.odb flow/picture.tcl
 .PHONY: cts route gds final-picture clock-report scan-enable-report hold-area back-end-checks back-end-checks-fault
 BACK_END := flow/common_back.tcl flow/settings_back.tcl tools/router_hooks.tcl
 $(eval $(call stage,cts,11_cts,$(BUILD)/10_detail.odb $(BACK_END) $(R12_BACK_END)))
-$(eval $(call stage,route,final,$(BUILD)/11_cts.odb $(BACK_END) $(R12_BACK_END)))
+$(eval $(call stage,route,final,$(BUILD)/11_cts.odb $(BACK_END) $(R12_BACK_END) flow/timing_ends.tcl))
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb ;
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

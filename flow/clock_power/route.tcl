@@ -6,6 +6,15 @@ set ::clock_tree_built 1
 load_corners 11_cts
 set block [ord::get_db_block]
 
+# PORT BUDGETS
+# The constraints count the port budgets from the register nearest the mean clock arrival at the
+# time they are read, which is the start of this stage, before any wire of the route. Where a
+# part's settings ask for it, they are read again on each new set of parasitics, so that the
+# budgets count from the register nearest the mean of the routed arrivals, as in sign-off.
+proc rebase_budgets {} {
+    if {$::route_rebase_budgets} { read_sdc $::flow_sdc }
+}
+
 # GLOBAL ROUTE
 # Signals and clocks stay on M2 to M7, under the M8 and M9 mesh. The route stops with an error
 # on any overflow, so that detailed routing never starts on a congested design.
@@ -18,6 +27,7 @@ puts "route: global route ended without overflow"
 # Hold is repaired again with the wires of the global route, at both corners. The routes of the
 # cells that move are updated before detailed routing.
 estimate_parasitics -global_routing
+rebase_budgets
 global_route -start_incremental
 unset_dont_use [get_lib_cells [lmap cell $hold_cells { string cat */ $cell }]]
 repair_timing -hold -hold_margin $route_hold_margin
@@ -87,6 +97,7 @@ proc hold_misses {margin} {
 # three rounds at most.
 for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    rebase_budgets
     set misses [hold_misses $routed_hold_margin]
     puts "route: [llength $misses] ends under the hold margin after detailed routing, round $round"
     if {![llength $misses]} break
@@ -121,6 +132,7 @@ write_verilog $build/final.v
 # ROUTED TIMING
 # Extraction comes after the database is written, because it drops the router's patches.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+rebase_budgets
 set report $build/reports/timing_route.rpt
 report_tns > $report
 report_wns >> $report
@@ -133,3 +145,10 @@ foreach corner {ss ff} {
 report_clock_skew >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
+
+# ENDS BY CLASS
+# The worst ends of each path class, set beside a fresh session's and sign-off's in the
+# correlation record.
+source flow/timing_ends.tcl
+write_timing_ends $build/reports/timing_ends.tsv flow 20
+write_west_hold_paths $build/reports/timing_west_hold.rpt

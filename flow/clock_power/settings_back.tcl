@@ -19,6 +19,7 @@ set hold_margin 12               ;# ps, after the tree
 set route_hold_margin 14         ;# ps, on global routes
 set routed_hold_margin 16        ;# ps, after detailed routing
 set route_repair_slew 0          ;# 1 repairs slew again after hold repair on the global routes
+set route_rebase_budgets 0       ;# 1 counts the port budgets again from each new set of parasitics
 
 # SPEED GRADE
 # A grade's own settings come last, from the file that GRADE_SETTINGS names (release 1.4).

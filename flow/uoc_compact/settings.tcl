@@ -17,10 +17,13 @@ set die_height 151.74        ;# 147.42 + 2 x 2.16
 set port_strip 1.08
 
 # TIMING REPAIR
-# On the first compact layout, sign-off read hold at the west inputs 8.8 ps below the routed flow's
-# own figure (fill_ops[411] into the fill buffer at FF, 7.3 ps against 16.1 ps), so the last hold
-# patch aims 6 ps higher than release 1.2's.
-set routed_hold_margin 22        ;# ps, after detailed routing
+# The route stage counts the port budgets again from each new set of parasitics, as sign-off does
+# from its own, so that its own hold figure at the west inputs is a fresh session's. Sign-off's
+# extraction still reads hold up to 6.2 ps lower at FF, at the immediate macros' write enables,
+# and up to 2.7 ps lower at the west inputs (runs/correlation_compact.rst). The last hold patch
+# aims at the 10 ps goal and that gap, rounded up.
+set route_rebase_budgets 1
+set routed_hold_margin 17        ;# ps, after detailed routing
 # With 90 spare groups the hold cells on slot 4's write data stood in the rows under the tag pair
 # and drove both halves' pins 40 um away, over the slew limit at SS (0.344 ns against 0.32 ns).
 set route_repair_slew 1
