@@ -55,19 +55,19 @@ uoc_compact,bench_lookup_latency_cycles,5
 uoc_compact,bench_ops_per_cycle,8
 uoc_compact,bench_stream_end_ns,3361.9
 uoc_compact,bench_stream_start_ns,524.2
-uoc_compact,cell_area_um2,5421.73
+uoc_compact,cell_area_um2,5353.86
 uoc_compact,core_area_um2,32606.9
 uoc_compact,die_area_um2,34545.7
 uoc_compact,excepted_endpoints,1188
 uoc_compact,exceptions,18
-uoc_compact,hold_slack_ns,0.018506
+uoc_compact,hold_slack_ns,0.014909
 uoc_compact,max_delays_ns,1.176
 uoc_compact,period_ns,1.176
-uoc_compact,power_mw,100.411
-uoc_compact,setup_slack_ns,0.075465
+uoc_compact,power_mw,100.374
+uoc_compact,setup_slack_ns,0.076526
 uoc_compact,synth_cells,23404
 uoc_compact,timed_endpoints,35850
-uoc_compact,wire_length_um,426384
+uoc_compact,wire_length_um,425804
 uoc_counter_freeze,bench_lookup_latency_cycles,5
 uoc_counter_freeze,bench_ops_per_cycle,8
 uoc_counter_freeze,bench_stream_end_ns,3361.9
