@@ -705,9 +705,9 @@ sign-off configuration lists them under ``[power]``. The die's next grid layer
 must connect to every strap.
 
 The core's tree must balance the compact part to its own mean ``clk``
-arrival, 308.7 ps at SS, 17.5 ps later than the 850 MHz part's. The figures
+arrival, 309.1 ps at SS, 17.9 ps later than the 850 MHz part's. The figures
 below are from its clock report (``views/uoc_compact/uoc_clock.rpt``), built
-by ``make views`` from the compact layout.
+by ``make views`` from the release 1.5.1 layout (run ``uoc_compact_151``).
 
 .. list-table::
    :header-rows: 1
@@ -719,33 +719,37 @@ by ``make views`` from the compact layout.
      - Limit
      - Note
    * - Flops, min / mean / max (ps)
-     - 283.9 / 308.7 / 322.6
-     - 163.3 / 182.1 / 191.5
+     - 293.3 / 309.1 / 322.5
+     - 166.1 / 181.6 / 192.4
      -
      - 7,419 flops
    * - Macro clock pins, min / max (ps)
-     - 272.7 / 279.3
-     - 164.9 / 172.3
+     - 272.8 / 279.3
+     - 164.9 / 171.8
      -
      - 20 pins
    * - Insertion, latest pin (ps)
-     - 322.6
-     - 191.5
+     - 322.5
+     - 192.4
      - 350 at SS
      -
    * - Skew, flops and macro pins (ps)
-     - 49.9
-     - 28.2
+     - 49.7
+     - 27.5
      - 80
      -
 
-The macro clock pins are 29.4 to 36.0 ps ahead of the flop mean at SS and 9.8
-to 17.2 ps at FF, and hold at the macro inputs relies on that lead, as in the
-other parts. ``apb_clk`` reaches its 82 flops at 122.2 to 123.9 ps at SS.
+The macro clock pins are 29.8 to 36.3 ps ahead of the flop mean at SS and 9.8
+to 16.7 ps at FF, and hold at the macro inputs relies on that lead, as in the
+other parts. ``apb_clk`` reaches its 82 flops at 121.8 to 123.8 ps at SS.
+The insertion delay is 19 ps above the 850 MHz part's because the tree
+builder put one more buffer level above the root clock gates in the compact
+placement (Flow against sign-off on the compact layout, Insertion delay
+against release 1.3).
 
-Power and drop of the compact part come from sign-off run ``uoc_compact``
-(``make uoc-compact-signoff``), which gave SIGNOFF PASS on the compact layout,
-at TT for power.
+Power and drop of the compact part come from the sign-off run of release
+1.5.1 (run ``uoc_compact_151``, ``make uoc-compact-signoff``), which gave
+SIGNOFF PASS on the compact layout, at TT for power.
 
 .. list-table::
    :header-rows: 1
@@ -754,13 +758,13 @@ at TT for power.
    * - Figure
      - Compact part
    * - Total power
-     - 100.41 mW (850 MHz part 100.457 mW, run ``signoff_counter_freeze``)
+     - 100.37 mW (850 MHz part 100.457 mW, run ``signoff_counter_freeze``)
    * - Macros
      - 90.61 mW, an estimate
    * - Standard cells
-     - 9.79 mW (clock 2.44, sequential 3.78, combinational 3.58 mW)
+     - 9.76 mW (clock 2.42, sequential 3.78, combinational 3.57 mW)
    * - Leakage at TT, in the figures above
-     - 2.59 mW (macros 2.58 mW, standard cells 0.015 mW)
+     - 2.59 mW (macros 2.58 mW, standard cells 0.014 mW)
    * - Static IR drop, VDD
      - 2.82% (19.8 mV), an estimate, against 3%
    * - Static IR drop, VSS
@@ -859,11 +863,14 @@ views placed and timed, Release 1.2). Release 1.1's models were 2.3 ps
 optimistic in hold at ``lkp_addr[47]``, whose long net the port strip has
 removed. The 1.0 GHz part's models are built the same way from its own
 layout and the sign-off command's extraction of it, and a chip session loads
-one part's set. The compact part's views check fails at one port: its models
-are 4.2 ps optimistic in setup at SS at ``fill_valid`` (bound 2.0 ps), in
-both modes, and every other port lies within 0.1 ps above and 6.6 ps below
-flat timing (Release 1.5 from a clean checkout). The core should take 4.2 ps
-off that port's setup slack from the compact model.
+one part's set. The model writer times each input's setup with the slews of
+that input's own path, which left the compact part's model optimistic at
+``fill_valid``. Its models therefore carry a setup margin of 1.7 ps on that
+port at SS in both modes, derived from flat timing at every index slew, and
+are up to 1.7 ps pessimistic there. With it every compared port of the
+compact part lies within 0.2 ps above and 6.3 ps below flat timing
+(Hand-off views placed and timed, Setup margins of the models), and no
+correction by hand is needed.
 
 Not checked, or estimates
 -------------------------

@@ -428,3 +428,162 @@ flat timing implies 183.8 ps. At a clock slew of 0 the table gives 185.1 ps,
 so the model departs in its slope over the clock's slew, and the cause in the
 model writer was not found. The check stays failing and is listed in the
 README's open items.
+
+Setup margins of the models, release 1.5.1
+------------------------------------------
+
+We timed ``fill_valid`` on the release 1.5 layout (its views as
+``make views`` built them from run ``uoc_compact``) flat and against the raw
+model at the test top, with the standalone functional constraints at SS and
+the driving cells taken off the swept pins (``make views-sweep``,
+``flow/views_check/slew_sweep.tcl``). First the clock's slew at ``clk`` went
+over the model's index points with the data at 12.5 ps, then the data's slew
+with the clock at 12.5 ps. ``fill_ops[0]``, a west input that passes, was
+timed beside it. Setup slack in ps, flat / model, and the model's table value
+at the point:
+
+.. list-table:: Clock slew swept, data at 12.5 ps
+   :header-rows: 1
+
+   * - Clock slew
+     - ``fill_valid``
+     - Model less flat
+     - Table
+     - ``fill_ops[0]``
+   * - 0
+     - 146.7 / 150.8
+     - +4.1
+     - 185.0
+     - 410.6 / 410.6
+   * - 10
+     - 149.5 / 153.6
+     - +4.1
+     - 182.2
+     - 413.4 / 413.4
+   * - 20
+     - 152.3 / 156.4
+     - +4.1
+     - 179.4
+     - 416.2 / 416.2
+   * - 40
+     - 157.8 / 161.9
+     - +4.1
+     - 173.9
+     - 421.7 / 421.7
+   * - 80
+     - 165.7 / 169.8
+     - +4.1
+     - 166.0
+     - 429.6 / 429.7
+   * - 160
+     - 176.2 / 180.4
+     - +4.1
+     - 155.4
+     - 440.2 / 440.2
+
+.. list-table:: Data slew swept, clock at 12.5 ps
+   :header-rows: 1
+
+   * - Data slew
+     - ``fill_valid``
+     - Model less flat
+     - Table
+     - ``fill_ops[0]``
+   * - 0
+     - 153.8 / 158.0
+     - +4.2
+     - 177.8
+     - 417.8 / 417.8
+   * - 10
+     - 150.9 / 155.0
+     - +4.1
+     - 180.8
+     - 414.9 / 415.0
+   * - 20
+     - 147.9 / 152.0
+     - +4.1
+     - 183.8
+     - 411.6 / 411.7
+   * - 40
+     - 143.2 / 146.8
+     - +3.6
+     - 189.0
+     - 405.7 / 405.8
+   * - 80
+     - 136.9 / 138.1
+     - +1.2
+     - 197.7
+     - 397.7 / 397.7
+   * - 160
+     - 126.1 / 125.7
+     - -0.3
+     - 210.1
+     - 386.0 / 386.1
+
+The error does not move with the clock's slew, and it is the same at the
+index points as between them, so neither the clock path of the capturing flop
+nor the table's points and interpolation cause it. The release 1.5 record's
+reading of a slope over the clock's slew was wrong: the table and flat timing
+fall together by 0.28 ps for each picosecond of clock slew. The error is
+largest at a sharp data edge and vanishes as the input's own slew grows. The
+worst path from ``fill_valid`` runs through a BUFx3 port cell, an AND3, an
+inverter, a full adder (``CON`` to ``SN``) and five more gates to
+``u_pipeline_control.lkp_ready``, and most of these gates have other inputs
+with slower edges (``_29725_/A`` at 103.5 ps against 59.7 ps on the path's own
+pin). Flat timing gives each gate output the worst slew of all its inputs.
+With every other arc into the path's gates disabled, so that each slew on the
+path comes from ``fill_valid`` alone (``flow/views_check/own_slews.tcl``, 22
+arcs), flat timing read 158.0 ps, the model's figure to 0.004 ps. The model
+writer therefore times an input's setup with the slews of that input's own
+path. Taking the driving cells off every other input changed no flat slack,
+and the port's first cell has one input, so neither plays a part.
+
+The writer has no setting for the slews it propagates, and the open timer's
+own model writer, tried on the same netlist, writes each setup check as one
+value with no slew tables (169.2 ps rise at ``fill_valid``), so it cannot
+stand in. The models therefore carry a setup margin where they are optimistic.
+``make views-check`` times every input flat and at a top that holds the raw
+model alone, with all data inputs at each index slew of the tables (0 to
+319 ps) and the clocks at 20 ps, in both modes and at both corners
+(``flow/views_check/margins.tcl``). An input whose worst excess of the model
+over flat timing is above 0.5 ps gets that excess, rounded up to 0.1 ps, added
+to every value of its setup tables (``scripts/model_margins.py``). The table
+of margins is committed with the part (``flow/uoc_compact/model_margins.tsv``),
+``make views`` applies it, and the check fails when the derived table differs
+from it. Hold is left alone, since the path's own slews make the model's hold
+checks pessimistic, and the views check bounds them as before.
+
+.. list-table:: Worst excess of the raw model over flat setup timing, every input, index slews 0 to 319 ps
+   :header-rows: 1
+
+   * - Part
+     - Inputs over 0.5 ps
+     - Next worst input
+   * - 850 MHz, release 1.3
+     - none
+     - 0.161 ps (``lkp_addr[37]``, SS)
+   * - 1.0 GHz, release 1.4
+     - none
+     - 0.203 ps (``lkp_addr[47]``, SS)
+   * - Compact, release 1.5 layout
+     - ``fill_valid``, 4.168 ps at SS in both modes (margin 4.2 ps)
+     - 0.154 ps (``lkp_addr[31]``, SS)
+   * - Compact, release 1.5.1 layout
+     - ``fill_valid``, 1.639 ps at SS in both modes (margin 1.7 ps)
+     - 0.165 ps (``scan_in[11]``, SS)
+
+The models of releases 1.3 and 1.4 need no margin and came out byte for byte
+as before. On the release 1.5 layout the padded model met the check with
+``fill_valid`` at 155.3 ps in both the model and flat timing. On the release
+1.5.1 layout (run ``uoc_compact_151``) the excess is 1.639 ps on the same path
+and the margin 1.7 ps::
+
+   model margins: 2 derived margins, equal to the committed table, PASS
+   model above flat by at most 0.2 ps, below by at most 6.3 ps; standalone and project constraints within 0.1 ps
+   views check: PASS
+
+``fill_valid`` reads 161.1 ps flat and 161.0 ps in the model for setup at SS.
+The fault target now also gives the check a committed table with a margin that
+no input needs, and it fails as it should. The margin makes the model up to
+1.7 ps pessimistic at ``fill_valid`` where the input's edge is slow (the
+excess falls to -0.2 ps at 160 ps on the release 1.5.1 layout).
