@@ -49,6 +49,33 @@ uoc-compact-scripts: counter-freeze-source
 	$(MAKE) --no-print-directory -k counter-freeze-gate-check GATE_DIR=$(RC_BUILD)/gatechk || status=1; \
 	exit $$status
 
+# CORRELATION
+# The route stage's own worst ends set beside sessions of their own on the routed database: a
+# fresh one, one that reads the constraints after extraction, and one corner a session with the
+# router's extraction and with the sign-off run's (runs/correlation_compact.rst).
+.PHONY: uoc-compact-correlation
+RC_CORRELATION := $(RC_BUILD)/correlation
+RC_CORRELATION_RUN = CORRELATION_OUTPUT=$(RC_CORRELATION)/$(1).tsv CORRELATION_SESSION=$(1) CORRELATION_CORNERS="$(2)" \
+    CORRELATION_ORDER=$(3) CORRELATION_PARASITICS=$(4) CORRELATION_SDC=$(5) BUILD_DIR=$(RC_BUILD) \
+    GRADE_SETTINGS=$(RC_FLOW)/settings.tcl RELEASE_HOOKS=tools/clock_power_hooks.tcl $(subst -threads 8,-threads 2,$(ROUTER)) \
+    scripts/correlation.tcl > $(RC_CORRELATION)/$(1).log 2>&1 || { tail -20 $(RC_CORRELATION)/$(1).log; exit 1; }
+uoc-compact-correlation: uoc-compact
+	test -f $(RC_SIGNOFF_OUT)/parasitics/SS.spef -a -f $(RC_SIGNOFF_OUT)/parasitics/FF.spef
+	@mkdir -p $(RC_CORRELATION)
+	cp $(RC_BUILD)/reports/timing_ends.tsv $(RC_CORRELATION)/flow.tsv
+	$(call RC_CORRELATION_RUN,fresh,ss ff,before,extracted,constraints/uoc_flow.sdc)
+	$(call RC_CORRELATION_RUN,rebased,ss ff,after,extracted,constraints/uoc_flow.sdc)
+	$(call RC_CORRELATION_RUN,router_ss,ss,after,extracted,constraints/uoc_func.sdc)
+	$(call RC_CORRELATION_RUN,router_ff,ff,after,extracted,constraints/uoc_func.sdc)
+	$(call RC_CORRELATION_RUN,signoff_ss,ss,after,$(RC_SIGNOFF_OUT)/parasitics,constraints/uoc_func.sdc)
+	$(call RC_CORRELATION_RUN,signoff_ff,ff,after,$(RC_SIGNOFF_OUT)/parasitics,constraints/uoc_func.sdc)
+	python3 scripts/correlation_table.py --session flow=$(RC_CORRELATION)/flow.tsv --session fresh=$(RC_CORRELATION)/fresh.tsv \
+	    --session rebased=$(RC_CORRELATION)/rebased.tsv \
+	    --session router=$(RC_CORRELATION)/router_ss.tsv,$(RC_CORRELATION)/router_ff.tsv \
+	    --session signoff=$(RC_CORRELATION)/signoff_ss.tsv,$(RC_CORRELATION)/signoff_ff.tsv \
+	    --pair flow:fresh --pair flow:rebased --pair rebased:router --pair router:signoff --pair flow:signoff \
+	    --output $(RC_CORRELATION)/table.rst > /dev/null
+
 # FLOORPLAN TRIAL
 # The flow through the clock tree, then a global route alone on its database: the congestion
 # report and a map of it from the route guides, timing on the global routes at SS and FF, and the

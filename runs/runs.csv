@@ -51,3 +51,11 @@ compact_hold,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,5281.
 compact_spares,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,5414.6,221.2 x 147.4,65.16,61.3,0,19.9,0,0,0
 uoc_compact,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,5421.7,221.2 x 147.4,65.18,31.9,0,20.5,0,0,0
 signoff_compact,e1306d6+8be6594+919fb17,3,sign-off,23404,23404,7501,206,5421.7,221.2 x 147.4,65.18,75.5,0,18.5,0,0,0
+compact_first_rebuilt,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,,221.2 x 147.4,,83.3,0,16.1,0,0,0
+signoff_compact_first_rebuilt,e1306d6+8be6594+919fb17,3,sign-off,23404,23404,7501,206,,221.2 x 147.4,,92.3,0,7.3,0,,
+compact_rebase16,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,,221.2 x 147.4,,20.3,0,16.1,0,0,0
+signoff_compact_rebase16,e1306d6+8be6594+919fb17,3,sign-off,23404,23404,7501,206,,221.2 x 147.4,,76.5,0,13.6,0,,
+uoc_compact_151,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,5353.9,221.2 x 147.4,64.98,20.3,0,17.0,0,0,0
+signoff_compact_151,e1306d6+8be6594+919fb17,3,sign-off,23404,23404,7501,206,5353.9,221.2 x 147.4,64.98,76.5,0,14.9,0,0,0
+compact_skew30,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,,221.2 x 147.4,,56.0,0,17.0,0,0,0
+signoff_compact_skew30,e1306d6+8be6594+919fb17,3,sign-off,23404,23404,7501,206,,221.2 x 147.4,,57.0,0,16.0,0,,
