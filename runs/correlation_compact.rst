@@ -227,9 +227,10 @@ release 1.5.1 layout (at FF): west inputs -1.5 and -1.8, other inputs -0.6
 and -2.0, register to register -1.0 and -1.4, register to macro -2.2 and
 -6.2. At SS the west inputs read 2.8 ps more at sign-off than in the flow.
 The flow's own session and a session that reads the constraints after the
-extraction now agree to 0.05 ps on every listed end. The whole tables of the
-three layouts are in ``build/uoc_compact/correlation`` after
-``make uoc-compact-correlation``.
+extraction now agree to 0.05 ps on every listed end. The tables below were
+written by ``scripts/correlation_table.py``. ``make uoc-compact-correlation``
+writes the present layout's into ``build/uoc_compact/correlation/table.rst``
+from the sign-off run in ``build/signoff/uoc_compact``.
 
 Setup moves little: the worst register-to-register setup at SS reads 10 to
 13 ps more at sign-off than in the router on every layout, from the
@@ -354,6 +355,900 @@ Not run or not found:
   at the tree stage once routed (the routed even-out changed 444 clock cells and
   connections against 113, and 3 subtree nets kept the spacing rule against 11)
 - timing in the standalone timer with sign-off's SPEF
+
+Tables
+------
+
+``compact_first``, rebuilt from commit ``d7c5723``, sign-off's extraction
+from ``signoff run --only parasitics,slack``:
+
+.. list-table:: Worst slack of each class in ps (20 worst ends of each class were listed)
+   :header-rows: 1
+
+   * - Corner, check, class
+     - flow
+     - fresh
+     - rebased
+     - router
+     - signoff
+   * - FF hold, west input
+     - 16.1
+     - 10.6
+     - 9.5
+     - 10.6
+     - 7.0
+   * - FF hold, other input
+     - 16.6
+     - 14.3
+     - 13.2
+     - 14.3
+     - 12.3
+   * - FF hold, register to register
+     - 16.1
+     - 16.1
+     - 16.1
+     - 16.1
+     - 14.3
+   * - FF hold, register to macro
+     - 16.2
+     - 16.2
+     - 16.2
+     - 16.2
+     - 12.2
+   * - FF hold, output
+     - 57.0
+     - 54.8
+     - 53.0
+     - 53.0
+     - 51.5
+   * - FF hold, scan enable
+     - 23.2
+     - 17.7
+     - 16.6
+     - none
+     - none
+   * - FF setup, west input
+     - 395.2
+     - 404.0
+     - 402.9
+     - 404.0
+     - 403.9
+   * - FF setup, other input
+     - 280.7
+     - 289.5
+     - 288.4
+     - 289.5
+     - 288.7
+   * - FF setup, register to register
+     - 794.9
+     - 794.9
+     - 794.9
+     - 794.9
+     - 799.4
+   * - FF setup, macro to register
+     - none
+     - none
+     - none
+     - 501.2
+     - 503.5
+   * - FF setup, output
+     - 356.5
+     - 360.2
+     - 359.1
+     - 351.0
+     - 360.7
+   * - FF setup, scan enable
+     - 374.5
+     - 383.3
+     - 382.3
+     - none
+     - none
+   * - SS hold, west input
+     - 48.8
+     - 44.9
+     - 44.0
+     - 46.6
+     - 40.9
+   * - SS hold, other input
+     - 30.3
+     - 26.4
+     - 25.5
+     - 28.1
+     - 26.6
+   * - SS hold, register to register
+     - 46.1
+     - 46.1
+     - 46.1
+     - 46.1
+     - 43.8
+   * - SS hold, output
+     - 123.5
+     - 119.8
+     - 116.0
+     - 124.0
+     - 113.0
+   * - SS hold, scan enable
+     - 31.4
+     - 27.5
+     - 26.6
+     - none
+     - none
+   * - SS setup, west input
+     - 135.7
+     - 144.8
+     - 140.7
+     - 143.3
+     - 144.1
+   * - SS setup, other input
+     - 83.3
+     - 92.5
+     - 88.3
+     - 91.0
+     - 91.1
+   * - SS setup, register to register
+     - 96.5
+     - 96.5
+     - 96.5
+     - 96.5
+     - 107.3
+   * - SS setup, register to macro
+     - 157.3
+     - 157.3
+     - 157.3
+     - 157.3
+     - 164.8
+   * - SS setup, output
+     - 188.3
+     - 200.5
+     - 199.6
+     - 186.2
+     - 189.3
+   * - SS setup, scan enable
+     - 128.0
+     - 137.2
+     - 133.0
+     - none
+     - none
+
+.. list-table:: Slack differences in ps on the ends that both sessions list (second less first)
+   :header-rows: 1
+
+   * - Corner, check, class
+     - flow to fresh: mean, min, max (ends)
+     - flow to rebased: mean, min, max (ends)
+     - rebased to router: mean, min, max (ends)
+     - router to signoff: mean, min, max (ends)
+     - flow to signoff: mean, min, max (ends)
+   * - FF hold, west input
+     - -5.5, -5.5, -5.5 (20)
+     - -6.6, -6.6, -6.6 (20)
+     - +1.1, +1.1, +1.1 (20)
+     - -3.2, -3.6, -2.7 (16)
+     - -8.7, -9.1, -8.2 (16)
+   * - FF hold, other input
+     - +0.1, +0.1, +0.1 (13)
+     - -0.9, -0.9, -0.8 (12)
+     - +0.3, +0.0, +1.1 (17)
+     - -1.0, -3.7, -0.0 (17)
+     - -1.4, -1.9, -0.9 (12)
+   * - FF hold, register to register
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - -0.9, -1.6, -0.4 (11)
+     - -0.9, -1.6, -0.4 (11)
+   * - FF hold, register to macro
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - -2.2, -5.5, -1.1 (18)
+     - -2.2, -5.5, -1.1 (18)
+   * - FF hold, output
+     - -0.2, -2.1, -0.1 (20)
+     - +3.6, -4.0, +5.8 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - -2.4, -4.1, -0.8 (19)
+     - +1.2, -5.5, +3.3 (19)
+   * - FF hold, scan enable
+     - -0.5, -5.5, +0.1 (20)
+     - -1.4, -6.6, -0.8 (20)
+     - none shared
+     - none shared
+     - none shared
+   * - FF setup, west input
+     - +8.8, +8.8, +8.8 (20)
+     - +7.8, +7.8, +7.8 (20)
+     - +1.1, +1.1, +1.1 (20)
+     - +0.0, -0.4, +0.4 (19)
+     - +8.9, +8.5, +9.3 (19)
+   * - FF setup, other input
+     - +8.8, +8.8, +8.8 (20)
+     - +7.8, +7.8, +7.8 (20)
+     - +1.1, +1.1, +1.1 (20)
+     - -1.0, -1.9, -0.1 (20)
+     - +7.9, +7.0, +8.7 (20)
+   * - FF setup, register to register
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +4.4, +3.6, +5.2 (20)
+     - +4.4, +3.6, +5.2 (20)
+   * - FF setup, macro to register
+     - none shared
+     - none shared
+     - none shared
+     - +2.6, +0.9, +3.8 (15)
+     - none shared
+   * - FF setup, output
+     - +3.7, +3.7, +3.7 (20)
+     - +2.6, +2.6, +2.6 (20)
+     - -8.1, -8.1, -8.1 (20)
+     - +9.5, +8.1, +10.7 (18)
+     - +4.0, +2.6, +5.2 (18)
+   * - FF setup, scan enable
+     - +8.8, +8.8, +8.8 (20)
+     - +7.8, +7.8, +7.8 (20)
+     - none shared
+     - none shared
+     - none shared
+   * - SS hold, west input
+     - -3.9, -3.9, -3.8 (20)
+     - -4.8, -4.8, -4.8 (20)
+     - +2.6, +2.6, +2.6 (20)
+     - -3.4, -5.7, -2.2 (17)
+     - -5.5, -7.9, -4.3 (17)
+   * - SS hold, other input
+     - -3.3, -3.9, +0.2 (16)
+     - -4.2, -4.8, -0.5 (16)
+     - +2.3, +0.1, +2.6 (17)
+     - -2.1, -2.9, -0.6 (19)
+     - -3.8, -5.0, -1.0 (18)
+   * - SS hold, register to register
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - -2.0, -5.3, +0.5 (15)
+     - -2.0, -5.3, +0.5 (15)
+   * - SS hold, output
+     - -0.4, -3.7, -0.2 (20)
+     - +4.6, -7.4, +8.3 (20)
+     - -4.1, -7.8, +8.0 (20)
+     - -1.1, -11.0, +2.2 (20)
+     - -0.6, -10.5, +2.7 (20)
+   * - SS hold, scan enable
+     - -1.4, -3.9, +0.2 (20)
+     - -2.2, -4.8, -0.5 (20)
+     - none shared
+     - none shared
+     - none shared
+   * - SS setup, west input
+     - +9.2, +9.2, +9.2 (20)
+     - +5.0, +5.0, +5.0 (20)
+     - +2.7, +2.7, +2.7 (20)
+     - +1.0, +0.2, +1.9 (19)
+     - +8.6, +7.8, +9.5 (19)
+   * - SS setup, other input
+     - +9.2, +9.2, +9.2 (20)
+     - +5.0, +5.0, +5.0 (20)
+     - +2.7, +2.7, +2.7 (20)
+     - -0.3, -2.3, +0.7 (19)
+     - +7.3, +5.3, +8.3 (19)
+   * - SS setup, register to register
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +11.2, +9.0, +12.6 (19)
+     - +11.2, +9.0, +12.6 (19)
+   * - SS setup, register to macro
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +7.4, +5.3, +9.0 (18)
+     - +7.4, +5.3, +9.0 (18)
+   * - SS setup, output
+     - +12.2, +12.2, +12.2 (20)
+     - +11.3, +11.3, +11.3 (20)
+     - -13.5, -13.5, -13.5 (20)
+     - +2.6, -1.5, +5.4 (19)
+     - +0.5, -3.7, +3.3 (19)
+   * - SS setup, scan enable
+     - +9.2, +9.2, +9.2 (20)
+     - +5.0, +5.0, +5.0 (20)
+     - none shared
+     - none shared
+     - none shared
+
+Release 1.5 layout (run ``uoc_compact``), sign-off's extraction from its
+recorded sign-off run:
+
+.. list-table:: Worst slack of each class in ps (20 worst ends of each class were listed)
+   :header-rows: 1
+
+   * - Corner, check, class
+     - flow
+     - fresh
+     - rebased
+     - router
+     - signoff
+   * - FF hold, west input
+     - 20.5
+     - 22.3
+     - 21.3
+     - 21.1
+     - 18.2
+   * - FF hold, other input
+     - 22.0
+     - 22.1
+     - 22.1
+     - 22.1
+     - 20.2
+   * - FF hold, register to register
+     - 22.0
+     - 22.0
+     - 22.0
+     - 22.0
+     - 20.4
+   * - FF hold, register to macro
+     - none
+     - none
+     - none
+     - none
+     - 24.5
+   * - FF hold, output
+     - 52.8
+     - 23.8
+     - 25.4
+     - 52.8
+     - 51.2
+   * - FF hold, scan enable
+     - 38.4
+     - 38.4
+     - 38.4
+     - none
+     - none
+   * - FF setup, west input
+     - 399.6
+     - 399.7
+     - 401.4
+     - 401.3
+     - 401.9
+   * - FF setup, other input
+     - 299.7
+     - 299.7
+     - 301.4
+     - 301.3
+     - 302.1
+   * - FF setup, register to register
+     - 789.4
+     - 789.4
+     - 789.4
+     - 789.4
+     - 796.4
+   * - FF setup, macro to register
+     - none
+     - none
+     - none
+     - 496.2
+     - 498.5
+   * - FF setup, output
+     - 360.9
+     - 353.0
+     - 352.0
+     - 361.4
+     - 362.5
+   * - FF setup, scan enable
+     - 349.6
+     - 349.7
+     - 351.4
+     - none
+     - none
+   * - SS hold, west input
+     - 49.9
+     - 56.2
+     - 54.4
+     - 52.6
+     - 49.7
+   * - SS hold, other input
+     - 34.1
+     - 40.4
+     - 38.6
+     - 36.8
+     - 39.8
+   * - SS hold, register to register
+     - 55.2
+     - 55.2
+     - 55.2
+     - 55.2
+     - 54.8
+   * - SS hold, output
+     - 116.7
+     - 61.6
+     - 64.5
+     - 116.7
+     - 113.3
+   * - SS hold, scan enable
+     - 49.1
+     - 55.4
+     - 53.5
+     - none
+     - none
+   * - SS setup, west input
+     - 142.4
+     - 139.2
+     - 142.1
+     - 140.3
+     - 142.6
+   * - SS setup, other input
+     - 106.1
+     - 103.0
+     - 105.9
+     - 104.1
+     - 104.9
+   * - SS setup, register to register
+     - 61.9
+     - 61.9
+     - 61.9
+     - 61.9
+     - 74.4
+   * - SS setup, register to macro
+     - 87.3
+     - 87.3
+     - 87.3
+     - 87.3
+     - 87.5
+   * - SS setup, output
+     - 212.4
+     - 202.1
+     - 200.2
+     - 215.1
+     - 215.2
+   * - SS setup, scan enable
+     - 31.9
+     - 28.7
+     - 31.7
+     - none
+     - none
+
+.. list-table:: Slack differences in ps on the ends that both sessions list (second less first)
+   :header-rows: 1
+
+   * - Corner, check, class
+     - flow to fresh: mean, min, max (ends)
+     - flow to rebased: mean, min, max (ends)
+     - rebased to router: mean, min, max (ends)
+     - router to signoff: mean, min, max (ends)
+     - flow to signoff: mean, min, max (ends)
+   * - FF hold, west input
+     - +1.7, +1.7, +1.7 (20)
+     - +0.7, +0.7, +0.7 (20)
+     - -0.2, -0.2, -0.2 (20)
+     - -3.3, -3.8, -2.8 (6)
+     - -2.7, -3.3, -2.3 (6)
+   * - FF hold, other input
+     - +1.2, +0.0, +1.7 (17)
+     - +0.5, +0.0, +0.7 (18)
+     - -0.1, -0.2, +0.0 (20)
+     - -0.5, -3.2, +1.3 (17)
+     - -0.3, -2.7, +1.8 (18)
+   * - FF hold, register to register
+     - +0.0, +0.0, +0.0 (19)
+     - +0.0, +0.0, +0.0 (19)
+     - +0.0, +0.0, +0.0 (20)
+     - -0.8, -0.9, -0.8 (2)
+     - -0.8, -0.9, -0.8 (2)
+   * - FF hold, output
+     - none shared
+     - +0.0, +0.0, +0.0 (19)
+     - +0.0, +0.0, +0.0 (19)
+     - -2.2, -3.7, -1.0 (19)
+     - -2.2, -3.7, -1.0 (19)
+   * - FF hold, scan enable
+     - -0.0, -0.0, +0.0 (20)
+     - -0.0, -0.0, +0.0 (20)
+     - none shared
+     - none shared
+     - none shared
+   * - FF setup, west input
+     - +0.1, +0.1, +0.1 (20)
+     - +1.7, +1.7, +1.8 (20)
+     - -0.1, -0.1, -0.1 (20)
+     - +1.1, +0.6, +2.1 (19)
+     - +2.7, +2.2, +3.8 (19)
+   * - FF setup, other input
+     - +0.1, +0.1, +0.1 (20)
+     - +1.7, +1.7, +1.7 (20)
+     - -0.1, -0.1, -0.1 (20)
+     - +0.4, -0.1, +0.8 (19)
+     - +2.0, +1.5, +2.5 (19)
+   * - FF setup, register to register
+     - -0.0, -0.0, +0.0 (20)
+     - -0.0, -0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +6.9, +6.3, +7.7 (19)
+     - +6.9, +6.3, +7.7 (19)
+   * - FF setup, macro to register
+     - none shared
+     - none shared
+     - none shared
+     - +2.9, +1.1, +4.1 (17)
+     - none shared
+   * - FF setup, output
+     - -10.9, -12.3, -7.9 (19)
+     - -11.9, -13.3, -8.9 (19)
+     - +9.4, +9.4, +9.4 (20)
+     - -0.1, -3.1, +1.5 (18)
+     - -2.7, -6.9, +1.6 (18)
+   * - FF setup, scan enable
+     - +0.1, +0.1, +0.1 (20)
+     - +1.7, +1.7, +1.8 (20)
+     - none shared
+     - none shared
+     - none shared
+   * - SS hold, west input
+     - +6.3, +6.3, +6.3 (20)
+     - +4.4, +4.4, +4.5 (20)
+     - -1.8, -1.8, -1.8 (20)
+     - -2.6, -4.0, -0.8 (17)
+     - +0.0, -1.4, +1.8 (17)
+   * - SS hold, other input
+     - +6.0, +0.0, +6.3 (20)
+     - +4.2, +0.0, +4.5 (20)
+     - -1.7, -1.8, +0.0 (20)
+     - -0.0, -3.0, +3.6 (20)
+     - +2.5, -0.6, +6.3 (20)
+   * - SS hold, register to register
+     - +0.0, -0.0, +0.0 (20)
+     - +0.0, -0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - -1.3, -2.4, -0.2 (17)
+     - -1.3, -2.4, -0.2 (17)
+   * - SS hold, output
+     - none shared
+     - none shared
+     - none shared
+     - -4.0, -10.6, +1.9 (19)
+     - -4.0, -10.6, +1.9 (19)
+   * - SS hold, scan enable
+     - +1.3, -0.0, +6.3 (19)
+     - +1.1, -0.0, +4.4 (20)
+     - none shared
+     - none shared
+     - none shared
+   * - SS setup, west input
+     - -3.2, -3.2, -3.2 (20)
+     - -0.2, -0.3, -0.2 (20)
+     - -1.8, -1.8, -1.8 (20)
+     - +3.8, +2.1, +6.2 (18)
+     - +1.7, +0.0, +4.2 (18)
+   * - SS setup, other input
+     - -3.2, -3.2, -3.2 (20)
+     - -0.2, -0.2, -0.2 (20)
+     - -1.8, -1.8, -1.8 (20)
+     - +2.4, +0.4, +4.9 (20)
+     - +0.4, -1.7, +2.8 (20)
+   * - SS setup, register to register
+     - -0.0, -0.0, +0.0 (20)
+     - -0.0, -0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +11.1, +9.5, +13.2 (19)
+     - +11.1, +9.5, +13.2 (19)
+   * - SS setup, register to macro
+     - -0.0, -0.0, +0.0 (20)
+     - -0.0, -0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +1.0, -1.8, +4.8 (18)
+     - +1.0, -1.8, +4.8 (18)
+   * - SS setup, output
+     - -14.9, -17.7, -10.3 (8)
+     - -16.8, -19.6, -12.2 (8)
+     - +14.9, +14.8, +14.9 (19)
+     - +2.1, -4.3, +5.6 (18)
+     - +1.1, -9.0, +7.2 (8)
+   * - SS setup, scan enable
+     - -3.2, -3.2, -3.2 (20)
+     - -0.2, -0.2, -0.2 (20)
+     - none shared
+     - none shared
+     - none shared
+
+Release 1.5.1 layout (run ``uoc_compact_151``), sign-off's extraction from its
+recorded sign-off run:
+
+.. list-table:: Worst slack of each class in ps (20 worst ends of each class were listed)
+   :header-rows: 1
+
+   * - Corner, check, class
+     - flow
+     - fresh
+     - rebased
+     - router
+     - signoff
+   * - FF hold, west input
+     - 17.1
+     - 17.5
+     - 17.1
+     - 16.3
+     - 15.6
+   * - FF hold, other input
+     - 17.1
+     - 17.1
+     - 17.1
+     - 17.0
+     - 16.0
+   * - FF hold, register to register
+     - 17.0
+     - 17.0
+     - 17.0
+     - 17.0
+     - 15.3
+   * - FF hold, register to macro
+     - 19.0
+     - 19.0
+     - 19.0
+     - 19.0
+     - 14.9
+   * - FF hold, output
+     - 52.2
+     - 52.2
+     - 52.2
+     - 52.2
+     - 56.1
+   * - FF hold, scan enable
+     - 59.2
+     - 59.2
+     - 59.2
+     - none
+     - none
+   * - FF setup, west input
+     - 382.0
+     - 380.4
+     - 382.0
+     - 381.5
+     - 383.6
+   * - FF setup, other input
+     - 302.9
+     - 301.3
+     - 302.9
+     - 302.4
+     - 304.0
+   * - FF setup, register to register
+     - 785.4
+     - 785.4
+     - 785.4
+     - 785.4
+     - 792.0
+   * - FF setup, macro to register
+     - none
+     - none
+     - none
+     - 496.4
+     - 498.8
+   * - FF setup, output
+     - 349.0
+     - 359.0
+     - 349.0
+     - 357.8
+     - 348.9
+   * - FF setup, scan enable
+     - 347.4
+     - 345.9
+     - 347.4
+     - none
+     - none
+   * - SS hold, west input
+     - 44.9
+     - 41.7
+     - 44.9
+     - 45.7
+     - 47.6
+   * - SS hold, other input
+     - 33.7
+     - 30.5
+     - 33.7
+     - 34.5
+     - 34.5
+   * - SS hold, register to register
+     - 48.3
+     - 48.3
+     - 48.3
+     - 48.3
+     - 46.7
+   * - SS hold, output
+     - 65.2
+     - 115.5
+     - 65.2
+     - 65.8
+     - 112.9
+   * - SS hold, scan enable
+     - 59.9
+     - 56.7
+     - 59.9
+     - none
+     - none
+   * - SS setup, west input
+     - 103.8
+     - 106.0
+     - 103.8
+     - 104.5
+     - 110.6
+   * - SS setup, other input
+     - 93.3
+     - 95.5
+     - 93.3
+     - 93.9
+     - 95.1
+   * - SS setup, register to register
+     - 65.4
+     - 65.4
+     - 65.4
+     - 65.4
+     - 75.4
+   * - SS setup, register to macro
+     - 94.9
+     - 94.9
+     - 94.9
+     - 94.9
+     - 97.4
+   * - SS setup, output
+     - 191.5
+     - 204.9
+     - 191.5
+     - 192.3
+     - 214.3
+   * - SS setup, scan enable
+     - 20.3
+     - 22.5
+     - 20.3
+     - none
+     - none
+
+.. list-table:: Slack differences in ps on the ends that both sessions list (second less first)
+   :header-rows: 1
+
+   * - Corner, check, class
+     - flow to fresh: mean, min, max (ends)
+     - flow to rebased: mean, min, max (ends)
+     - rebased to router: mean, min, max (ends)
+     - router to signoff: mean, min, max (ends)
+     - flow to signoff: mean, min, max (ends)
+   * - FF hold, west input
+     - +0.4, +0.4, +0.4 (20)
+     - +0.0, -0.0, +0.0 (20)
+     - -0.8, -0.8, -0.8 (20)
+     - -0.8, -1.0, -0.2 (15)
+     - -1.5, -1.8, -1.0 (15)
+   * - FF hold, other input
+     - +0.1, +0.0, +0.4 (19)
+     - -0.0, -0.0, +0.0 (20)
+     - -0.2, -0.8, +0.0 (19)
+     - -0.4, -1.7, +0.3 (18)
+     - -0.6, -2.0, +0.3 (17)
+   * - FF hold, register to register
+     - -0.0, -0.0, +0.0 (20)
+     - -0.0, -0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - -1.0, -1.4, -0.5 (12)
+     - -1.0, -1.4, -0.5 (12)
+   * - FF hold, register to macro
+     - +0.0, +0.0, +0.0 (10)
+     - +0.0, +0.0, +0.0 (10)
+     - +0.0, +0.0, +0.0 (10)
+     - -2.2, -6.2, +1.1 (8)
+     - -2.2, -6.2, +1.1 (8)
+   * - FF hold, output
+     - -0.0, -0.0, +0.0 (20)
+     - -0.0, -0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - -4.8, -8.7, +3.9 (19)
+     - -4.8, -8.7, +3.9 (19)
+   * - FF hold, scan enable
+     - -0.0, -0.0, +0.0 (20)
+     - -0.0, -0.0, +0.0 (20)
+     - none shared
+     - none shared
+     - none shared
+   * - FF setup, west input
+     - -1.5, -1.6, -1.5 (20)
+     - -0.0, -0.0, +0.0 (20)
+     - -0.5, -0.5, -0.5 (20)
+     - +1.9, +1.1, +3.2 (20)
+     - +1.4, +0.6, +2.7 (20)
+   * - FF setup, other input
+     - -1.5, -1.5, -1.5 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - -0.5, -0.5, -0.5 (20)
+     - +1.4, +0.9, +1.9 (18)
+     - +0.9, +0.4, +1.4 (18)
+   * - FF setup, register to register
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +6.5, +5.9, +7.4 (20)
+     - +6.5, +5.9, +7.4 (20)
+   * - FF setup, macro to register
+     - none shared
+     - none shared
+     - none shared
+     - +2.1, -0.8, +3.6 (16)
+     - none shared
+   * - FF setup, output
+     - +10.0, +10.0, +10.1 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +8.8, +8.8, +8.9 (20)
+     - -9.1, -10.7, -7.5 (19)
+     - -0.3, -1.9, +1.3 (19)
+   * - FF setup, scan enable
+     - -1.5, -1.5, -1.5 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - none shared
+     - none shared
+     - none shared
+   * - SS hold, west input
+     - -3.2, -3.2, -3.1 (20)
+     - +0.0, -0.0, +0.1 (20)
+     - +0.9, +0.8, +0.9 (20)
+     - +1.9, +1.4, +2.5 (18)
+     - +2.8, +2.2, +3.4 (18)
+   * - SS hold, other input
+     - -2.5, -3.2, +0.0 (19)
+     - -0.0, -0.0, +0.0 (20)
+     - +0.7, +0.2, +0.9 (20)
+     - +0.7, -2.0, +5.6 (18)
+     - +1.4, -1.8, +6.5 (18)
+   * - SS hold, register to register
+     - -0.0, -0.0, +0.0 (20)
+     - -0.0, -0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - -1.8, -4.5, -0.0 (15)
+     - -1.8, -4.4, -0.0 (15)
+   * - SS hold, output
+     - none shared
+     - +0.0, +0.0, +0.0 (20)
+     - +0.6, +0.6, +0.6 (20)
+     - none shared
+     - none shared
+   * - SS hold, scan enable
+     - -0.3, -3.2, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - none shared
+     - none shared
+     - none shared
+   * - SS setup, west input
+     - +2.2, +2.2, +2.2 (20)
+     - -0.0, -0.0, +0.0 (20)
+     - +0.6, +0.6, +0.6 (20)
+     - +6.3, +4.1, +8.8 (19)
+     - +6.9, +4.7, +9.4 (19)
+   * - SS setup, other input
+     - +2.2, +2.2, +2.2 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +0.6, +0.6, +0.6 (20)
+     - +5.2, +1.2, +7.8 (18)
+     - +5.9, +1.8, +8.4 (18)
+   * - SS setup, register to register
+     - -0.0, -0.0, +0.0 (20)
+     - -0.0, -0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +11.3, +10.0, +13.3 (19)
+     - +11.3, +10.0, +13.3 (19)
+   * - SS setup, register to macro
+     - -0.0, -0.0, +0.0 (20)
+     - -0.0, -0.0, +0.0 (20)
+     - +0.0, +0.0, +0.0 (20)
+     - +4.3, +0.4, +9.4 (19)
+     - +4.3, +0.4, +9.4 (19)
+   * - SS setup, output
+     - +5.2, -0.0, +13.5 (13)
+     - -0.0, -0.0, +0.0 (20)
+     - +0.9, +0.8, +0.9 (12)
+     - +21.4, +8.0, +26.9 (19)
+     - +23.3, +20.2, +27.7 (12)
+   * - SS setup, scan enable
+     - +2.2, +2.2, +2.2 (20)
+     - +0.0, -0.0, +0.0 (20)
+     - none shared
+     - none shared
+     - none shared
 
 Not done
 --------
