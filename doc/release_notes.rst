@@ -1,3 +1,99 @@
+Release 1.5.1
+=============
+
+Release 1.5.1 is a maintenance release of the compact part (level
+``uoc_compact``). Its function, RTL, outline, pins, LEF and pin order are
+release 1.5's. The layout was built again with a corrected route stage (run
+``uoc_compact_151``), and its timing models carry a setup margin where the
+model writer is optimistic. Releases 1.3 and 1.4 are unchanged: their
+layouts keep the MD5 sums of the release 1.4 record and their views come out
+byte for byte as before. Release 1.5.1 is tagged ``v1.5.1`` and was recorded
+from a clean clone in Release 1.5.1 from a clean checkout.
+
+What changed
+------------
+
+- The compact models now carry 1.7 ps of setup margin at ``fill_valid`` at SS
+  in both modes, and ``make views-check`` passes for all three parts. The
+  model writer times an input's setup with the slews of that input's own
+  path, where flat timing takes each gate's worst input slew. The check now
+  derives a margin for every input of every part from flat timing at each
+  index slew of the tables, and only this port needs one (Hand-off views
+  placed and timed, Setup margins of the models).
+- The compact part's route stage counts the port budgets again from each new
+  set of parasitics, as sign-off does. Its own hold figure was 5.5 ps above a
+  fresh session's on the first compact layout, because it counted from a
+  register chosen before the tree was evened out on routed wires. The last
+  hold patch now aims at 17 ps instead of 22 ps, from the gap to sign-off
+  that remains (Flow against sign-off on the compact layout). The setting's
+  default leaves releases 1.2 and 1.4 as they were.
+- The clock report and the four timing models in ``views/uoc_compact`` were
+  rebuilt from the new layout. The LEF and pin order did not change.
+- The insertion delay, 19 ps above release 1.3's, was traced to one more
+  buffer level above the root clock gates. A 30 ps skew bound took 12 ps of it
+  back for 19.5 ps of setup and about 4% more clock power, so the bound stays.
+- The README is short, and its history moved to these notes and the run
+  records.
+
+What the integrator must do differently
+---------------------------------------
+
+Take the compact part's new clock report and timing models. No correction by
+hand at ``fill_valid`` is needed any more. The core's tree balances the part
+to its flop mean of 309.1 ps at SS (latest pin 322.5 ps, skew 49.7 ps). Pins,
+LEF, pin order and power straps are release 1.5's.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5.1 (``uoc_compact_151``)
+     - Release 1.5 (``uoc_compact``)
+   * - Setup, func
+     - +76.5 ps at SS
+     - +75.5 ps at SS
+   * - Hold, func (shift the same)
+     - +14.9 ps at FF, +30.7 ps at SS
+     - +18.5 ps at FF, +42.5 ps at SS
+   * - Power at TT
+     - 100.37 mW, standard cells 9.76 mW
+     - 100.41 mW, standard cells 9.79 mW
+   * - Clock network at full load, TT, at sign-off
+     - 2.417 mW
+     - 2.441 mW
+   * - Static IR drop
+     - 2.82% VDD, 2.31% VSS
+     - 2.82% VDD, 2.31% VSS
+   * - Hold cells, idle power, SLVT
+     - 3.67%, 5.4%, 0%
+     - 4.75%, 5.4%, 0%
+   * - Insertion, skew at SS
+     - 322.5 ps, 49.7 ps
+     - 322.6 ps, 49.9 ps
+   * - Routed utilization
+     - 64.98%
+     - 65.18%
+   * - Views check
+     - PASS (model at most 0.2 ps above flat)
+     - FAIL at ``fill_valid`` (4.2 ps above flat)
+
+Known limits
+------------
+
+- The compact models are up to 1.7 ps pessimistic in setup at ``fill_valid``
+  where the input's edge is slow.
+- Sign-off reads hold at the immediate macros' write enables up to 6.2 ps
+  below the flow, the largest gap left. The last hold patch covers it.
+- The placement and clock tree stages still count the budgets from the
+  register chosen when they read their database, and releases 1.0 and 1.1
+  have no rebasing.
+- The insertion delay stays 19 ps above release 1.3's.
+- At the worst placement of release 1.1's registers the spare grid has no
+  group to spare.
+
 Release 1.5
 ===========
 

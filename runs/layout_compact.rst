@@ -222,3 +222,48 @@ Not done
 - The hold gap between the flow's routed timing and sign-off at the west
   inputs is met by a larger margin, not traced to its cause in the flow's own
   session, which read 5.5 ps more than a fresh session on the same database.
+
+Release 1.5.1
+-------------
+
+The hold gap and the insertion delay listed above were traced in Flow against
+sign-off on the compact layout. The route stage now counts the port budgets
+from each new set of parasitics, the last hold patch aims at 17 ps, and the
+layout was built again as run ``uoc_compact_151`` (SIGNOFF PASS with
+``--record``: setup +76.5 ps, hold +14.9 ps at FF and +30.7 ps at SS, hold
+cells 3.67% of cell area, 187 ends patched in the last patch's first round).
+Its other targets, as measured by the same scripts on that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - ``uoc_compact_151``
+   * - Skew, flops and macro pins, SS (FF)
+     - 80 ps
+     - 49.7 ps (27.5 ps)
+   * - Insertion, latest pin at SS (flop mean)
+     - 350 ps
+     - 322.5 ps (309.1 ps)
+   * - Idle over full-load standard-cell power
+     - 15%
+     - 5.4% (0.637 of 11.787 mW)
+   * - SLVT share (LVT)
+     - 25%
+     - 0% (21.89%)
+   * - Static IR drop, VDD and VSS
+     - 3%
+     - 2.82%, 2.31%
+   * - Utilization, placed and routed
+     - 60 to 65% placed
+     - 63.9%, 64.98%
+   * - Port cells from their pins
+     - 5 um
+     - 3.94 um at most
+   * - Spares for release 1.1's change
+     - within 25 um
+     - 90 groups, every cell served
+   * - Scan shift
+     - every chain
+     - 16 chains, 7,501 flops
