@@ -94,7 +94,7 @@ report:
      - 203.8
      - 10.6
    * - signoff (FF alone)
-     - ``u_output_stage.store_line[20...]``
+     - ``u_output_stage.store_line[2000]``
      - 169.2
      - 207.0
      - 7.0
