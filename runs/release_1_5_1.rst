@@ -90,9 +90,10 @@ The GDS check passed on all three, with top cell ``uoc`` and 1,639 LEF pins.
 ``make views-fault`` was not run in the clone. It ran in the development build
 of the compact part, where the new margin fault failed as it should.
 
-Not done
---------
+Continuous integration
+----------------------
 
-- Continuous integration's own record of this commit is the one that the
-  landing makes. A clean clone of the final commit was run through
-  ``.ci/run`` first (see the README).
+A clean clone of ``0dece99``, which adds this record to ``582df32``, ran
+``.ci/run`` with an empty ``HOME`` and passed all 21 steps in 13.3 minutes,
+the compact part's two steps taking 45 s and 67 s. The release 1.5 record's
+run took 11.9 minutes on ``abcdb86``.
