@@ -232,10 +232,9 @@ written by ``scripts/correlation_table.py``. ``make uoc-compact-correlation``
 writes the present layout's into ``build/uoc_compact/correlation/table.rst``
 from the sign-off run in ``build/signoff/uoc_compact``.
 
-Setup moves little: the worst register-to-register setup at SS reads 10 to
-13 ps more at sign-off than in the router on every layout, from the
-extraction's lower resistance, and the flow's setup figure stays the
-conservative one.
+Setup moves little: the register-to-register ends at SS read 9 to 13 ps more
+at sign-off than in the router on every layout, from the extraction's lower
+resistance, and the flow's setup figure stays the conservative one.
 
 Insertion delay against release 1.3
 -----------------------------------
