@@ -222,8 +222,9 @@ extraction (signoff sessions) and the sign-off run's figure:
      - 22 ps, 1,040
      - 17 ps, 187
 
-Flow to sign-off on the ends that both list, mean and worst in ps, on the
-release 1.5.1 layout (at FF): west inputs -1.5 and -1.8, other inputs -0.6
+A class is "none listed" where none of its ends fell among a session's 4,000
+worst paths of the corner. Flow to sign-off on the ends that both list, mean
+and worst in ps, on the release 1.5.1 layout (at FF): west inputs -1.5 and -1.8, other inputs -0.6
 and -2.0, register to register -1.0 and -1.4, register to macro -2.2 and
 -6.2. At SS the west inputs read 2.8 ps more at sign-off than in the flow.
 The flow's own session and a session that reads the constraints after the
