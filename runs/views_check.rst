@@ -524,7 +524,8 @@ The error does not move with the clock's slew, and it is the same at the
 index points as between them, so neither the clock path of the capturing flop
 nor the table's points and interpolation cause it. The release 1.5 record's
 reading of a slope over the clock's slew was wrong: the table and flat timing
-fall together by 0.28 ps for each picosecond of clock slew. The error is
+move together with the clock's slew, by 0.28 ps a picosecond up to 20 ps and
+by less beyond. The error is
 largest at a sharp data edge and vanishes as the input's own slew grows. The
 worst path from ``fill_valid`` runs through a BUFx3 port cell, an AND3, an
 inverter, a full adder (``CON`` to ``SN``) and five more gates to
