@@ -300,24 +300,28 @@ Fetch and the predictor's queue (north):
 - ``lkp_flush`` is for redirects only. The edge at which it is high discards
   every lookup and line in flight. A response or rename transfer presented in
   that cycle still completes, and a lookup transferred at that edge is kept as
-  the first of the new path.
-- ``lkp_ready`` drops for two cycles whenever a fill takes its TAG slots, as
-  well as when the lookup buffer could overflow and during reset. It comes
-  from a flop, with no combinational path from any input.
+  the first of the new path unless a miss response is presented in that
+  cycle.
+- ``lkp_ready`` is low as Interface of the micro-op cache, Lookup, states,
+  which includes two cycles for every fill. It comes from a flop, with no
+  combinational path from any input.
 - Every surviving lookup gets one response, in order. Without back-pressure a
   hit is presented on ``ren_*`` five cycles after the cycle in which it was
   accepted, within the bound of 6.
 
 Decoders (west):
 
-- ``fill_ready`` is low while the fill buffer could overflow and during reset.
-  The line must stay stable while ``fill_valid`` is high and ``fill_ready`` is
+- ``fill_ready`` is low as Interface of the micro-op cache, Fill, states. The
+  line must stay stable while ``fill_valid`` is high and ``fill_ready`` is
   low.
-- A fill takes two TAG slots, and a waiting lookup gets the slot after each
-  fill. The block takes at most one line every two cycles, and one every three
-  under a steady lookup stream.
-- A filled line becomes visible to lookups once it has been written, a few
-  cycles after its transfer. The block never searches its fill buffer.
+- A fill takes two TAG slots, and the slot after each fill goes to a waiting
+  lookup. A steady stream of lines is taken at one every three cycles, or one
+  every four with ``FILL_DEPTH`` 1, with or without lookups.
+- A filled line becomes visible to lookups once it has been written at the
+  end of its second TAG slot. Interface of the micro-op cache, Fill, gives
+  the cycle of each slot. The block never searches its fill buffer.
+- A MOV never names a vector register (Interface of the micro-op cache, Idiom
+  recognition).
 
 Rename (east):
 
@@ -328,13 +332,15 @@ Rename (east):
 
 APB (south):
 
-- The slave is APB3, one access at a time. An access takes about four
-  ``apb_clk`` cycles, because the request and the acknowledge each cross
-  between the clock domains, so the master must accept wait states.
+- The slave is APB3, one access at a time. An access takes four or more
+  access cycles (Interface of the micro-op cache, APB crossing), because the
+  request and the acknowledge each cross between the clock domains, so the
+  master must accept wait states.
 - The registers (ID, CTRL, INVALIDATE and the counters) are specified in
   Interface of the micro-op cache, Registers, and the crossing in its APB
-  crossing section. An access to an unmapped offset, or one that meets a core
-  reset, ends with ``apb_pslverr`` high and has no effect.
+  crossing section. An access to an unmapped offset ends with
+  ``apb_pslverr`` high and has no effect, and one that meets a core reset
+  ends as Interface of the micro-op cache, APB crossing, states.
 
 Resets
 ------

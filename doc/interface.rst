@@ -214,7 +214,9 @@ marks. The marks are stored with the line and applied by the dependence scan.
      - MOV (register to register)
      - Eliminable move when the operand size is 32 or 64 bits, the destination
        and source 1 are valid and neither is register 48, sources 2 and 3 are
-       not valid, and bit 23 is clear
+       not valid, and bit 23 is clear. A MOV is between integer registers or
+       temporaries, and the decoders send no MOV that names a vector register
+       (16 to 47)
    * - ``0x020``
      - XOR
      - Zero idiom when the operand size is 32 or 64 bits and sources 1 and 2
@@ -387,8 +389,9 @@ A write that ends with ``apb_pslverr`` = 1 under a core reset (APB crossing)
 is not performed and changes no line. A core reset after a performed write
 clears both bits, so lines whose hit responses follow the reset are tagged
 normally. A write cut off by an APB reset may or may not have been performed.
-If it was, it was performed at the third or fourth ``clk`` edge after its
-setup phase ended, and a read of CTRL shows which.
+If it was, an access spaced as above was performed at the third or fourth
+``clk`` edge after its setup phase ended, and an earlier one at an edge that
+the ports do not show. A read of CTRL shows which.
 
 Counter freeze
 ~~~~~~~~~~~~~~
@@ -483,11 +486,12 @@ equals its ``lkp_addr`` exactly. A lookup hits when one of the set's eight
 ways is valid and holds that tag, and when bit 0 of CTRL is clear. A hit makes
 that way the most recently used in the set's pseudo-LRU.
 
-``lkp_ready`` is low when the two-entry lookup buffer could overflow, during
-reset, and in the two cycles that a fill reserves (below). In the cycle of a
-fill's second slot it is high only when the lookup buffer is empty, so that a
-lookup left over from back-pressure does not make later lookups wait for the
-fills that follow.
+``lkp_ready`` is low in a cycle that begins with two lookups waiting in the
+lookup buffer, during reset, and in the two cycles that a fill reserves
+(below). In the cycle of a fill's second slot it is high only when the lookup
+buffer is empty, so that a lookup left over from back-pressure does not make
+later lookups wait for the fills that follow. ``lkp_valid`` and ``lkp_addr``
+may change or fall while ``lkp_ready`` is low.
 
 Miss
 ~~~~
@@ -512,8 +516,9 @@ SCAN and the output queue, and cancels their pending responses. A response or
 a rename transfer presented in the flush cycle itself still completes normally
 at that edge. A lookup in COMPARE at the flush edge does not update the
 pseudo-LRU, while one that had already left COMPARE has updated it. A lookup
-transferred at the flush edge is kept as the first of the new path. Tags, valid bits, pseudo-LRU, the fill buffer and a fill in
-flight are not affected.
+transferred at the flush edge is kept as the first of the new path, unless a
+miss response is presented in that cycle. Tags, valid bits, pseudo-LRU, the
+fill buffer and a fill in flight are not affected.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -529,15 +534,19 @@ Fill
 ~~~~
 
 A fill transfer places the line in the fill buffer (``FILL_DEPTH`` lines).
-``fill_ready`` is low when the buffer could overflow and during reset. Fills
-are written in the order they were accepted.
+``fill_ready`` is low during reset and in a cycle that begins with
+``FILL_DEPTH`` fills accepted and not yet written. Fills are written in the
+order they were accepted.
 
 A fill takes two consecutive TAG slots. The block reserves them one cycle
-ahead: ``lkp_ready`` is held low in the cycle before the first slot and in the
-first slot, so that no lookup accepted without back-pressure ever waits for a
-fill. After each fill, the TAG slot that follows is given to a lookup if one
-was accepted in the cycle before it. A stream of fills therefore leaves one
-lookup slot in three, and a stream of lookups never holds a waiting fill back.
+ahead: ``lkp_ready`` is held low in the cycle before the first slot (the
+reserve cycle) and in the first slot, so that no lookup accepted without
+back-pressure ever waits for a fill. A fill's reserve cycle is the cycle after
+its transfer, or the cycle after the previous fill's second slot if that is
+later, and its two slots follow at once. After each fill, the TAG slot that
+follows goes to the oldest waiting lookup, if the issue rule (Back-pressure)
+lets its tag read go. A stream of fills therefore leaves one lookup slot in
+three, and a stream of lookups never holds a waiting fill back.
 
 In its first slot the fill reads the set's tags like a lookup. In COMPARE it
 picks the way:
@@ -607,6 +616,10 @@ Meetings of requests
        of CTRL or INVALIDATE see the old value. The order relative to
        traffic near the access is otherwise free, because the edge depends on
        the crossing.
+   * - Write of CTRL bit 0 and lookups
+     - A lookup in COMPARE at the edge that performs the write uses the old
+       value of bit 0, and one whose COMPARE cycle follows that edge uses the
+       new one.
    * - Write of CTRL bit 3 and events
      - An event that happens at or before the edge that performs the write
        follows the old value of the bit, and a later event the new one. An
@@ -626,11 +639,13 @@ Reset
 buffer and output queue are emptied, and the valid bits, pseudo-LRU trees,
 counters and CTRL are cleared. The macros keep their contents, which is
 harmless because every line is invalid. ``lkp_ready``, ``fill_ready`` and
-``ren_valid`` are flops cleared at the first edge that samples ``rst_n`` low,
-and set again no earlier than the first edge that samples it high. A handshake
-that completes at that first reset edge is void on both sides, because the
-neighbours share the reset. A lookup or fill offered in the first cycle after
-``rst_n`` rises is accepted at the next edge at which its ready is high.
+``ren_valid`` are flops cleared at the first edge that samples ``rst_n`` low.
+``lkp_ready`` and ``fill_ready`` are set again at the first edge that samples
+it high, and ``ren_valid`` rises with the first line delivered after the
+reset. A handshake that completes at that first reset edge is void on both
+sides, because the neighbours share the reset. A lookup or fill offered in
+the first cycle after ``rst_n`` rises is accepted at the next edge at which
+its ready is high.
 
 ``apb_rst_n`` alone resets the APB side of the register crossing. The cache,
 CTRL and the counters are not affected. An access interrupted by an APB reset
@@ -661,7 +676,9 @@ Registers
      - CTRL
      - RW
      - 0
-     - Bit 0 LOOKUP_DISABLE: every lookup misses while set. Bit 1
+     - Bit 0 LOOKUP_DISABLE: every lookup whose COMPARE cycle follows the
+       edge that performs a write setting it misses, until it is cleared
+       (Meetings of requests). Bit 1
        MOVE_ELIM_DISABLE and bit 2 ZERO_IDIOM_DISABLE (release 1.1 on): no
        move is eliminated, or no zero idiom is tagged, in a line whose
        hit-response cycle ends after the edge that performs the write
@@ -699,7 +716,7 @@ Registers
      - FLUSH_COUNT
      - RW
      - 0
-     - Edges with ``lkp_flush`` high, outside reset
+     - Edges with ``lkp_flush`` high
    * - ``0x024``
      - LINE_COUNT
      - RW
@@ -712,9 +729,10 @@ Registers
      - Ops transferred to rename (``ren_last`` + 1 per line)
 
 Counters are 32 bits and wrap. An event is counted at the edge after the one
-at which it happens. A write loads the written value, and an event counted at
-the edge that performs the write is lost. Writes to ID are ignored with an
-OKAY response. An access to any other offset ends with ``apb_pslverr`` = 1 and
+at which it happens. An event at an edge that samples ``rst_n`` low is not
+counted. A write loads the written value, and an event counted at the edge
+that performs the write is lost. Writes to ID are ignored with an OKAY
+response. An access to any other offset ends with ``apb_pslverr`` = 1 and
 no effect, and reads return zero.
 
 APB crossing
@@ -726,8 +744,9 @@ edge, holds the read data and the response, and raises an acknowledge level
 that is synchronized back. The APB side then completes the access with
 ``apb_pready`` = 1 and drops the request, and the ``clk`` side drops the
 acknowledge once it sees the request low. The request rises at the edge that
-ends the setup phase, so an access takes the setup cycle and about four access
-cycles, and the next one waits for the acknowledge to fall.
+ends the setup phase, so an access spaced as in Defeature bits takes the setup
+cycle and four access cycles, and the next one waits for the acknowledge to
+fall.
 
 A core reset is seen by every APB access that it meets:
 

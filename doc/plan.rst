@@ -200,8 +200,9 @@ the macro's free second slot, together with the eight op macros and the
 immediate macro of that way. The valid bit is set and the way becomes the most
 recently used. Lookups do not search the fill buffer.
 
-When fills and lookups both wait, the TAG slot after each fill goes to a
-lookup accepted in the cycle before it, so a stream of fills leaves one lookup
+When fills and lookups both wait, the TAG slot that follows each fill goes to
+the oldest waiting lookup, if the issue rule (Interface of the micro-op cache,
+Back-pressure) lets its tag read go, so a stream of fills leaves one lookup
 slot in three. ``fill_ready`` throttles the decoders. A flash invalidate
 empties the fill buffer and cancels a fill whose write has not happened.
 
