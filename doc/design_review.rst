@@ -10,6 +10,7 @@ second review of the revised plan, and both changed the interface. Findings
 review of the release 1.2 plan, findings 31 to 35 from the review of the
 release 1.3 plan, findings 36 to 38 from the review of the release 1.4 plan
 and findings 39 to 43 from the review of the release 1.5 plan, all below.
+The back-to-back case of finding 9 was added with release 1.6.
 
 Every fix stands in Micro-op cache plan or in Interface of the micro-op cache.
 Tests are testbench runs selected by the plusarg ``test`` and are described in
@@ -104,13 +105,20 @@ made yet are marked so, and their results will be recorded in runs/.
      - An APB write is held in the crossing while ``rst_n`` pulses low for two
        ``clk`` cycles between two ``apb_clk`` edges. The write is then either
        performed after the reset or erased by it, and answered OKAY in both
-       cases.
+       cases. Back to back, a write whose request is held back by the
+       previous acknowledge, with a 2-cycle core reset at the first or second
+       ``clk`` edge after the end of the setup phase, is performed after the
+       reset with OKAY.
      - medium
      - The ``clk`` side keeps a flag that the core reset sets and that clears
        once the request is seen low. A request that finds the flag set ends
-       with PSLVERR and is not performed.
+       with PSLVERR and is not performed. From release 1.6 an open level,
+       high from the end of the setup phase until the access completes, also
+       keeps the flag, so a request held back still finds it.
      - ``test=apb`` (core-reset pulses of 1 to 3 cycles at every phase of a
-       read and a write)
+       read and a write, and the back-to-back reset sweep: a write and a read,
+       core resets of 1 to 6 cycles at every ``clk`` edge across the setup and
+       access phases)
    * - 10
      - Turned on its side, a ``fakeram7_64x256`` brings its 521 M4 signal
        pins (0.048 um pitch) onto a horizontal edge, where there is no room

@@ -370,14 +370,16 @@ The edge that performs a write follows from the crossing (APB crossing,
 below). The request rises at the ``apb_clk`` edge that ends the setup phase,
 and the first ``clk`` edge after it is the first edge at which the
 synchronizer can sample it. A ``clk`` edge at the same instant does not
-count as after it. The write is performed at the third ``clk`` edge
-after the end of the setup phase, or at the fourth when the first synchronizer
-stage does not resolve to the new level at the first. This count holds for
-an access whose setup phase ends three or more ``apb_clk`` cycles after the
+count as after it. The write is performed at the third ``clk`` edge after the
+end of the setup phase, or at the fourth when the first synchronizer stage
+does not resolve to the new level at the first. This count holds for an
+access whose setup phase ends three or more ``apb_clk`` cycles after the
 previous access completed and after ``apb_rst_n`` rose. An earlier access
-waits for the previous acknowledge to fall, its request rises at a later edge
-that the ports do not show, and its lines from the end of the setup phase to
-``apb_pready`` may follow either value. So for a write that is performed:
+waits for the previous acknowledge to fall, or for the wait after an APB
+reset, so its request rises and the write is performed at a later edge that
+the ports do not show, before ``apb_pready`` rises. Its lines from the end of
+the setup phase to ``apb_pready`` may follow either value. So for a write that
+is performed:
 
 * a line whose hit-response cycle ends at or before the third ``clk`` edge
   after the end of the setup phase keeps the old value;
@@ -424,9 +426,9 @@ write of CTRL:
   event that happens at the next edge or later is counted.
 * A write that leaves the bit as it was changes nothing in the counting.
 
-The edge that performs the write is the third or the fourth ``clk`` edge after
-the end of the setup phase (Defeature bits, and APB crossing, below, with the
-same conditions on the access). Counting edges from there:
+The edge that performs the write is counted as in Defeature bits. For a
+write spaced as stated there, counting ``clk`` edges from the end of the setup
+phase:
 
 * For a write that sets the bit, an event that happens at or before the
   third edge is counted, one at the fourth edge may or may not be counted,
@@ -446,9 +448,10 @@ counter counts on from the value that it holds.
 A core reset clears the bit, as it clears the other CTRL bits and the
 counters, so an event that happens at the first edge after ``rst_n`` rises is
 counted. An APB reset alone leaves the bit and the counters as they are. A
-write of CTRL that ends with ``apb_pslverr`` = 1 under a core reset is not
-performed and leaves the bit; a write cut off by an APB reset may or may not
-have been performed, and a read of CTRL shows which.
+write of CTRL that ends with ``apb_pslverr`` = 1 under a core reset (APB
+crossing) is not performed and leaves the bit. A write cut off by an APB
+reset may or may not have been performed (Defeature bits), and a read of CTRL
+shows which.
 
 Revisions
 ~~~~~~~~~
@@ -650,9 +653,9 @@ its ready is high.
 ``apb_rst_n`` alone resets the APB side of the register crossing. The cache,
 CTRL and the counters are not affected. An access interrupted by an APB reset
 may or may not be performed. After an APB reset the slave waits three
-``apb_clk`` cycles and then for the acknowledge to be low before it performs
-the next access, because the acknowledge of a request dropped by the reset may
-still be on its way back.
+``apb_clk`` cycles and then for the acknowledge to be low before it raises
+the next request, because the acknowledge of a request dropped by the reset
+may still be on its way back.
 
 Registers
 ---------
@@ -738,35 +741,66 @@ no effect, and reads return zero.
 APB crossing
 ~~~~~~~~~~~~
 
-Registers live in the ``clk`` domain. An access raises a request level
-that is synchronized into ``clk``. The ``clk`` side performs the access at one
-edge, holds the read data and the response, and raises an acknowledge level
-that is synchronized back. The APB side then completes the access with
-``apb_pready`` = 1 and drops the request, and the ``clk`` side drops the
-acknowledge once it sees the request low. The request rises at the edge that
-ends the setup phase, so an access spaced as in Defeature bits takes the setup
-cycle and four access cycles, and the next one waits for the acknowledge to
-fall.
+Registers live in the ``clk`` domain. Three levels cross between the clocks,
+each through a two-flop synchronizer: the request and the open level into
+``clk``, and the acknowledge back. The open level is high from the ``apb_clk``
+edge that ends the setup phase until the access completes. The request rises
+at the same edge when the crossing is idle, and otherwise once the previous
+acknowledge has fallen and the wait after an APB reset (Reset) has passed.
+The ``clk`` side performs the access at one edge, holds the read data and the
+response, and raises the acknowledge. The APB side then completes the access
+with ``apb_pready`` = 1 and drops the request and the open level, and the
+``clk`` side drops the acknowledge once it sees the request low. An access
+spaced as in Defeature bits takes the setup cycle and four access cycles, and
+the next one waits for the acknowledge to fall.
 
 A core reset is seen by every APB access that it meets:
 
 * While ``rst_n`` is low, the ``clk`` side answers a request with an error and
   performs nothing.
-* The reset also sets a flag that is cleared only once the ``clk`` side sees
-  the request low, and no earlier than two cycles after ``rst_n`` rises, so
-  that a request still inside the synchronizer is not mistaken for an idle
-  one. A request that finds the flag set is answered with an error and not
-  performed. This catches a core reset too short for ``apb_clk`` to sample.
-  A request that rises within about three ``clk`` cycles after a reset ends
-  can therefore also end with an error.
-* An access that the ``clk`` side had performed before the reset began ends
-  with OKAY, and the reset then clears its effect like any other register
-  state.
+* The reset also sets a flag, which is cleared at the first edge that finds
+  the synchronized request and open level both low, and no earlier than the
+  third edge that samples ``rst_n`` high, so that a level still inside its
+  synchronizer is not mistaken for an idle one. A request that finds the flag
+  set is answered with an error and not performed. This catches a core reset
+  too short for ``apb_clk`` to sample, and one that ends while the request is
+  still held back.
+
+Whether a core reset reaches an access depends on the ``clk`` edges that
+sample ``rst_n`` low, counted from the ``apb_clk`` edge that ends the setup
+phase. c1 is the first ``clk`` edge after it and c0 the last one at or before
+it, with an edge at the same instant taken as in Defeature bits. P is the
+edge that performs the access, which Defeature bits counts: the third or
+fourth edge after the end of the setup phase for a spaced access, and a later
+one that the ports do not show for an earlier access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``rst_n`` sampled low
+     - Outcome of the access
+   * - At any edge from c1 to P
+     - Ends with ``apb_pslverr`` = 1 and is not performed
+   * - At c0 and at no later edge
+     - Either ends so, or is performed after the reset and ends OKAY,
+       because a synchronizer's first stage may resolve the new level one
+       edge late
+   * - Only before c0
+     - Not affected
+   * - Only after P
+     - Performed before the reset, and ends OKAY. The reset clears its
+       effect like other register state, and a read returns the value read
+       before the reset
 
 So a write whose access phase overlaps a core reset never survives it, and a
 read whose access phase overlaps one returns either an error or a value read
-before the reset. A core reset that begins and ends within the setup phase,
-before the request rises, is not seen by that access.
+before the reset.
+
+The open level exists from release 1.6. In earlier releases the flag is kept
+by the request alone, so an access whose request is held back can be
+performed after a core reset that ends before the request rises, and then
+ends OKAY.
 
 A write of INVALIDATE clears the valid bits at the edge after the one that
 performs the write.

@@ -321,9 +321,10 @@ reset. The outcome of each reset alone, and the error flag that catches a
 core reset too short for ``apb_clk`` to sample, are specified in Interface of
 the micro-op cache, Reset and APB crossing.
 
-The only crossing is the APB register interface (a request and an acknowledge
-level, each through a two-flop synchronizer). Full scan uses 16 chains
-stitched by placement, with the ``apb_clk`` flops on a chain of their own.
+The only crossing is the APB register interface. A request and an open level
+enter ``clk`` and an acknowledge level returns, each through a two-flop
+synchronizer. Full scan uses 16 chains stitched by placement, with the
+``apb_clk`` flops on a chain of their own.
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for
 hold, with 5% OCV, 35 ps setup and 8 ps hold uncertainty.
@@ -988,7 +989,9 @@ plusarg ``test``.
        edge, an access in the first cycle after each reset ends
    * - ``apb``
      - Registers, errors, core-reset pulses of 1 to 3 cycles at every phase of
-       an access
+       an access. From release 1.6 also the back-to-back reset sweep: a write
+       and a read, core resets of 1 to 6 cycles at every ``clk`` edge across
+       the setup and access phases
    * - ``scan``
      - Directed dependence-scan and recognizer cases
    * - ``miss_flush``
