@@ -797,10 +797,5 @@ So a write whose access phase overlaps a core reset never survives it, and a
 read whose access phase overlaps one returns either an error or a value read
 before the reset.
 
-The open level exists from release 1.6. In earlier releases the flag is kept
-by the request alone, so an access whose request is held back can be
-performed after a core reset that ends before the request rises, and then
-ends OKAY.
-
 A write of INVALIDATE clears the valid bits at the edge after the one that
 performs the write.

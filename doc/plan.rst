@@ -1072,8 +1072,9 @@ reference that the proof builds from the RTL holds these and no others:
      - The index's top bit is a constant 1, so the index lies between 3
        and 6
    * - ``uoc_apb_registers``
-     - ``request``, ``lookup_disable``, and from release 1.1
-       ``move_elim_disable`` and ``zero_idiom_disable``
+     - ``request``, ``lookup_disable``, from release 1.1
+       ``move_elim_disable`` and ``zero_idiom_disable``, from release 1.3
+       ``count_freeze`` and from release 1.6 ``access_open``
      - Each if/else chain becomes a select whose default arm is x
      - That arm is taken only when no branch loads the register, and the
        register then keeps its value
