@@ -1,4 +1,4 @@
-# RELEASE 1.4: 1.0 GHZ SPEED GRADE, SHIFT MODE
+# 1.0 GHZ SPEED GRADE, SHIFT MODE
 # The 850 MHz part's constraints with the 1.0 GHz figures of the grade table
 # (constraints/uoc_grades.tcl), so that both grades come from one source.
 set UOC_GRADE 1ghz

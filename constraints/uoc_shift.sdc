@@ -74,11 +74,12 @@ set_output_delay {*}$apb -max 4000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # CROSSINGS
-# The APB request, its held access fields and the acknowledge cross between clk and apb_clk, which
-# are asynchronous. Each is bounded to one clk period from its source register, clock latency
-# left out, so that the receiving side samples a settled value: the request and acknowledge at
-# their synchronizers' first stages, the access fields and the response two or more edges after
-# they last changed. Hold between asynchronous clocks means nothing and is left out.
+# The APB request, the open level, the held access fields and the acknowledge cross between clk
+# and apb_clk, which are asynchronous. Each is bounded to one clk period from its source register,
+# clock latency left out, so that the receiving side samples a settled value: the request, the
+# open level and the acknowledge at their synchronizers' first stages, the access fields and the
+# response two or more edges after they last changed. Hold between asynchronous clocks means
+# nothing and is left out.
 set request [get_cells {u_apb_registers.request$*}]
 set request_first [get_cells {u_apb_registers.u_sync_request.first_stage$*}]
 set acknowledge [get_cells {u_apb_registers.acknowledge$*}]
@@ -102,3 +103,14 @@ set_false_path -hold -from $access -to [get_clocks clk]
 set_max_delay $crossing_ps -ignore_clock_latency -from $response -to [get_clocks apb_clk]
 # Response, held by clk while the acknowledge is high and read by apb_clk after the synchronizer
 set_false_path -hold -from $response -to [get_clocks apb_clk]
+
+# The open level and its synchronizer stand in the RTL from release 1.6 on, and the constraints of
+# the earlier releases' netlists find no such register.
+set open [get_cells -quiet {u_apb_registers.access_open$*}]
+if {[llength $open] > 0} {
+    set open_first [get_cells {u_apb_registers.u_sync_open.first_stage$*}]
+    # Open level into the clk side, through its synchronizer
+    set_max_delay $crossing_ps -ignore_clock_latency -from $open -to $open_first
+    # Open level into the clk side, through its synchronizer
+    set_false_path -hold -from $open -to $open_first
+}
