@@ -48,11 +48,13 @@ def def_facts(path):
                 section = words[0]
             elif words[0] == "END":
                 section = None
-            elif section == "NETS" and words[0] == "-":
-                nets.add(words[1].replace("\\", ""))
+            elif section == "NETS":
+                if words[0] == "-":
+                    nets.add(words[1].replace("\\", ""))
                 # The router lists the supply pins of a few held cells under NETS too, and the
-                # sign-off copy keeps them under SPECIALNETS alone, so signal nets are counted.
-                if "USE POWER" in line or "USE GROUND" in line:
+                # sign-off copy keeps them under SPECIALNETS alone, so signal nets are counted. A
+                # long pin list puts the net's USE on a line of its own.
+                if "+ USE POWER" in line or "+ USE GROUND" in line:
                     facts["NETS"] -= 1
     return facts, nets
 
