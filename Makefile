@@ -4,6 +4,8 @@ ECO := defeature
 ECO_BUILD := build/$(ECO)
 R13 := counter_freeze
 R13_BUILD := build/$(R13)
+R16 := crossing_reset
+R16_BUILD := build/$(R16)
 FILL_DEPTH ?= 3
 CLOCK_GATING ?= 1
 CLOCK_GATE_BITS ?= 32
@@ -31,19 +33,24 @@ R12 := clock_power
 R12_BUILD := build/$(R12)
 R12_FLOW := flow/$(R12)
 
-# RELEASE 1.4
-# Release 1.3's function laid out again at 1.0 GHz in a build folder of its own, from release
-# 1.3's patched RTL. Its stages are release 1.2's, and flow/uoc_1ghz/settings.tcl, which the
-# release 1.2 settings source last when GRADE_SETTINGS names it, holds what the grade changes:
-# thresholds, margins and repair. A stage script in flow/uoc_1ghz stands before release 1.2's.
+# RELEASE 1.6
+# Release 1.3's function with the crossing mend, from release 1.6's patched RTL, in three parts.
+# The 850 MHz part is laid out in $(R16_BUILD) with release 1.2's stages and settings, and
+# flow/crossing_reset/settings.tcl, which they source last, holds what it changes.
+R16_FLOW := flow/$(R16)
+
+# 1.0 GHZ PART
+# Its stages are release 1.2's, and flow/uoc_1ghz/settings.tcl, which the release 1.2 settings
+# source last when GRADE_SETTINGS names it, holds what the grade changes: thresholds, margins and
+# repair. A stage script in flow/uoc_1ghz stands before release 1.2's.
 R14 := uoc_1ghz
 R14_BUILD := build/$(R14)
 R14_FLOW := flow/$(R14)
-# RELEASE 1.5
-# Release 1.3's function at 850 MHz laid out again in a smaller outline, from release 1.3's patched
-# RTL. Its stages are release 1.2's, and flow/uoc_compact/settings.tcl, which the release 1.2
-# settings and spare settings source last when GRADE_SETTINGS names it, holds every figure that
-# the compact part changes.
+
+# COMPACT PART
+# The 850 MHz function in a smaller outline. Its stages are release 1.2's, and
+# flow/uoc_compact/settings.tcl, which the release 1.2 settings and spare settings source last when
+# GRADE_SETTINGS names it, holds every figure that the compact part changes.
 RC := uoc_compact
 RC_BUILD := build/$(RC)
 RC_FLOW := flow/$(RC)
@@ -56,8 +63,18 @@ export RELEASE_HOOKS := tools/clock_power_hooks.tcl
 DETAIL_FROM := $(if $(wildcard $(R12_FLOW)/spares.tcl),9_spares,9_stitch)
 CLOCK_MAX_INSERTION := 300
 HOLD_AREA_MAX_PERCENT := 7
+else ifeq ($(BUILD),$(R16_BUILD))
+RTL_FILES := $(patsubst rtl/%,$(R16_BUILD)/source/rtl/%,$(RTL_FILES))
+stage_script = $(or $(wildcard $(R12_FLOW)/$(1).tcl),flow/$(1).tcl)
+STAGE_SETTINGS := $(R12_FLOW)/settings.tcl $(R12_FLOW)/settings_spares.tcl $(R16_FLOW)/settings.tcl
+R12_BACK_END := $(R12_FLOW)/settings_back.tcl tools/clock_power_hooks.tcl
+export RELEASE_HOOKS := tools/clock_power_hooks.tcl
+export GRADE_SETTINGS := $(R16_FLOW)/settings.tcl
+DETAIL_FROM := 9_spares
+CLOCK_MAX_INSERTION := 350
+HOLD_AREA_MAX_PERCENT := 10
 else ifeq ($(BUILD),$(R14_BUILD))
-RTL_FILES := $(patsubst rtl/%,$(R13_BUILD)/source/rtl/%,$(RTL_FILES))
+RTL_FILES := $(patsubst rtl/%,$(R16_BUILD)/source/rtl/%,$(RTL_FILES))
 stage_script = $(or $(wildcard $(R14_FLOW)/$(1).tcl),$(wildcard $(R12_FLOW)/$(1).tcl),flow/$(1).tcl)
 STAGE_SETTINGS := $(R12_FLOW)/settings.tcl $(R12_FLOW)/settings_spares.tcl $(R14_FLOW)/settings.tcl
 R12_BACK_END := $(R12_FLOW)/settings_back.tcl tools/clock_power_hooks.tcl
@@ -69,7 +86,7 @@ DETAIL_FROM := 9_spares
 CLOCK_MAX_INSERTION := 350
 HOLD_AREA_MAX_PERCENT := 10
 else ifeq ($(BUILD),$(RC_BUILD))
-RTL_FILES := $(patsubst rtl/%,$(R13_BUILD)/source/rtl/%,$(RTL_FILES))
+RTL_FILES := $(patsubst rtl/%,$(R16_BUILD)/source/rtl/%,$(RTL_FILES))
 stage_script = $(or $(wildcard $(R12_FLOW)/$(1).tcl),flow/$(1).tcl)
 STAGE_SETTINGS := $(R12_FLOW)/settings.tcl $(R12_FLOW)/settings_spares.tcl $(RC_FLOW)/settings.tcl
 R12_BACK_END := $(R12_FLOW)/settings_back.tcl tools/clock_power_hooks.tcl
@@ -488,23 +505,25 @@ flow-ci: timing check-floorplan check-floorplan-fault
 # Both always run, and a failure of either fails the target: the misses are the next work.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
-# Release 1.0 first, then the ECO of release 1.1 on its database, then release 1.2, then the
-# metal-only ECO of release 1.3 on release 1.2's database, each with the sign-off command and the
-# project's scripts. SIGNOFF_ARGS passes options to the sign-off command, such as --release or
-# --record; RELEASE_1_0_ARGS, ECO_SIGNOFF_ARGS, R12_SIGNOFF_ARGS and R13_SIGNOFF_ARGS set them for
-# one run alone.
+# Release 1.0 first, then the ECO of release 1.1 on its database, then release 1.2, then the three
+# parts of release 1.6, each with the sign-off command and the project's scripts. Release 1.3's
+# metal-only ECO and the layouts of releases 1.4 and 1.5.1 carry the crossing fault that release 1.6
+# mends, so they are no longer built; flow/counter_freeze_eco.mk still holds release 1.3's ECO
+# steps, which run at the commit that the README names. SIGNOFF_ARGS passes options to the
+# sign-off command, such as --release or --record; RELEASE_1_0_ARGS, ECO_SIGNOFF_ARGS,
+# R12_SIGNOFF_ARGS, R16_SIGNOFF_ARGS, R14_SIGNOFF_ARGS and RC_SIGNOFF_ARGS set them for one run
+# alone. Every layout is built first, one after another; the sign-off runs and scripts then go in
+# three lanes side by side (releases 1.0 to 1.2, the 850 MHz and 1.0 GHz parts, and the compact
+# part), each sign-off run on SIGNOFF_CORES cores, and each lane's output is printed when all have
+# ended.
 SIGNOFF_ARGS ?=
 RELEASE_1_0_ARGS ?= $(SIGNOFF_ARGS)
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-# Release 1.4 at 1.0 GHz follows, with R14_SIGNOFF_ARGS for its run alone, and the compact part of
-# release 1.5 last, with RC_SIGNOFF_ARGS. Every layout is built first, one after another; the
-# sign-off runs and scripts then go in three lanes side by side (releases 1.0 to 1.2, releases 1.3
-# and 1.4, and release 1.5), each sign-off run on SIGNOFF_CORES cores, and each lane's output is
-# printed when all have ended.
 SIGNOFF_CORES ?= 5
 SIGNOFF_LANES := build/signoff/lanes
-signoff: gds committed-views eco clock-power counter-freeze uoc-1ghz uoc-compact
+signoff: gds committed-views eco clock-power crossing-reset uoc-1ghz uoc-compact
 	@mkdir -p $(SIGNOFF_LANES)
+	@rm -f $(SIGNOFF_LANES)/*.log
 	@{ status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(RELEASE_1_0_ARGS) || status=1; \
 	$(MAKE) back-end-checks signoff-scripts POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def \
@@ -513,14 +532,14 @@ signoff: gds committed-views eco clock-power counter-freeze uoc-1ghz uoc-compact
 	$(MAKE) --no-print-directory clock-power-signoff R12_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(R12_SIGNOFF_ARGS)" || status=1; \
 	exit $$status; } > $(SIGNOFF_LANES)/releases_1_0_to_1_2.log 2>&1 & first=$$!; \
 	{ status=0; \
-	$(MAKE) --no-print-directory counter-freeze-signoff R13_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(R13_SIGNOFF_ARGS)" || status=1; \
+	$(MAKE) --no-print-directory crossing-reset-signoff R16_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(R16_SIGNOFF_ARGS)" || status=1; \
 	$(MAKE) --no-print-directory uoc-1ghz-signoff R14_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(R14_SIGNOFF_ARGS)" || status=1; \
-	exit $$status; } > $(SIGNOFF_LANES)/releases_1_3_and_1_4.log 2>&1 & second=$$!; \
+	exit $$status; } > $(SIGNOFF_LANES)/release_1_6_850_and_1ghz.log 2>&1 & second=$$!; \
 	$(MAKE) --no-print-directory uoc-compact-signoff RC_SIGNOFF_ARGS="-j $(SIGNOFF_CORES) $(RC_SIGNOFF_ARGS)" \
-	    > $(SIGNOFF_LANES)/release_1_5.log 2>&1 & third=$$!; \
+	    > $(SIGNOFF_LANES)/release_1_6_compact.log 2>&1 & third=$$!; \
 	status=0; wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
-	cat $(SIGNOFF_LANES)/releases_1_0_to_1_2.log $(SIGNOFF_LANES)/releases_1_3_and_1_4.log \
-	    $(SIGNOFF_LANES)/release_1_5.log; \
+	cat $(SIGNOFF_LANES)/releases_1_0_to_1_2.log $(SIGNOFF_LANES)/release_1_6_850_and_1ghz.log \
+	    $(SIGNOFF_LANES)/release_1_6_compact.log; \
 	grep -h "^SIGNOFF " $(SIGNOFF_LANES)/*.log; exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -536,7 +555,7 @@ include flow/views.mk
 include flow/eco.mk
 include flow/clock_power.mk
 include flow/counter_freeze.mk
-include flow/counter_freeze_eco.mk
+include flow/crossing_reset.mk
 include flow/spares.mk
 include flow/uoc_1ghz.mk
 include flow/uoc_compact.mk

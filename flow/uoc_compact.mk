@@ -1,6 +1,6 @@
-# RELEASE 1.5: COMPACT PART
-# Release 1.3's function at 850 MHz laid out again in a smaller outline, as an inner make with
-# BUILD=$(RC_BUILD), after release 1.3's patched copy of the sources is made. The stages are
+# COMPACT PART
+# Release 1.6's function at 850 MHz laid out in a smaller outline, as an inner make with
+# BUILD=$(RC_BUILD), after release 1.6's patched copy of the sources is made. The stages are
 # release 1.2's; the compact part's figures stand in flow/uoc_compact/settings.tcl.
 .PHONY: uoc-compact uoc-compact-synth uoc-compact-place uoc-compact-trial
 RC_SIGNOFF_OUT := build/signoff/$(RC)
@@ -8,26 +8,26 @@ RC_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ifneq ($(BUILD),$(RC_BUILD))
 RC_MAKE = $(MAKE) --no-print-directory BUILD=$(RC_BUILD)
 
-uoc-compact-synth: counter-freeze-source
+uoc-compact-synth: crossing-reset-source
 	@$(RC_MAKE) synth
 
-uoc-compact-place: counter-freeze-source
+uoc-compact-place: crossing-reset-source
 	@$(RC_MAKE) timing
 
-uoc-compact: counter-freeze-source
+uoc-compact: crossing-reset-source
 	@$(RC_MAKE) gds
 
-# Release 1.5's part of continuous integration: the flow through detailed placement with the
+# The compact part's share of continuous integration: the flow through detailed placement with the
 # floorplan check and its faults, and equivalence of the placed netlist.
 .PHONY: uoc-compact-ci uoc-compact-signoff uoc-compact-scripts
-uoc-compact-ci: counter-freeze-source
+uoc-compact-ci: crossing-reset-source
 	@$(RC_MAKE) timing check-floorplan check-floorplan-fault equiv
 
-# SIGN-OFF OF RELEASE 1.5
+# SIGN-OFF OF THE COMPACT PART
 # The parasitics check alone first, in a folder of its own, since the timing models that
 # [[rebuilt]] holds are built from its extraction. Then the whole sign-off run and every project
-# script on the compact layout, each run even where one fails. The gate check of release 1.3's
-# RTL writes to a folder of its own, since make signoff runs release 1.3's beside it.
+# script on the compact layout, each run even where one fails. The gate check of release 1.6's
+# RTL writes to a folder of its own, since make signoff runs the 850 MHz part's beside it.
 RC_PARASITICS_OUT := build/signoff/$(RC)_parasitics
 uoc-compact-signoff: uoc-compact
 	@$(RC_MAKE) committed-views
@@ -39,14 +39,14 @@ uoc-compact-signoff: uoc-compact
 	$(MAKE) --no-print-directory uoc-compact-scripts || status=1; \
 	exit $$status
 
-uoc-compact-scripts: counter-freeze-source
+uoc-compact-scripts: crossing-reset-source
 	@status=0; \
 	$(RC_MAKE) -k back-end-checks back-end-checks-fault scan-shift reset-check power-ratio vt-mix check-floorplan \
 	    check-floorplan-fault spare-check spare-check-fault \
-	    RTL_FILES="$(R13_RTL)" RESET_TB=$(R13_SOURCE)/tb/reset_check_tb.sv \
+	    RTL_FILES="$(R16_RTL)" RESET_TB=$(R16_SOURCE)/tb/reset_check_tb.sv \
 	    POWER_NETLIST=$(RC_BUILD)/final.v POWER_DEF=$(RC_BUILD)/final.def \
 	    POWER_SPEF=$(RC_SIGNOFF_OUT)/parasitics/TT.spef SIM_NETLIST=$(RC_BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory -k counter-freeze-gate-check GATE_DIR=$(RC_BUILD)/gatechk || status=1; \
+	$(MAKE) --no-print-directory -k crossing-reset-gate-check GATE_DIR=$(RC_BUILD)/gatechk || status=1; \
 	exit $$status
 
 # CORRELATION
@@ -81,7 +81,7 @@ uoc-compact-correlation: uoc-compact
 # report and a map of it from the route guides, timing on the global routes at SS and FF, and the
 # placement picture. Detailed routing follows in the route stage only once the trial shows no
 # overflow.
-uoc-compact-trial: counter-freeze-source
+uoc-compact-trial: crossing-reset-source
 	@$(RC_MAKE) cts picture $(RC_BUILD)/reports/trial/global_route.rpt
 else
 $(BUILD)/reports/trial/global_route.rpt: $(BUILD)/11_cts.odb $(RC_FLOW)/trial_route.tcl scripts/congestion_map.py $(BACK_END) $(R12_BACK_END) \

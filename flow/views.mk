@@ -9,7 +9,7 @@ VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
 VIEWS_SIGNOFF_OUT ?= build/signoff/$(DESIGN)$(if $(filter $(BUILD),$(ECO_BUILD)),_$(ECO))$(if $(filter $(BUILD),$(R12_BUILD)),_$(R12))$(if \
-    $(filter $(BUILD),$(R13_BUILD)),_$(R13))$(if $(filter $(BUILD),$(R14_BUILD)),_1ghz)$(if \
+    $(filter $(BUILD),$(R13_BUILD)),_$(R13))$(if $(filter $(BUILD),$(R16_BUILD)),_$(R16))$(if $(filter $(BUILD),$(R14_BUILD)),_1ghz)$(if \
     $(filter $(BUILD),$(RC_BUILD)),_compact)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(DESIGN)_clock.rpt
@@ -42,15 +42,14 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_p
     $(VIEWS)/$(DESIGN)_clock.rpt
 block-views: $(VIEW_FILES)
 
-# The views of a release come from its layout. make views builds the three parts that are handed
-# off: the 850 MHz part from the release 1.3 layout, the 1.0 GHz part from the release 1.4 layout
-# and the compact part from the release 1.5 layout. VIEWS_FROM names one layout instead:
-# build/uoc_compact, build/uoc_1ghz, build/counter_freeze, build/clock_power for release 1.2,
-# build/defeature for release 1.1 or build/uoc for release 1.0.
+# The views of a release come from its layout. make views builds the three parts of release 1.6
+# that are handed off: the 850 MHz part, the 1.0 GHz part and the compact part. VIEWS_FROM names
+# one layout instead: build/crossing_reset, build/uoc_1ghz, build/uoc_compact, build/clock_power
+# for release 1.2, build/defeature for release 1.1 or build/uoc for release 1.0.
 ifdef VIEWS_FROM
 VIEWS_PARTS := $(VIEWS_FROM)
 else
-VIEWS_PARTS := $(R13_BUILD) $(R14_BUILD) $(RC_BUILD)
+VIEWS_PARTS := $(R16_BUILD) $(R14_BUILD) $(RC_BUILD)
 endif
 ifneq ($(filter $(BUILD),$(VIEWS_PARTS)),)
 views views-update views-check views-fault views-sweep: %: block-%

@@ -1,8 +1,8 @@
 include = "signoff/uoc_1ghz.limits.toml"
 design = "signoff/uoc_1ghz_design.json"
 
-# Release 1.4: release 1.3's function laid out again from synthesis at 1.0 GHz (1,000 ps), inside
-# release 1.3's outline, pins, pin order and top supply mesh. The constraints are the 850 MHz
+# 1.0 GHz part of release 1.6: release 1.6's function laid out from synthesis at 1.0 GHz (1,000 ps),
+# inside the 850 MHz part's outline, pins, pin order and top supply mesh. The constraints are the 850 MHz
 # part's files with the 1.0 GHz figures (constraints/uoc_grades.tcl), chosen by UOC_GRADE.
 [files]
 synth = "build/uoc_1ghz/synth/uoc.v"
@@ -119,8 +119,8 @@ reason = "registers are word-aligned, so the byte offset is ignored, and the sla
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_registers.request", "u_apb_registers.acknowledge"]
-reason = "four-phase request and acknowledge levels between apb_clk and clk, each through a two-flop synchronizer"
+from = ["u_apb_registers.request", "u_apb_registers.access_open", "u_apb_registers.acknowledge"]
+reason = "four-phase request and acknowledge levels between apb_clk and clk, and the open level that keeps the core-reset flag from the end of the setup phase, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -170,11 +170,11 @@ committed = "views/uoc_1ghz/uoc_shift_ff.lib"
 built = "build/uoc_1ghz/views/uoc_shift_ff.lib"
 
 # FROZEN
-# The routed database of release 1.3, as make rebuilds it. Pins, their order, the outline and the
-# M8 and M9 supply straps with the vias between them stay, so that the core's supply connections
-# and the footprint do not change. Everything below M8 is laid out again.
+# The routed database of release 1.2, as make rebuilds it, whose pins, pin order, outline and M8
+# and M9 supply straps every 850 MHz release since has kept. Everything below M8 is laid out
+# again, so that the part drops into the same footprint.
 [frozen]
-start = "build/counter_freeze/final.def"
+start = "build/clock_power/final.def"
 keep = ["pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "release 1.4 is release 1.3's function placed and routed again from synthesis at 1,000 ps inside release 1.3's outline, pins, pin order and top supply mesh, so that it drops into the same footprint"
+reason = "the 1.0 GHz part is release 1.6's function placed and routed from synthesis at 1,000 ps inside the 850 MHz part's outline, pins, pin order and top supply mesh, so that it drops into the same footprint"

@@ -1,8 +1,8 @@
 include = "signoff/uoc_compact.limits.toml"
-design = "eco/counter_freeze/design.json"
+design = "eco/crossing_reset/design.json"
 
-# Release 1.5: release 1.3's function at 850 MHz, laid out again from synthesis in the compact
-# part's outline, with pins on the same edges in the same order.
+# Compact part of release 1.6: release 1.6's function at 850 MHz, laid out from synthesis in the
+# compact part's outline, with pins on the same edges in the same order as the 850 MHz part.
 [files]
 synth = "build/uoc_compact/synth/uoc.v"
 def = "build/uoc_compact/final.def"
@@ -112,8 +112,8 @@ reason = "registers are word-aligned, so the byte offset is ignored, and the sla
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_registers.request", "u_apb_registers.acknowledge"]
-reason = "four-phase request and acknowledge levels between apb_clk and clk, each through a two-flop synchronizer"
+from = ["u_apb_registers.request", "u_apb_registers.access_open", "u_apb_registers.acknowledge"]
+reason = "four-phase request and acknowledge levels between apb_clk and clk, and the open level that keeps the core-reset flag from the end of the setup phase, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
