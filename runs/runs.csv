@@ -59,3 +59,14 @@ uoc_compact_151,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,53
 signoff_compact_151,e1306d6+8be6594+919fb17,3,sign-off,23404,23404,7501,206,5353.9,221.2 x 147.4,64.98,76.5,0,14.9,0,0,0
 compact_skew30,e1306d6+8be6594+919fb17,3,detailed route,23404,23404,7501,206,,221.2 x 147.4,,56.0,0,17.0,0,0,0
 signoff_compact_skew30,e1306d6+8be6594+919fb17,3,sign-off,23404,23404,7501,206,,221.2 x 147.4,,57.0,0,16.0,0,,
+crossing_reset_first,e1306d6+8be6594+919fb17+ebcb7dd,3,detailed route,23404,,7504,206,,241.4 x 160.9,,-79.5,-79.5,-19.3,,0,0
+uoc_1ghz_16_first,e1306d6+8be6594+919fb17+ebcb7dd,3,detailed route,23177,,7504,206,,241.4 x 160.9,,41.1,0,16.0,0,0,0
+compact_16_first,e1306d6+8be6594+919fb17+ebcb7dd,3,detailed route,23404,,7504,206,,221.2 x 147.4,,-97.1,-97.1,-9.1,,0,0
+crossing_reset_second,e1306d6+8be6594+919fb17+ebcb7dd,3,detailed route,23404,,7504,206,,241.4 x 160.9,,77.1,0,16.0,0,0,0
+signoff_crossing_reset_second,e1306d6+8be6594+919fb17+ebcb7dd,3,sign-off,23404,,7504,206,,241.4 x 160.9,,98.4,0,7.7,,,
+uoc_1ghz_16,e1306d6+8be6594+919fb17+ebcb7dd,3,detailed route,23177,,7504,206,5329.5,241.4 x 160.9,54.52,8.5,0,16.0,0,0,0
+signoff_1ghz_16,e1306d6+8be6594+919fb17+ebcb7dd,3,sign-off,23177,,7504,206,5329.5,241.4 x 160.9,54.52,14.3,0,10.1,0,0,0
+uoc_compact_16,e1306d6+8be6594+919fb17+ebcb7dd,3,detailed route,23404,,7504,206,5383.5,221.2 x 147.4,65.07,37.6,0,17.1,0,0,0
+signoff_compact_16,e1306d6+8be6594+919fb17+ebcb7dd,3,sign-off,23404,,7504,206,5383.5,221.2 x 147.4,65.07,55.1,0,15.1,0,0,0
+crossing_reset,e1306d6+8be6594+919fb17+ebcb7dd,3,detailed route,23404,,7504,206,5358.5,241.4 x 160.9,54.59,71.9,0,16.0,0,0,0
+signoff_crossing_reset,e1306d6+8be6594+919fb17+ebcb7dd,3,sign-off,23404,,7504,206,5358.5,241.4 x 160.9,54.59,94.7,0,11.4,0,0,0
