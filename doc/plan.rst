@@ -2528,3 +2528,51 @@ the flow through the clock tree and a global route alone, and is recorded in
 Floorplan trial of the compact part (``runs/compact_floorplan.rst``). The full
 runs that followed, and the targets measured on the signed-off layout of run
 ``uoc_compact``, are in Layout of the compact part (``runs/layout_compact.rst``).
+
+Release 1.6: crossing mend
+--------------------------
+
+An APB access whose setup phase follows the previous transfer back to back
+raises its request only once the previous acknowledge has fallen, so the
+core-reset flag of releases 1.0 to 1.5.1 could clear before that request
+arrived. Release 1.6 adds an open level on the APB side, high from the edge
+that ends the setup phase to the completion, which crosses into ``clk``
+through a third two-flop synchronizer and keeps the flag (Interface of the
+micro-op cache, APB crossing, gives the window). Ports, registers, ID
+(0x554F4302) and every latency are release 1.3's. The RTL and testbench
+changes are patches applied after release 1.3's, and the design review's
+finding 9 covers the case.
+
+The block gains three flops: ``access_open`` on ``apb_clk``, which joins chain
+15, and the two synchronizer stages on ``clk``. The constraints bound the open
+level's crossing to one ``clk`` period at its first stage with hold left out,
+as for the request, and apply only where the register exists.
+
+All three parts are laid out again from synthesis on the new RTL, each in its
+own footprint, and signed off again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Part
+     - Build
+     - Settings
+   * - 850 MHz (``uoc``)
+     - ``make crossing-reset``
+     - release 1.2's stages and settings, with the route stage's budget rebase
+       and slew repair after hold repair from the compact part
+       (``flow/crossing_reset/settings.tcl``); pins, pin order, outline and
+       M8 to M9 held to release 1.2's layout
+   * - 1.0 GHz (``uoc_1ghz``)
+     - ``make uoc-1ghz``
+     - release 1.4's, with the same footprint held to release 1.2's layout
+   * - Compact (``uoc_compact``)
+     - ``make uoc-compact``
+     - release 1.5.1's, in its own outline and pins
+
+Every layer below M8 of the 850 MHz part is new, so the part is no longer a
+metal-only change of release 1.2. Releases 1.0 to 1.2 stay built and signed
+off as they are. Release 1.3's metal-only ECO and the layouts of releases 1.4
+and 1.5.1 are no longer built, and their steps run at commit ``f643f67``. The
+runs are recorded in Crossing mend of release 1.6 (``runs/crossing_reset.rst``).
