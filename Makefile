@@ -112,10 +112,12 @@ all: timing check-floorplan
 # CONTENT STAMPS
 # A stage's stamp holds the hash of its inputs and settings, and is rewritten only when that hash
 # changes. A stage then reruns on a change of content, never on a file's date alone.
+# The new hash goes to a file of the shell's own, so that two makes that check the same stamp at
+# once, as the sign-off lanes do with the patched sources, never move each other's file.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+	@new=$@.new.$$$$; { echo '$(1)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 STAMPS := $(BUILD)/stamps
