@@ -7,14 +7,38 @@ the east, and the core's APB bus and scan at the south. It is one flat hard
 block with 20 SRAM macros inside, signed off on its own. Its ports, ordering
 rules and registers are specified in Interface of the micro-op cache, and its
 floorplan and budgets in Micro-op cache plan. These notes give what the core
-around it must provide, for the layout of release 1.3, a metal-only ECO on
-release 1.2's layout signed off in run ``signoff_counter_freeze``. The same
-function also comes as a 1.0 GHz part, release 1.4, in the same footprint, and
-as a compact 850 MHz part, release 1.5, in a smaller outline. Figures are the
-850 MHz part's unless they are marked otherwise. Speed grades gives where the
+around it must provide for release 1.6, which is handed off as three parts of
+one function. The 850 MHz part (level ``uoc``, run
+``signoff_crossing_reset``) is laid out from synthesis inside release 1.2's
+outline, pins, pin order and M8/M9 supply mesh. The 1.0 GHz part (run
+``signoff_1ghz_16``) has the same footprint, and the compact 850 MHz part (run
+``signoff_compact_16``) a smaller outline of its own. Figures are the 850 MHz
+part's unless they are marked otherwise. Speed grades gives where the
 1.0 GHz part differs, and Compact part where the compact part does. Figures
 that rest on the macros' abstract, typical-only views are estimates, and are
 marked so.
+
+Release 1.6 changes, for the integrator:
+
+- The APB crossing keeps its core-reset flag while an access is open, so a
+  back-to-back access can no longer be performed after a core reset that
+  overlapped its access phase (Interface of the micro-op cache, APB
+  crossing). Ports, registers, latency and the ID (0x554F4302) are
+  unchanged, so software cannot tell release 1.6 from release 1.3 by ID.
+- Take the new GDS, netlist, SPEF, clock report and timing models of each
+  part. Every part was laid out again from synthesis.
+- The LEF, pin order, outline and supply straps of both footprints are
+  unchanged, in ``views/`` for the 850 MHz and 1.0 GHz parts and in
+  ``views/uoc_compact/`` for the compact part.
+- The block holds 7,504 flops, three more than release 1.3: one on
+  ``apb_clk`` and two synchronizer stages on ``clk``. Chain 15 holds 83
+  flops, and the chains were stitched again, so the core's scan patterns
+  must come from the release 1.6 netlist of the part (Scan).
+- The core's tree must balance each part to its new flop mean at SS: 319.4 ps
+  for the 850 MHz part (Clocks), 307.4 ps for the 1.0 GHz part (Speed grades)
+  and 307.6 ps for the compact part (Compact part).
+- No spare cell is used in any part, and an ECO takes the spares' sites from
+  the part's own DEF (Spare cells).
 
 Release 1.5 changes, for the integrator:
 
@@ -43,21 +67,10 @@ Release 1.3 changes, for the integrator:
 - CTRL bit 3 (COUNT_FREEZE) stops the seven counters while it is set, so that
   software reads a consistent set, and ID reads 0x554F4302 (Interface of the
   micro-op cache, Counter freeze and Revisions). Software tells releases 1.0
-  to 1.2 (revision 0x01) from release 1.3 (0x02) by ID.
-- The outline, pins, pin order, LEF, supply straps and every cell with its
-  place are release 1.2's. The LEF and pin order rebuilt from the release 1.3
-  layout equal the committed ones byte for byte, and sign-off held the base
-  layers, pins, pin order, outline, clock tree (one new sink) and every shape
-  from V5 up to release 1.2's layout.
-- Only the masks of M1 to M5 and V1 to V4 change. 15 spare cells of release
-  1.2 take the new logic, and 43 nets changed their wiring.
-- Clock insertion is unchanged within 0.2 ps: the latest ``clk`` pin is 303.4
-  ps at SS (303.2 in release 1.2), the flop mean 291.2 ps, with one more flop
-  (7,419 on ``clk``).
-- The freeze flop joins scan chain 4 after LOOKUP_DISABLE, so chain 4 holds
-  495 flops and the core's scan patterns must come from the release 1.3
-  netlist.
-- 2,577 spare cells are left (Spare cells).
+  to 1.2 (revision 0x01) from later releases (0x02) by ID.
+- Release 1.3 was a metal-only ECO on release 1.2's layout, made from 15 of
+  its spare cells. Release 1.6 lays out everything below M8 again, so none of
+  its cell places, spare use or chain order carry over.
 
 Release 1.2 changes, for the integrator:
 
@@ -169,7 +182,8 @@ grid layer must connect to every strap.
 
 The drop analysis assumed current fed at 60 points per rail: on every M9 strap
 at y = 2.62, 42.62, 82.62, 122.62 and 162.62 um, that is every 40 um along it.
-With those points the block's own static drop at full activity was:
+With those points the block's own static drop at full activity in run
+``signoff_crossing_reset`` was:
 
 .. list-table::
    :header-rows: 1
@@ -180,13 +194,13 @@ With those points the block's own static drop at full activity was:
      - Limit
      - Worst point
    * - VDD
-     - 2.29% (16.0 mV)
+     - 1.73% (12.1 mV)
      - 3%
-     - Clock root buffer at the north edge
+     - Delay buffer of the macro clock tree at the north edge
    * - VSS
-     - 2.00% (14.0 mV)
+     - 1.58% (11.1 mV)
      - 3%
-     - Clock root buffer at the north edge
+     - Leaf buffer of the macro clock tree at the north edge
 
 This is the block's share only. The drop of the die's own grid above the
 feed points adds to it and must be budgeted at the die. The macro power in
@@ -212,30 +226,32 @@ between early and late, on the routed and extracted layout:
      - Limit
      - Note
    * - Flops, min / mean / max (ps)
-     - 263.3 / 291.2 / 303.2
-     - 156.0 / 172.5 / 183.0
+     - 302.2 / 319.4 / 332.1
+     - 172.0 / 189.6 / 198.1
      -
-     - 7,418 flops
+     - 7,421 flops
    * - Macro clock pins, min / max (ps)
-     - 256.9 / 264.4
-     - 156.7 / 161.4
+     - 291.2 / 302.8
+     - 176.1 / 182.7
      -
      - 20 pins
    * - Insertion, latest pin (ps)
-     - 303.2
-     - 183.0
+     - 332.1
+     - 198.1
      - 350 at SS
      -
    * - Skew, flops and macro pins (ps)
-     - 46.2
-     - 27.1
+     - 40.8
+     - 26.2
      - 80
      -
 
-The macro clock pins are 27 to 34 ps ahead of the flop mean at SS and 11 to
-16 ps at FF on purpose, because hold at the macro inputs relies on that lead. The macros' Liberty views
-model no clock insertion inside the macro, so arrivals are taken at their
-``clk`` pins. ``apb_clk`` reaches its 82 flops at 99.5 to 100.3 ps at SS.
+The figures are those of the committed clock report (``views/uoc_clock.rpt``).
+The macro clock pins are 16.6 to 28.2 ps ahead of the flop mean at SS and 6.8
+to 13.4 ps at FF on purpose, because hold at the macro inputs relies on that
+lead. The macros' Liberty views model no clock insertion inside the macro, so
+arrivals are taken at their ``clk`` pins. ``apb_clk`` reaches its 83 flops at
+106.6 to 109.6 ps at SS.
 The core's tree balances the block to the mean ``clk`` arrival, and the clock
 report lists every macro pin and the tree's structure.
 
@@ -279,13 +295,10 @@ The standalone constraints of the views give these budgets as numbers, from
 the clock edge at the port, for each mode and corner. Sign-off takes the mean
 arrival at one register near the mean, and the standalone constraints count
 from the register that the sign-off run of the layout used, so they hold
-exactly the budgets that were signed off. For release 1.1
-(``signoff_defeature``) the ``clk`` budgets count from
-``u_output_stage.store_line[1221]`` at SS (early 295.5 ps, late 359.7 ps) and
-``u_output_stage.store_line[157]`` at FF (164.2 ps, 199.0 ps). A session that
-resolves the budgets from the mean by itself may pick another register near
-the mean, whose early and late arrivals can differ from these by a few
-picoseconds.
+exactly the budgets that were signed off. Each corner's file names that
+register in a comment. A session that resolves the budgets from the mean by
+itself may pick another register near the mean, whose early and late arrivals
+can differ by a few picoseconds.
 
 What the neighbours must do
 ---------------------------
@@ -372,24 +385,25 @@ Scan
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``apb_clk``
-     - 82
+     - 83
      - ``scan_in[15]``, ``scan_out[15]``
 
-The chains hold all 7,501 flops (7,500 before release 1.3). The scan flops have only an inverted output,
-so a chain may shift out the complement of what went in, and ``make
-scan-shift`` reports each chain's length and polarity from the netlist. Both clocks
-run at 10 ns in shift mode. ``scan_en`` must be low in functional mode, and it
-drives every scan multiplexer and the test enable of every clock gate.
+The chains hold all 7,504 flops, in the same counts in every part. The scan
+flops have only an inverted output, so a chain may shift out the complement
+of what went in, and ``make scan-shift`` reports each chain's length and
+polarity from the netlist. Both clocks run at 10 ns in shift mode.
+``scan_en`` must be low in functional mode, and it drives every scan
+multiplexer and the test enable of every clock gate.
 
 Both sign-off modes hold ``scan_en`` constant, so its own transition is timed
 only by the flow constraints: an input on ``clk`` with 470 ps and on
 ``apb_clk`` with 4 ns, minimum 0. On the routed layout of release 1.2 its
 setup slack is +156.4 ps at SS against ``clk`` and its hold slack +37.2 ps at
 FF against ``clk`` and +93.2 ps against ``apb_clk`` (``make scan-enable-report
-BUILD=build/clock_power``). The core must therefore change
-``scan_en`` no earlier than the clock edges at the block's ports that it
-follows, and have it settled within 470 ps of the ``clk`` edge and within 4 ns
-of the ``apb_clk`` edge. Micro-op cache plan, Scan enable, has the table.
+BUILD=build/clock_power``). No such report was made on the layouts of release
+1.6. The core must therefore change ``scan_en`` no earlier than the clock
+edges at the block's ports that it follows, and have it settled within 470 ps
+of the ``clk`` edge and within 4 ns of the ``apb_clk`` edge. Micro-op cache plan, Scan enable, has the table.
 
 Macros
 ------
@@ -404,7 +418,7 @@ added to the macro pins' arrivals above.
 Spare cells
 -----------
 
-From release 1.2 the block holds 96 groups of spare cells for metal-only
+The 850 MHz and 1.0 GHz parts hold 96 groups of spare cells for metal-only
 ECOs, 2,592 cells in all, on a 15 um grid over the standard-cell area. Each
 group holds four each of ``NAND2x1``, ``NOR2x1``, ``AND2x2`` and ``OR2x2``,
 three ``INVx1``, a ``BUFx2``, two ``HB1xp67`` delay cells, an ``AOI22x1``, an
@@ -421,63 +435,27 @@ is in no scan chain. The spares are counted in the block's cell count,
 utilization, standard-cell area (the base of the hold-cell share, though not
 as hold cells) and leakage power. Their tied inputs never switch. The group
 and the grid are derived in Micro-op cache plan, Release 1.2: spare cells.
+The compact part holds 90 groups of 37 cells on a 13.5 um grid instead
+(Micro-op cache plan, Release 1.5: compact part).
 
-Release 1.3 used 15 of them in five groups near the APB registers
-(``spare_8_3``, ``spare_8_2``, ``spare_7_3``, ``spare_8_6``, ``spare_10_3``),
-as ``flow/counter_freeze/spares.tsv`` lists. Its spare flop is in chain 4.
-What is left, by ``make counter-freeze-spare-check``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Class
-     - Cells
-     - Used by release 1.3
-     - Free
-     - Free within 25 um of the APB registers
-   * - Two-input gates
-     - 1,536
-     - 12
-     - 1,524
-     - 228
-   * - Inverters
-     - 288
-     - 1
-     - 287
-     - 44
-   * - AO22 (mux)
-     - 96
-     - 1
-     - 95
-     - 14
-   * - Scan flops
-     - 96
-     - 1
-     - 95
-     - 14
-   * - Delay cells, buffers, AOI22
-     - 192, 96, 96
-     - 0
-     - 192, 96, 96
-     - 30, 15, 15
-
-The last column counts the 15 groups within 25 um of the eight registers
-that the edit reconnects. Release 1.1's ECO would now find 103 of its 108
-two-input gates free within
-25 um of its registers, so a change of that size next to the APB registers
-must reach a little farther for its gates.
+Release 1.6 uses no spare cell in any part. The spare check (``make
+spare-check``) finds every group of each part whole, tied off and at its grid
+point, and release 1.1's change (108 two-input gates, 11 inverters, 20 delay
+cells and 2 flops) served from spares within 25 um of the registers that it
+changed. Each part was placed anew, so an ECO takes the spares' sites from
+that part's own DEF.
 
 Speed grades
 ------------
 
-The block comes as two parts with the same function, registers and ID
-(0x554F4302), so software cannot tell them apart. Release 1.3 runs ``clk`` at
-850 MHz (1,176 ps), and release 1.4 at 1.0 GHz (1,000 ps) for the die's
-faster bin. Release 1.4 (level ``uoc_1ghz``) is release 1.3's RTL laid out
-again from synthesis at 1,000 ps inside release 1.3's footprint, in run
-``uoc_1ghz_first`` (Micro-op cache plan, Release 1.4: 1.0 GHz speed grade).
-Both parts are timed at the same SS corner with the same OCV and uncertainty,
-and for hold at FF.
+The block comes in one footprint as two parts with the same function,
+registers and ID (0x554F4302), so software cannot tell them apart. The
+850 MHz part runs ``clk`` at 1,176 ps, and the 1.0 GHz part at 1,000 ps for
+the die's faster bin. The 1.0 GHz part (level ``uoc_1ghz``) is release 1.6's
+RTL laid out from synthesis at 1,000 ps inside the 850 MHz part's footprint,
+in run ``uoc_1ghz_16`` (Micro-op cache plan, Release 1.4: 1.0 GHz speed
+grade). Both parts are timed at the same SS corner with the same OCV and
+uncertainty, and for hold at FF.
 
 The core's floorplan does not depend on the part. Both parts have the same:
 
@@ -488,12 +466,12 @@ The core's floorplan does not depend on the part. Both parts have the same:
 - LEF and pin order files, ``views/uoc.lef`` and ``views/uoc_pins.txt``
 
 The LEF and pin order built from the 1.0 GHz layout equal the committed
-files byte for byte. Release 1.4's sign-off configuration holds its pins, pin
-order, outline and M8, V8 and M9 shapes to release 1.3's routed layout, and
-that check passed in run ``signoff_1ghz_first``.
+files byte for byte. Its sign-off configuration holds its pins, pin order,
+outline and M8, V8 and M9 shapes to release 1.2's routed layout, as the
+850 MHz part's does, and that check passed in run ``signoff_1ghz_16``.
 
-Everything below M8 was laid out again, so the following belong to one part
-and must not be mixed:
+Everything below M8 was laid out for each part on its own, so the following
+belong to one part and must not be mixed:
 
 - the Liberty models, four for each part
 - the port budgets and the standalone constraints that give them
@@ -501,10 +479,8 @@ and must not be mixed:
 - the netlist, the GDS and the SPEF
 - the scan chains, which placement stitched again, so scan patterns must come
   from the part's own netlist
-- the spare cells' exact sites. Every group stands at its grid point, but
-  legalization moved the cells of 78 groups by up to 2.97 um from release
-  1.3's sites, so an ECO on the 1.0 GHz part takes its cell positions from
-  that part's DEF
+- the spare cells' exact sites. Every group stands at its grid point, and an
+  ECO on a part takes its cell positions from that part's DEF
 
 The 1.0 GHz part's port budgets keep the north and west budgets' share of
 the cycle, because they are the neighbours' logic on the same clock. The
@@ -552,8 +528,8 @@ crossing bounds inside the block are one ``clk`` period, 1,000 ps, and apply
 only where the netlist is read.
 
 The core's tree must balance the 1.0 GHz part to its own mean ``clk``
-arrival, 296.0 ps at SS, 4.8 ps later than the 850 MHz part's. The figures
-below are from its clock report, built from the ``uoc_1ghz_first`` layout
+arrival, 307.4 ps at SS, 12.0 ps earlier than the 850 MHz part's. The figures
+below are from its clock report, built from the ``uoc_1ghz_16`` layout
 (``make clock-report``, ``views/uoc_1ghz/uoc_clock.rpt``).
 
 .. list-table::
@@ -566,32 +542,32 @@ below are from its clock report, built from the ``uoc_1ghz_first`` layout
      - Limit
      - Note
    * - Flops, min / mean / max (ps)
-     - 269.0 / 296.0 / 310.9
-     - 153.6 / 175.8 / 184.8
+     - 281.4 / 307.4 / 322.0
+     - 168.6 / 182.3 / 192.4
      -
-     - 7,419 flops
+     - 7,421 flops
    * - Macro clock pins, min / max (ps)
-     - 269.0 / 274.2
-     - 160.8 / 165.6
+     - 269.5 / 274.7
+     - 161.2 / 166.2
      -
      - 20 pins
    * - Insertion, latest pin (ps)
-     - 310.9
-     - 184.8
+     - 322.0
+     - 192.4
      - 350 at SS
      -
    * - Skew, flops and macro pins (ps)
-     - 41.9
+     - 52.5
      - 31.2
      - 80
      -
 
-The macro clock pins are 21.8 to 27.0 ps ahead of the flop mean at SS and
-10.2 to 15.0 ps at FF. As in the 850 MHz part, hold at the macro inputs
-relies on that lead. ``apb_clk`` reaches its 82 flops at 115.6 to 117.1 ps at
+The macro clock pins are 32.7 to 37.9 ps ahead of the flop mean at SS and
+16.1 to 21.1 ps at FF. As in the 850 MHz part, hold at the macro inputs
+relies on that lead. ``apb_clk`` reaches its 83 flops at 115.0 to 117.3 ps at
 SS.
 
-Power and drop of the 1.0 GHz part, from run ``signoff_1ghz_first``:
+Power and drop of the 1.0 GHz part, from run ``signoff_1ghz_16``:
 
 .. list-table::
    :header-rows: 1
@@ -600,15 +576,17 @@ Power and drop of the 1.0 GHz part, from run ``signoff_1ghz_first``:
    * - Figure
      - 1.0 GHz part
    * - Total power
-     - 117.84 mW (850 MHz part 100.457 mW, run ``signoff_counter_freeze``)
+     - 118.07 mW (850 MHz part 100.54 mW, run ``signoff_crossing_reset``)
    * - Macros
-     - 106.22 mW, an estimate
+     - 106.23 mW, an estimate
    * - Standard cells
-     - 11.61 mW (clock 2.92, sequential 4.36, combinational 4.34 mW)
+     - 11.84 mW (clock 3.05, sequential 4.33, combinational 4.47 mW)
    * - Leakage at TT, in the figures above
-     - 2.65 mW (macros 2.58 mW, standard cells 0.069 mW)
-   * - Static IR drop
-     - 1.99% (13.9 mV), an estimate, against 3%
+     - 2.66 mW (macros 2.58 mW, standard cells 0.077 mW)
+   * - Static IR drop, VDD
+     - 2.01% (14.1 mV), an estimate, against 3%
+   * - Static IR drop, VSS
+     - 1.79% (12.6 mV), an estimate, against 3%
 
 The drop analysis of the 1.0 GHz part assumes 2.36 mW per 256x64 macro and
 3.53 mW per 64x256 macro at full activity, the specification's figures
@@ -618,12 +596,13 @@ part. The drop figure is the block's share only, as for the 850 MHz part.
 Compact part
 ------------
 
-The compact part, release 1.5 (level ``uoc_compact``), is release 1.3's
-function at 850 MHz laid out again from synthesis in a smaller outline for the
-cost-reduced die (Micro-op cache plan, Release 1.5: compact part). Its RTL,
-registers, ID (0x554F4302), constraints and port budgets are release 1.3's.
-Everything physical is its own: outline, pin positions, supply straps, clock
-tree, netlist, GDS, SPEF and timing models.
+The compact part (level ``uoc_compact``) is release 1.6's function at
+850 MHz laid out from synthesis in a smaller outline for the cost-reduced die
+(Micro-op cache plan, Release 1.5: compact part). Its RTL, registers, ID
+(0x554F4302), constraints and port budgets are the 850 MHz part's. Everything
+physical is its own: outline, pin positions, supply straps, clock tree,
+netlist, GDS, SPEF and timing models. Its outline, pins, LEF and pin order
+are those of release 1.5.1.
 
 .. list-table::
    :header-rows: 1
@@ -651,8 +630,7 @@ every span shrinks by the ratio of the edges (0.918) and each pin moves
 towards the origin along its edge. ``clk`` stays mid-north, at x = 113.82 um.
 The pin order ``views/uoc_compact/uoc_pins.txt`` gives every position. The
 pitch and the moves below were measured on pin centres along the edge, from
-the routed DEFs of release 1.3 and of the compact layout that ``make
-uoc-compact`` built:
+the routed DEFs of the 850 MHz and compact parts:
 
 .. list-table::
    :header-rows: 1
@@ -711,9 +689,9 @@ sign-off configuration lists them under ``[power]``. The die's next grid layer
 must connect to every strap.
 
 The core's tree must balance the compact part to its own mean ``clk``
-arrival, 309.1 ps at SS, 17.9 ps later than the 850 MHz part's. The figures
+arrival, 307.6 ps at SS, 11.8 ps earlier than the 850 MHz part's. The figures
 below are from its clock report (``views/uoc_compact/uoc_clock.rpt``), built
-by ``make views`` from the release 1.5.1 layout (run ``uoc_compact_151``).
+by ``make views`` from the release 1.6 layout (run ``uoc_compact_16``).
 
 .. list-table::
    :header-rows: 1
@@ -725,37 +703,34 @@ by ``make views`` from the release 1.5.1 layout (run ``uoc_compact_151``).
      - Limit
      - Note
    * - Flops, min / mean / max (ps)
-     - 293.3 / 309.1 / 322.5
-     - 166.1 / 181.6 / 192.4
+     - 290.1 / 307.6 / 321.5
+     - 174.4 / 182.8 / 191.8
      -
-     - 7,419 flops
+     - 7,421 flops
    * - Macro clock pins, min / max (ps)
-     - 272.8 / 279.3
-     - 164.9 / 171.8
+     - 270.1 / 277.2
+     - 163.5 / 171.3
      -
      - 20 pins
    * - Insertion, latest pin (ps)
-     - 322.5
-     - 192.4
+     - 321.5
+     - 191.8
      - 350 at SS
      -
    * - Skew, flops and macro pins (ps)
-     - 49.7
-     - 27.5
+     - 51.3
+     - 28.3
      - 80
      -
 
-The macro clock pins are 29.8 to 36.3 ps ahead of the flop mean at SS and 9.8
-to 16.7 ps at FF, and hold at the macro inputs relies on that lead, as in the
-other parts. ``apb_clk`` reaches its 82 flops at 121.8 to 123.8 ps at SS.
-The insertion delay is 19 ps above the 850 MHz part's because the tree
-builder put one more buffer level above the root clock gates in the compact
-placement (Flow against sign-off on the compact layout, Insertion delay
-against release 1.3).
+The macro clock pins are 30.4 to 37.5 ps ahead of the flop mean at SS and
+11.5 to 19.3 ps at FF, and hold at the macro inputs relies on that lead, as
+in the other parts. ``apb_clk`` reaches its 83 flops at 107.4 to 110.1 ps at
+SS.
 
-Power and drop of the compact part come from the sign-off run of release
-1.5.1 (run ``uoc_compact_151``, ``make uoc-compact-signoff``), which gave
-SIGNOFF PASS on the compact layout, at TT for power.
+Power and drop of the compact part come from its sign-off run (run
+``signoff_compact_16``, ``make uoc-compact-signoff``), which gave SIGNOFF
+PASS on the compact layout, at TT for power.
 
 .. list-table::
    :header-rows: 1
@@ -764,21 +739,20 @@ SIGNOFF PASS on the compact layout, at TT for power.
    * - Figure
      - Compact part
    * - Total power
-     - 100.37 mW (850 MHz part 100.457 mW, run ``signoff_counter_freeze``)
+     - 100.42 mW (850 MHz part 100.54 mW, run ``signoff_crossing_reset``)
    * - Macros
      - 90.61 mW, an estimate
    * - Standard cells
-     - 9.76 mW (clock 2.42, sequential 3.78, combinational 3.57 mW)
+     - 9.81 mW (clock 2.48, sequential 3.77, combinational 3.56 mW)
    * - Leakage at TT, in the figures above
      - 2.59 mW (macros 2.58 mW, standard cells 0.014 mW)
    * - Static IR drop, VDD
-     - 2.82% (19.8 mV), an estimate, against 3%
+     - 2.83% (19.8 mV), an estimate, against 3%
    * - Static IR drop, VSS
      - 2.31% (16.2 mV), an estimate, against 3%
 
-The VDD drop is above the plan's expected 2.3% and the 850 MHz part's 1.81%
-(run ``signoff_counter_freeze``), within the 3% limit. It is the block's
-share only, as for the other parts.
+The VDD drop is above the plan's expected 2.3% and the 850 MHz part's 1.73%,
+within the 3% limit. It is the block's share only, as for the other parts.
 
 The scan chains and spare cells were placed and stitched again, so scan
 patterns and the sites of an ECO come from the compact part's own netlist and
@@ -801,13 +775,13 @@ part has its own, and Hand-off views describes each file.
    * - Part
      - Built into
      - Committed
-   * - 850 MHz, release 1.3
-     - ``build/counter_freeze/views/``
+   * - 850 MHz, release 1.6
+     - ``build/crossing_reset/views/``
      - clock report ``views/uoc_clock.rpt``
-   * - 1.0 GHz, release 1.4
+   * - 1.0 GHz, release 1.6
      - ``build/uoc_1ghz/views/``
      - clock report and the four Liberty models in ``views/uoc_1ghz/``
-   * - Compact, release 1.5
+   * - Compact, release 1.6
      - ``build/uoc_compact/views/``
      - LEF, pin order, clock report and the four Liberty models in
        ``views/uoc_compact/``
@@ -863,19 +837,17 @@ their clock-to-output delays take the core's 5% derate like any cell. The
 models and the standalone constraints are built on the sign-off extraction.
 Each mode has its own pair of models, which define the same cell ``uoc``, so
 the core's shift scene loads ``uoc_shift_ss.lib`` and ``uoc_shift_ff.lib`` in
-place of the functional ones. At the ports that were compared, the models lie
-within 0.2 ps above and 7.7 ps below flat timing in both modes (Hand-off
-views placed and timed, Release 1.2). Release 1.1's models were 2.3 ps
-optimistic in hold at ``lkp_addr[47]``, whose long net the port strip has
-removed. The 1.0 GHz part's models are built the same way from its own
-layout and the sign-off command's extraction of it, and a chip session loads
-one part's set. The model writer times each input's setup with the slews of
-that input's own path, which left the compact part's model optimistic at
-``fill_valid``. Its models therefore carry a setup margin of 1.7 ps on that
-port at SS in both modes, derived from flat timing at every index slew, and
-are up to 1.7 ps pessimistic there. With it every compared port of the
-compact part lies within 0.2 ps above and 6.3 ps below flat timing
-(Hand-off views placed and timed, Setup margins of the models), and no
+place of the functional ones. Each part's models are built the same way from
+its own layout and the sign-off command's extraction of it, and a chip session
+loads one part's set. Release 1.1's models were 2.3 ps optimistic in hold at
+``lkp_addr[47]``, whose long net the port strip has removed. The model writer
+times each input's setup with the slews of that input's own path, so the views
+check derives a setup margin for every input whose raw model is more than
+0.5 ps optimistic (Hand-off views placed and timed, Setup margins of the
+models). On the 1.0 GHz and compact layouts of release 1.6 no input needs
+one, so their models are the raw ones. In the views check the 1.0 GHz part's
+models lay at most 0.2 ps above and 7.8 ps below flat timing in both modes,
+and the compact part's at most 0.2 ps above and 0.6 ps below, so no
 correction by hand is needed.
 
 Not checked, or estimates
@@ -889,5 +861,6 @@ Not checked, or estimates
 - No top routed wires to the block's pins, and no drop analysis of the die's
   grid was run.
 - The 1.0 GHz part's macro power and drop rest on the macro estimates scaled
-  to 1.0 GHz. Its views check passed at every port, the model at most 0.1 ps
-  above and 5.8 ps below flat timing.
+  to 1.0 GHz.
+- The views check has not yet placed and timed the 850 MHz part's views of
+  release 1.6.
