@@ -1,3 +1,169 @@
+Release 1.6
+===========
+
+Release 1.6 of the ``uoc`` block mends the APB crossing. In releases 1.0 to
+1.5.1 an APB access whose setup phase follows the previous transfer back to
+back had its request held back by the previous acknowledge. A short core
+reset that overlapped its access phase but ended before the request rose was
+therefore not seen. A write was performed after the reset and ended OKAY, and
+a read returned the value after the reset. Release 1.6 is handed off as three
+parts, each laid out again from synthesis and signed off with ``--record``:
+
+- the 850 MHz part (level ``uoc``, ``make crossing-reset``, run
+  ``signoff_crossing_reset``)
+- the 1.0 GHz part (level ``uoc_1ghz``, ``make uoc-1ghz``, run
+  ``signoff_1ghz_16``)
+- the compact part (level ``uoc_compact``, ``make uoc-compact``, run
+  ``signoff_compact_16``)
+
+Releases 1.0 to 1.2 are not laid out again. ``make signoff`` still builds and
+signs them off, and they carry the fault. Releases 1.3, 1.4, 1.5 and 1.5.1
+carry it too and are superseded by release 1.6.
+
+What changed
+------------
+
+- An APB-side open level (``access_open``) is high from the ``apb_clk`` edge
+  that ends the setup phase until the access completes. It crosses into
+  ``clk`` through a third two-flop synchronizer (``u_sync_open``), and the
+  core-reset flag is kept while it is seen high. The window is stated in
+  Interface of the micro-op cache, APB crossing. Ports, registers, the ID
+  (still 0x554F4302), latency and every other function are unchanged.
+- The RTL change is ``eco/crossing_reset/rtl.patch``, which make applies to a
+  copy after release 1.1's and 1.3's patches.
+- The block holds 7,504 flops, three more than release 1.3's 7,501:
+  ``access_open`` on ``apb_clk`` and two synchronizer stages on ``clk``. Scan
+  chain 15 (``apb_clk``) holds 83 flops, and chains 0 to 14 hold 494 or 495.
+- The constraints of both modes bound the open level's crossing like the
+  request's, in their CROSSINGS section. The lines apply only where the
+  register exists, so releases 1.0 to 1.2 keep their constraints.
+- The APB test of the testbench gains a back-to-back reset sweep
+  (``eco/crossing_reset/tb.patch``). It fails on release 1.3's RTL with 91
+  mismatches at 1,176 ps and 108 at 1,000 ps (``make
+  crossing-reset-bench-release-1-3``) and passes with the mend. Nine mutants
+  of the mend (``scripts/crossing_mutants.py``, ``make
+  crossing-reset-mutants``) are all killed.
+- The 850 MHz part runs release 1.2's stages and settings, and its own
+  settings (``flow/crossing_reset/settings.tcl``) count the port budgets again
+  in the route stage from the routed parasitics and repair slew after hold
+  repair. Its sign-off configuration holds pins, pin order, outline and
+  M8/V8/M9 to release 1.2's routed layout. Every layer below M8 is new, so
+  release 1.3's relation to release 1.2 as a metal-only ECO no longer holds
+  for the 850 MHz part.
+- The 1.0 GHz part keeps the outline, pins, LEF and pin order of the 850 MHz
+  part. The compact part keeps its own LEF and pins of release 1.5.1, and its
+  derived model margin table (``flow/uoc_compact/model_margins.tsv``) is now
+  empty. On this layout no input's model is more than 0.5 ps optimistic, so
+  the 1.7 ps margin at ``fill_valid`` is gone and the models are the raw ones.
+- The committed views changed: ``views/uoc_clock.rpt``, and the clock report
+  and four timing models in ``views/uoc_1ghz/`` and in
+  ``views/uoc_compact/``. The LEF and pin order of both footprints did not
+  change. ``doc/routed.png`` and ``doc/layout_small.png`` show the 850 MHz
+  part (``make final-picture BUILD=build/crossing_reset``).
+- ``make signoff`` builds releases 1.0, 1.1 and 1.2 and the three parts of
+  release 1.6, and ``make views`` builds the views of the three parts. CI
+  runs release 1.6's function checks and the 850 MHz part through placement
+  in place of release 1.3's function checks and release 1.2's placement.
+- Release 1.3's metal-only ECO steps (``flow/counter_freeze_eco.mk``,
+  ``flow/counter_freeze/``, ``scripts/metal_eco.py`` and
+  ``signoff/uoc_counter_freeze.toml``) stay in the tree, but neither ``make
+  signoff`` nor CI builds them. They run at commit ``f643f67`` (tag
+  ``v1.5.1``), which also builds the layouts of releases 1.4 and 1.5.1.
+
+What the integrator must do differently
+---------------------------------------
+
+Take the new GDS, netlist, SPEF, clock report and timing models of each part.
+The LEF, pin order, outline and supply straps of both footprints are
+unchanged, and so is the ID, so software cannot tell release 1.6 from release
+1.3 by ID. The core's scan patterns must come from the release 1.6 netlists,
+which hold three more flops. The core's tree balances each part to its new
+flop mean at SS: 319.4 ps for the 850 MHz part, 307.4 ps for the 1.0 GHz part
+and 307.6 ps for the compact part. Integrating the micro-op cache lists every
+figure.
+
+Targets
+-------
+
+Each cell gives the release 1.6 figure, and in parentheses the figure of the
+release that it replaces: release 1.3 (``signoff_counter_freeze``) for the
+850 MHz part, release 1.4 (``signoff_1ghz``) for the 1.0 GHz part and release
+1.5.1 (``uoc_compact_151``) for the compact part. Clock figures come from
+``make clock-report``, and hold cells, idle power and SLVT share from the
+project's scripts on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz (against 1.3)
+     - 1.0 GHz (against 1.4)
+     - Compact (against 1.5.1)
+   * - Setup, func, at SS
+     - +94.7 ps (+86.7 ps)
+     - +14.3 ps (+61.5 ps)
+     - +55.1 ps (+76.5 ps)
+   * - Hold, func, at FF (shift the same)
+     - +11.4 ps (+15.0 ps)
+     - +10.1 ps (+12.9 ps)
+     - +15.1 ps (+14.9 ps)
+   * - Power at TT
+     - 100.54 mW (100.457 mW)
+     - 118.07 mW (117.84 mW)
+     - 100.42 mW (100.37 mW)
+   * - Standard cells at TT
+     - 9.957 mW (9.868 mW)
+     - 11.84 mW (11.61 mW)
+     - 9.81 mW (9.76 mW)
+   * - Clock network at full load, TT, at sign-off
+     - 2.511 mW (2.470 mW)
+     - 3.049 mW (2.915 mW)
+     - 2.484 mW (2.417 mW)
+   * - Static IR drop, VDD and VSS
+     - 1.73%, 1.58% (1.81%, 1.58%)
+     - 2.01%, 1.79% (1.99%, 1.75%)
+     - 2.83%, 2.31% (2.82%, 2.31%)
+   * - Insertion at SS, latest pin and flop mean
+     - 332.1 and 319.4 ps (303.4 and 291.2 ps)
+     - 322.0 and 307.4 ps (310.9 and 296.0 ps)
+     - 321.5 and 307.6 ps (322.5 and 309.1 ps)
+   * - Skew at SS
+     - 40.8 ps (46.4 ps)
+     - 52.5 ps (41.9 ps)
+     - 51.3 ps (49.7 ps)
+   * - Hold cells, idle power, SLVT
+     - 4.31%, 5.3%, 0% (4.16%, 5.4%, 0%)
+     - 3.77%, 6.1%, 15.16% (3.01%, 6.0%, 15.00%)
+     - 3.87%, 5.4%, 0% (3.67%, 5.4%, 0%)
+   * - Routed utilization
+     - 54.59% (54.56%)
+     - 54.52% (54.28%)
+     - 65.07% (64.98%)
+   * - Cells after synthesis, flops
+     - 23,404, 7,504 (23,404, 7,501)
+     - 23,177, 7,504 (23,054, 7,501)
+     - 23,404, 7,504 (23,404, 7,501)
+
+Every part gave SIGNOFF PASS, the 850 MHz and 1.0 GHz parts with 30 checks
+passed and the compact part with 29, since its configuration freezes nothing.
+The project's scripts passed on every layout. The views check passed for the
+1.0 GHz part (model at most 0.2 ps above and 7.8 ps below flat timing) and for
+the compact part (0.2 ps above and 0.6 ps below) on the development build.
+The 850 MHz part's views were not placed and timed there.
+
+Known limits
+------------
+
+- Where the performing edge is hidden, the sweep accepts any outcome that
+  leaves no write surviving, and does not demand the error.
+- A core reset sampled low only at c0 whose ``rst_n`` rises after the setup
+  phase ends may let the access through, because the window counts the edges
+  that sample ``rst_n``.
+- The 1.0 GHz part's setup at SS is +14.3 ps, where its release 1.4 layout had
+  +61.5 ps, and its hold at FF is +10.1 ps against the 10 ps goal.
+- The 1.0 GHz part's route stage does not count the port budgets again from
+  the routed parasitics, as the other two parts' route stages do.
+
 Release 1.5.1
 =============
 
