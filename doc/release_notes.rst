@@ -160,7 +160,8 @@ Known limits
   phase ends may let the access through, because the window counts the edges
   that sample ``rst_n``.
 - The 1.0 GHz part's setup at SS is +14.3 ps, where its release 1.4 layout had
-  +61.5 ps, and its hold at FF is +10.1 ps against the 10 ps goal.
+  +61.5 ps, and its hold at FF is +10.1 ps where it had +12.9 ps. Its sign-off
+  configuration sets no hold goal of its own.
 - The 1.0 GHz part's route stage does not count the port budgets again from
   the routed parasitics, as the other two parts' route stages do.
 

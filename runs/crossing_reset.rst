@@ -66,8 +66,8 @@ difference.
 Layout runs
 -----------
 
-The three parts were laid out again from synthesis (23,424 cells, 7,504
-registers at 1,176 ps). Figures are the route stage's own, and sign-off's
+The three parts were laid out again from synthesis (23,404 cells at 1,176 ps
+and 23,177 at 1,000 ps by sign-off's count, 7,504 registers). Figures are the route stage's own, and sign-off's
 where named.
 
 .. list-table:: Layout runs of release 1.6 (setup at SS, hold the worst of SS and FF)
@@ -126,8 +126,9 @@ The 1.0 GHz part's setup. Its worst setup end at sign-off is ``fill_last[2]``
 into ``u_fill_path.entry_ops[250]``, at +14.3 ps against +61.5 ps in release
 1.4's layout. The input's 400 ps budget leaves it 600 ps, and hold repair put
 four delay cells in front of the capture flop on the 64-load fill path. The
-part meets every limit and goal, with hold at +10.1 ps at FF against the 10 ps
-goal, and no second run was made to win the margin back.
+part meets every limit, with hold at +10.1 ps at FF (+12.9 ps in release 1.4),
+and no second run was made to win the margin back. Its sign-off configuration
+sets no hold goal of its own, unlike the other two parts'.
 
 Sign-off
 --------
@@ -186,3 +187,8 @@ Not checked
   at c0 whose ``rst_n`` rises after the setup phase ends may let the access
   through.
 - No mutant of the mend was run in the cycle simulator.
+- The tree builder made 947 buffers for ``clk`` in the 850 MHz part, where it
+  made 564 in release 1.2's layout with the same settings, and the latest
+  ``clk`` pin moved from 303.4 ps (release 1.3) to 332.1 ps at SS, within the
+  350 ps limit. Clock network power is 2.511 mW against the 2.54 mW goal kept
+  from release 1.2. The cause was not traced.
