@@ -862,5 +862,3 @@ Not checked, or estimates
   grid was run.
 - The 1.0 GHz part's macro power and drop rest on the macro estimates scaled
   to 1.0 GHz.
-- The views check has not yet placed and timed the 850 MHz part's views of
-  release 1.6.

@@ -146,10 +146,11 @@ project's scripts on the same layout.
 
 Every part gave SIGNOFF PASS, the 850 MHz and 1.0 GHz parts with 30 checks
 passed and the compact part with 29, since its configuration freezes nothing.
-The project's scripts passed on every layout. The views check passed for the
-1.0 GHz part (model at most 0.2 ps above and 7.8 ps below flat timing) and for
-the compact part (0.2 ps above and 0.6 ps below) on the development build.
-The 850 MHz part's views were not placed and timed there.
+The project's scripts passed on every layout. In the run from a clean
+checkout (Release 1.6 from a clean checkout) the views check passed for the
+850 MHz part (model at most 0.1 ps above and 0.7 ps below flat timing), the
+1.0 GHz part (0.2 ps above, 7.8 ps below) and the compact part (0.2 ps above,
+0.6 ps below), with no setup margin in any part.
 
 Known limits
 ------------
