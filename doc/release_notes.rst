@@ -16,8 +16,9 @@ parts, each laid out again from synthesis and signed off with ``--record``:
 - the compact part (level ``uoc_compact``, ``make uoc-compact``, run
   ``signoff_compact_16``)
 
-Releases 1.0 to 1.2 are not laid out again. ``make signoff`` still builds and
-signs them off, and they carry the fault. Releases 1.3, 1.4, 1.5 and 1.5.1
+Release 1.6 is tagged ``v1.6`` and was recorded from a clean clone in Release
+1.6 from a clean checkout. Releases 1.0 to 1.2 are not laid out again.
+``make signoff`` still builds and signs them off, and they carry the fault. Releases 1.3, 1.4, 1.5 and 1.5.1
 carry it too and are superseded by release 1.6.
 
 What changed
